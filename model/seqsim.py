@@ -1,0 +1,233 @@
+"""Cycle model of the eight-slot sequencer running the generated program."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import oplist
+import schedule
+
+SLOTS = 8
+DONE_DELAY = 9
+# cycles from the slot's retire to the write of its bank 0 by the next vertex
+LOAD_DELAY = 3
+
+
+class Slot:
+    def __init__(self):
+        self.valid = False
+        self.done = False
+        self.lights = 0
+        self.pc = 0
+        self.last_issue = 0
+        self.done_at = 0
+        self.ready_since = None
+        self.vertex = -1
+
+
+class Sequencer:
+    """One issue a cycle among ready slots; slots load and retire in allocation order."""
+
+    def __init__(self, table, family, policy, lights_of):
+        self.steps = table["steps"]
+        self.main_start = table["main_start"][family]
+        self.brk = {lights: pc for (owner, lights), pc in table["brk_pc"].items() if owner == family}
+        self.tail_start = {lights: pc for (owner, lights), pc in table["tail_start"].items() if owner == family}
+        self.policy = policy
+        self.lights_of = lights_of
+        self.slots = [Slot() for _ in range(SLOTS)]
+        self.allocate = 0
+        self.retire = 0
+        self.last_issued = SLOTS - 1
+        self.next_vertex = 0
+        self.free_at = [0] * SLOTS
+        self.retired = []
+        self.worst_wait = 0
+        self.worst_wait_slot = 0
+        self.issues = 0
+        self.latency = []
+        self.loaded_at = {}
+
+    def start_pc(self, lights):
+        return self.main_start if lights > 0 else self.tail_start[0]
+
+    def ready(self, slot, cycle):
+        if not slot.valid or slot.done:
+            return False
+        return cycle - slot.last_issue >= self.steps[slot.pc]["distance"]
+
+    def select(self, ready):
+        if self.policy == "fixed":
+            return ready[0] if ready else None
+        # oldest: the fixed-priority chain starting at the retire pointer, not in the plan, shown for comparison
+        first = self.retire if self.policy == "oldest" else self.last_issued + 1
+        for offset in range(SLOTS):
+            index = (first + offset) % SLOTS
+            if index in ready:
+                return index
+        return None
+
+    def cycle(self, cycle):
+        # issue
+        ready = [index for index, slot in enumerate(self.slots) if self.ready(slot, cycle)]
+        for index in ready:
+            slot = self.slots[index]
+            if slot.ready_since is None:
+                slot.ready_since = cycle
+        chosen = self.select(ready)
+        if chosen is not None:
+            slot = self.slots[chosen]
+            wait = cycle - slot.ready_since
+            if wait > self.worst_wait:
+                self.worst_wait = wait
+                self.worst_wait_slot = chosen
+            slot.ready_since = None
+            self.last_issued = chosen
+            self.issues += 1
+            step = self.steps[slot.pc]
+            slot.last_issue = cycle
+            if 0 < slot.lights < 8 and slot.pc == self.brk[slot.lights]:
+                slot.pc = self.tail_start[slot.lights]
+            elif step["last"]:
+                slot.done = True
+                slot.done_at = cycle + DONE_DELAY
+            else:
+                slot.pc += 1
+
+        # retire the oldest slot
+        slot = self.slots[self.retire]
+        if slot.valid and slot.done and cycle >= slot.done_at:
+            slot.valid = False
+            self.retired.append(cycle)
+            self.latency.append(slot.done_at - self.loaded_at[slot.vertex])
+            self.free_at[self.retire] = cycle + LOAD_DELAY
+            self.retire = (self.retire + 1) % SLOTS
+
+        # load the slot at the allocation pointer from the always full input FIFO
+        slot = self.slots[self.allocate]
+        if not slot.valid and cycle >= self.free_at[self.allocate]:
+            slot.valid = True
+            slot.done = False
+            slot.vertex = self.next_vertex
+            slot.lights = self.lights_of(self.next_vertex)
+            slot.pc = self.start_pc(slot.lights)
+            slot.last_issue = cycle
+            slot.ready_since = None
+            self.loaded_at[slot.vertex] = cycle
+            self.next_vertex += 1
+            self.allocate = (self.allocate + 1) % SLOTS
+
+
+def run(table, family, policy, lights_of, vertices=1000, warmup=200):
+    sequencer = Sequencer(table, family, policy, lights_of)
+    cycle = 0
+    while len(sequencer.retired) < vertices:
+        sequencer.cycle(cycle)
+        cycle += 1
+    # whole rounds of eight vertices, because slots retire in bursts
+    retired = sequencer.retired
+    last = len(retired) - 1 - (len(retired) - 1 - warmup) % SLOTS
+    mean = (retired[last] - retired[warmup]) / (last - warmup)
+    return mean, sequencer
+
+
+def uniform(lights):
+    return lambda vertex: lights
+
+
+def mixed(seed):
+    generator = random.Random(seed)
+    table = [generator.randint(0, 8) for _ in range(100000)]
+    return lambda vertex: table[vertex]
+
+
+def schedule_of_lights(table, family, lights):
+    """pcs a slot of `family` with `lights` lights issues."""
+    view = schedule.family_table(table, family)
+    pcs = []
+    pc = view["main_start"] if lights > 0 else view["tail_start"][0]
+    while True:
+        pcs.append(pc)
+        if 0 < lights < 8 and pc == view["brk_pc"][lights]:
+            pc = view["tail_start"][lights]
+        elif table["steps"][pc]["last"]:
+            return pcs
+        else:
+            pc += 1
+
+
+def program_cycles(table, family, lights):
+    return sum(table["steps"][pc]["distance"] for pc in schedule_of_lights(table, family, lights))
+
+
+def starvation_bound(table, family):
+    """Fixed priority, 8 lights: cycles from the bank 0 write to done, and the terms of its sum.
+
+    Slots retire in order, so while a vertex is in its slot each higher slot holds at most its current vertex and
+    the next one (a newer vertex cannot retire before this one). Each of their steps can take one issue cycle
+    from this vertex, so it waits at most 2 x 7 x S cycles beyond its own program of T cycles at minimum
+    distances, and done follows 9 cycles after its last issue.
+    """
+    steps = len(schedule_of_lights(table, family, 8))
+    cycles = program_cycles(table, family, 8)
+    wait = 2 * (SLOTS - 1) * steps
+    return cycles + DONE_DELAY + wait, cycles, steps, wait
+
+
+POLICIES = ("fixed", "round_robin")
+
+
+def report(tables, vertices=1000):
+    lines = []
+    results = {}
+    for pipes in schedule.PIPE_COUNTS:
+        table = tables[pipes]
+        for family in (oplist.POINT, oplist.UNIFORM):
+            name = oplist.FAMILY_NAMES[family]
+            steps = [len(schedule_of_lights(table, family, lights)) for lights in range(9)]
+            lines.append(f"pipes {pipes} {name:7s} steps for 0..8 lights: {' '.join(map(str, steps))}, 8-light "
+                         f"program {program_cycles(table, family, 8)} cycles")
+            for policy in POLICIES:
+                figures = []
+                for lights in (1, 2, 4, 8):
+                    mean, _ = run(table, family, policy, uniform(lights), vertices)
+                    figures.append(mean)
+                    results[(pipes, family, policy, lights)] = mean
+                _, sequencer = run(table, family, policy, uniform(8), vertices)
+                lines.append(f"pipes {pipes} {name:7s} {policy:11s} cycles per vertex at 1/2/4/8 lights: "
+                             + " ".join(f"{figure:6.2f}" for figure in figures)
+                             + f"   8 lights: worst wait {sequencer.worst_wait}, worst load to done "
+                             f"{max(sequencer.latency)}")
+                results[(pipes, family, policy, "load_to_done")] = max(sequencer.latency)
+            bound, cycles, steps, wait = starvation_bound(table, family)
+            results[(pipes, family, "bound")] = bound
+            lines.append(f"pipes {pipes} {name:7s} fixed priority bound at 8 lights: {cycles} (own program) + "
+                         f"{DONE_DELAY} (done) + 2 x {SLOTS - 1} x {steps} (steps of two vertices in each higher "
+                         f"slot) = {bound} cycles from the bank 0 write to done")
+    return lines, results
+
+
+LIMIT = 99.0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", default=os.path.join(schedule.REPO, "rtl"))
+    parser.add_argument("--vertices", type=int, default=1000)
+    arguments = parser.parse_args()
+    tables = schedule.read_generated(arguments.rtl)
+    lines, results = report(tables, arguments.vertices)
+    for line in lines:
+        print(line)
+    figure = results[(4, oplist.POINT, "fixed", 8)]
+    failed = figure > LIMIT
+    print(f"point family, 8 lights, fixed priority, 4 pipes: {figure:.2f} cycles per vertex, limit {LIMIT:g}: "
+          + ("FAIL" if failed else "pass"))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
