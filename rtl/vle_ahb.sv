@@ -137,7 +137,7 @@ module vle_ahb (
     logic        pending_target;
     logic        lost;
     logic [7:0]  light_enable_written;
-    logic        light_model_written;
+    logic [1:0]  light_model_written;
 
     // address phase decode
     logic        transfer;
@@ -301,7 +301,7 @@ module vle_ahb (
         if (phase_is_register) begin
             case (phase_register)
                 REG_LIGHT_ENABLE: read_value = {24'd0, light_enable_written};
-                REG_LIGHT_MODEL: read_value = {31'd0, light_model_written};
+                REG_LIGHT_MODEL: read_value = {30'd0, light_model_written};
                 REG_STATUS: read_value = {status_count, 9'd0, lost, status_late, known, pending,
                                           status_drained, status_armed, status_version};
                 REG_FLAGS: read_value = flags_value;
@@ -399,7 +399,8 @@ module vle_ahb (
         end
     end
 
-    assign command_request = channel_state == CHANNEL_REQUEST;
+    // Only CHANNEL_REQUEST has bit 0 set, so the request crosses straight from a flop
+    assign command_request = channel_state[0];
 
     // Acknowledge the core reset only with this side of both channels idle
     always_ff @(posedge hclk) begin
@@ -414,13 +415,13 @@ module vle_ahb (
     always_ff @(posedge hclk) begin
         if (rst) begin
             light_enable_written <= 8'd0;
-            light_model_written <= 1'b0;
+            light_model_written <= 2'd0;
         end else if (command_complete && phase_is_register) begin
             if (phase_register == REG_LIGHT_ENABLE) begin
                 light_enable_written <= ahb_hwdata[7:0];
             end
             if (phase_register == REG_LIGHT_MODEL) begin
-                light_model_written <= ahb_hwdata[0];
+                light_model_written <= ahb_hwdata[1:0];
             end
         end
     end

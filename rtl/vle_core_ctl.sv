@@ -38,6 +38,7 @@ module vle_core_ctl (
     output logic [1:0][3:0]               light_count,
     output logic [1:0][7:0][2:0]          light_map,
     output logic [1:0]                    two_side,
+    output logic [1:0]                    light_spot,
 
     // specular RAM write port
     output logic                          spec_write,
@@ -275,6 +276,7 @@ module vle_core_ctl (
             light_count <= '0;
             light_map <= '0;
             two_side <= '0;
+            light_spot <= '0;
         end else begin
             if (execute_enable) begin
                 light_count[shadow_version] <= 4'($countones(command_held.data[7:0]));
@@ -282,6 +284,7 @@ module vle_core_ctl (
             end
             if (execute_model) begin
                 two_side[shadow_version] <= command_held.data[0];
+                light_spot[shadow_version] <= command_held.data[1];
             end
         end
     end

@@ -1,0 +1,26 @@
+// Parameter RAM, written on the fabric clock and read on the core clock
+module vle_param_ram (
+    input  logic        write_clk,
+    input  logic        write_enable,
+    input  logic [6:0]  write_address,
+    input  logic [63:0] write_data,
+    input  logic [63:0] write_mask,
+    input  logic        read_clk,
+    input  logic        read_enable,
+    input  logic [6:0]  read_address,
+    output logic [63:0] read_data
+);
+
+    fakeregfile_128x64 u_macro (
+        .wclk      (write_clk),
+        .wen_in    (write_enable),
+        .waddr_in  (write_address),
+        .wdata_in  (write_data),
+        .wmask_in  (write_mask),
+        .rclk      (read_clk),
+        .ren_in    (read_enable),
+        .raddr_in  (read_address),
+        .rdata_out (read_data)
+    );
+
+endmodule
