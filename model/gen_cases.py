@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import fp24
 import vle_model as model
 from vle_model import Scene, EngineState, NUM_LIGHTS
 
@@ -19,6 +20,9 @@ END_COLOR = "F" * 32
 
 # values exactly representable in FP24, so that a designed difference is exactly zero
 ANCHOR = (1.5, 0.5, 1.5)
+
+# FP32 0x7F7FFFFF, which rounds up to the exponent above the FP24 range
+FP32_LARGEST = 3.4028234663852886e38
 
 
 def write_lines(path, lines, end):
@@ -214,6 +218,18 @@ def designed_vertices(case, scene, generator, label):
             case.add_vertex(position, normal, vertex_color, f"{label}: front {front}, {half}")
     assert not any(wanted.values()), f"{label}: a sign class of N.L and N.H was not found"
 
+    # spot lights: alternately outside the cone and inside its falloff, facing the light, so that each of the
+    # eight slots lights some vertex whose color depends on the cone
+    if light.kind == "spot":
+        for index in range(16):
+            outside = index % 2 == 0
+            angle = generator.uniform(33.0, 80.0) if outside else generator.uniform(8.0, 27.0)
+            position = around(ANCHOR, generator.uniform(1.0, 3.0), angle if generator.random() < 0.5 else -angle)
+            to_light = tuple(a - p for a, p in zip(ANCHOR, position))
+            normal = facing(to_light, generator, 1.0)
+            where = "outside the cone" if outside else "in the falloff"
+            case.add_vertex(position, normal, color(), f"{label}: {where} at {angle:.0f} degrees")
+
 
 # cases
 
@@ -232,7 +248,7 @@ def workload_8l():
     scene.shininess_front = 32.0
     scene.shininess_back = 12.0
     case.scenes.append(scene)
-    for _ in range(300):
+    for _ in range(160):
         position, normal, color = model.random_vertex(generator)
         case.add_vertex(position, normal, color, "random")
     return case
@@ -300,7 +316,27 @@ def reset():
     for _ in range(64):
         position, normal, color = model.random_vertex(generator)
         case.add_vertex(position, normal, color, "random")
+    conversion_vertices(case, first, generator)
     return case
+
+
+def conversion_vertices(case, scene, generator):
+    """Two vertices a channel whose color word changes when that channel of 128 or above converts 1/65536 low."""
+    state = EngineState.from_writes(model.scene_writes(scene))
+    for channel, name in enumerate(("Cr", "Cg", "Cb")):
+        found = 0
+        for _ in range(20000):
+            position, normal, color = model.random_vertex(generator)
+            color[channel] = generator.randrange(129, 255, 2)
+            word = model.make_word(position, normal, color)
+            low = fp24.round_pack(0, (color[channel] << 8) | color[channel], -16)
+            if model.light_vertex(state, word) != model.light_vertex(state, word, inputs={name: low}):
+                case.add_vertex(position, normal, color, f"{name[1]} channel {color[channel]} near an output "
+                                                         "rounding step")
+                found += 1
+                if found == 2:
+                    break
+        assert found == 2, f"no vertex shows the {name} conversion"
 
 
 def numeric():
@@ -325,7 +361,12 @@ def numeric():
     odd = model.random_light(generator, "directional")
     odd.specular = (0.0, 1.0e-40, float("inf"))
     odd.ambient = (float("nan"), 0.1, 0.0)
+    odd.diffuse = (odd.diffuse[0], odd.diffuse[1], FP32_LARGEST)
     first.lights[7] = odd
+    wide = designed_light("spot", generator, spot_exponent=128.0)
+    wide.cutoff = 90.0
+    wide.position = (ANCHOR[0], ANCHOR[1] - 0.5, ANCHOR[2])
+    first.lights[3] = wide
     first.scene_ambient = (0.1, 0.1, 0.1)
     first.specular_front = (0.7, 0.7, 0.7)
     first.specular_back = (0.4, 0.6, 0.8)
@@ -380,11 +421,40 @@ def numeric():
     for _ in range(8):
         position_values, normal_values, vertex_color = model.random_vertex(generator)
         case.add_vertex(position_values, normal_values, vertex_color, "random")
+
+    # the wide spot light raises its cosine to 128, so that EXP2 takes arguments below -126
+    state = EngineState.from_writes(model.scene_writes(first))
+    wide_light = state.physical_lights().index(3)
+    exponents = []
+    for word in case.vertices:
+        trace = {}
+        model.light_vertex(state, word, trace)
+        exponents.append(fp24.to_float(trace[f"L{wide_light}.e"]))
+    assert min(exponents) < -126.0, "no EXP2 argument below -126"
+
+    # two front table entries that clamp: value 0 with the steepest fall, 0xFFFF with the steepest rise
+    lookups = front_lookups(state, case.vertices)
+    low, high = sorted(index for index, frac in lookups if frac > 0)[:2]
+    first.table_entries[(model.SPEC_FRONT, low)] = 0x80000000
+    first.table_entries[(model.SPEC_FRONT, high)] = 0x7FFFFFFF
     return case
 
 
+def front_lookups(state, vertices):
+    """(index, fraction) of every front specular lookup that the vertices make."""
+    found = set()
+    for word in vertices:
+        trace = {}
+        model.light_vertex(state, word, trace)
+        for light in range(len(state.physical_lights())):
+            x = fp24.to_float(trace[f"L{light}.nh"])
+            fixed = 0 if x <= 0 else min(0xFFFF, int(x * 65536))
+            found.add((fixed >> 8, fixed & 0xFF))
+    return found
+
+
 def starvation():
-    """Eight point and directional lights (the point program) for the fixed-priority wait bound."""
+    """Eight lights for the fixed-priority wait bound: A runs the point program, B (with spot lights) the uniform."""
     generator = random.Random(606)
     case = Case("starvation")
     scene = model.random_scene(generator, 0)
@@ -393,14 +463,58 @@ def starvation():
                                                 max_exponent=32.0)
     scene.two_sided = True
     scene.spot = False
-    case.scenes.append(scene)
+    second = model.random_scene(generator, 0)
+    for slot in range(NUM_LIGHTS):
+        kind = "spot" if slot % 3 == 0 else generator.choice(["point", "directional", "spot"])
+        second.lights[slot] = model.random_light(generator, kind, max_exponent=32.0)
+    second.two_sided = True
+    second.spot = True
+    case.scenes = [scene, second]
     for _ in range(64):
         position, normal, color = model.random_vertex(generator)
         case.add_vertex(position, normal, color, "random")
     return case
 
 
-CASES = [workload_8l, swap, reset, numeric, starvation]
+def saturation():
+    """Two bright side lights, so that every channel of both faces reaches 1.0 for the side-facing normals."""
+    generator = random.Random(707)
+    case = Case("saturation")
+    scene = model.random_scene(generator, 0)
+    for slot, x in ((1, -1.0), (6, 1.0)):
+        light = model.random_light(generator, "directional")
+        light.position = unit((x, 0.0, 0.5))
+        light.ambient = (4.0, 4.0, 4.0)
+        light.diffuse = (40.0, 40.0, 40.0)
+        light.specular = (100.0, 100.0, 100.0)
+        scene.lights[slot] = light
+    scene.specular_front = (0.5, 0.6, 0.7)
+    scene.specular_back = (0.7, 0.6, 0.5)
+    scene.shininess_front, scene.shininess_back = 1.0, 1.0
+    scene.two_sided = True
+    one_sided = copy.deepcopy(scene)
+    one_sided.two_sided = False
+    case.scenes = [scene, one_sided]
+    state = EngineState.from_writes(model.scene_writes(scene))
+    for _ in range(10000):
+        if len(case.vertices) == 12:
+            break
+        position = model.fp32_round(tuple(generator.uniform(-2.0, 2.0) for _ in range(3)))
+        side = generator.choice((-1.0, 1.0))
+        normal = unit((side, generator.uniform(-0.3, 0.3), generator.uniform(-0.2, 0.2)))
+        color = [generator.randint(64, 255) for _ in range(3)] + [generator.randint(0, 255)]
+        word = model.make_word(position, normal, color)
+        channels = model.color_channels(model.light_vertex(state, word))
+        if all(channels[index] == 255 for index in range(16) if index % 4 != 3):
+            case.add_vertex(position, normal, color, "every channel of both faces at 1.0 or above")
+    assert len(case.vertices) == 12, "too few saturating vertices"
+    for _ in range(4):
+        position, normal, color = model.random_vertex(generator)
+        case.add_vertex(position, normal, color, "random")
+    return case
+
+
+CASES = [workload_8l, swap, reset, numeric, starvation, saturation]
 CASES += [lambda kind=kind, count=count: light_mix(kind, count)
           for kind in ("point", "directional", "spot") for count in (1, 2, 4)]
 CASES += [lambda: light_mix("spot", 2, spot=False)]

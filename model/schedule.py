@@ -3,6 +3,7 @@
 import argparse
 import itertools
 import os
+import random
 import sys
 from dataclasses import dataclass, field
 
@@ -22,6 +23,7 @@ FMA_LATENCY = 5
 SFU_LATENCY = 7
 LOAD_TIME = 0
 GRID = 4
+TAIL_ORDERS = 200
 
 SOURCE_PARAM = 8
 SOURCE_CONST = {"ZERO": 16, "ONE": 17, "TWO": 18}
@@ -441,15 +443,11 @@ def step_times(steps, start):
 
 
 class ModuloScheduler:
-    """Places every light by one template on a grid of steps GRID cycles apart.
+    """Places light k's ops at step k x interval + their template offsets, with the template's pipes.
 
-    Light k's op issues at step k x interval + its offset in the template, so the steps repeat with the light
-    interval and every light holds its values for the same number of steps. The template gives the pipe of each
-    unpinned FMA result too, which fixes the register pressure of each bank. All steps of the 8-light program are
-    GRID cycles apart (the first is 1 cycle after the vertex load), also the empty ones, because an even issue
-    pattern keeps four slots able to fill every issue cycle under fixed priority. A dependence then needs two
-    steps (8 cycles against latencies of 5 and 7). Tail operations follow on the same grid at the earliest step
-    with room.
+    Every step of the 8-light program is GRID cycles after the one before (the first 1 cycle after the vertex
+    load), the empty ones too. Under fixed priority, four slots issuing every 4 cycles then fill every issue
+    cycle, where an uneven pattern leaves the last slot of a round running alone. A dependence takes two steps.
     """
 
     def __init__(self, pipes, pipes_of, template):
@@ -513,24 +511,44 @@ class ModuloScheduler:
             assert self.fits(step, op), f"template conflict at {op.dst}"
             self.place(step, op)
             issued[op.dst] = (index, op)
-        for op in ops:
-            if op.light != TAIL:
-                continue
-            if op.dst in self.offsets:
-                index = (NUM_LIGHTS - 1) * self.interval + self.offsets[op.dst]
-                assert self.fits(step_at(index), op), f"template conflict at {op.dst}"
-            else:
-                index = max(issued[name][0] + self.gap(issued[name][1]) for name in op.reads() if name in issued)
-                while not self.fits(step_at(index), op):
+        # the tail on the same grid, in the order of several tried that ends first
+        tail = [op for op in ops if op.light == TAIL]
+        orders = [tail] + [random_order(tail, random.Random(seed)) for seed in range(TAIL_ORDERS)]
+        best = None
+        for order in orders:
+            trial = [Step(dist=step.dist, time=0, fma=list(step.fma), sfu=step.sfu, row=step.row) for step in steps]
+            placed = dict(issued)
+            for op in order:
+                index = max(placed[name][0] + self.gap(placed[name][1]) for name in op.reads() if name in placed)
+                while index < len(trial) and not self.fits(trial[index], op):
                     index += 1
-            self.place(steps[index], op)
-            issued[op.dst] = (index, op)
+                while len(trial) <= index:
+                    trial.append(Step(dist=GRID, time=0, fma=[None] * 6))
+                self.place(trial[index], op)
+                placed[op.dst] = (index, op)
+            if best is None or len(trial) < len(best[0]):
+                best = (trial, placed)
+        steps, issued = best
         for op in ops:
             index, _ = issued[op.dst]
             for name in op.reads():
                 if name in issued:
                     assert issued[name][0] + self.gap(issued[name][1]) <= index, f"{op.dst} too close to {name}"
         return steps
+
+
+def random_order(ops, generator):
+    """A random order of `ops` in which every op comes after the ops it reads."""
+    names = {op.dst for op in ops}
+    order = []
+    left = list(ops)
+    while left:
+        done = {op.dst for op in order}
+        ready = [op for op in left if all(name not in names or name in done for name in op.reads())]
+        chosen = generator.choice(ready)
+        order.append(chosen)
+        left.remove(chosen)
+    return order
 
 
 def local_name(name):
@@ -783,6 +801,10 @@ def read_generated(rtl):
             for family, inner in re.findall(r"\n          (\d): begin\n(.*?)\n          end", block, re.S):
                 for key, value in re.findall(rf"(\d+): {function} = (\S+);", inner):
                     tables[int(pipes)][function][(int(family), int(key))] = number(value)
+    for pipes, block in re.findall(r"\n      (\d): begin\n(.*?)\n      end", function_body("port_readers"), re.S):
+        tables[int(pipes)]["port_readers"] = {
+            (int(key[0], 16), int(key[1], 16), int(key[2], 16)): int(mask, 16)
+            for key, mask in re.findall(r"'h([0-9a-f]{3}): port_readers = 256'h([0-9a-f]+);", block)}
     for pipes, length in re.findall(r"(\d): prog_len = (\d+);", text):
         tables[int(pipes)]["prog_len"] = int(length)
     with open(os.path.join(rtl, "vle_sched_rom.sv")) as handle:
@@ -805,7 +827,7 @@ def family_table(table, family):
     return view
 
 
-def write_package(programs, path):
+def write_package(roms, path):
     lines = []
     lines.append("// generated by model/schedule.py")
     lines.append("")
@@ -861,7 +883,7 @@ def write_package(programs, path):
         lines.append("    case (pipes)")
         for pipes in PIPE_COUNTS:
             lines.append(f"      {pipes}: begin")
-            entries = body(programs[pipes])
+            entries = body(roms[pipes])
             lines.append(f"        case ({entries[0]})")
             for key, value in entries[1]:
                 lines.append(f"          {key}: {name} = {value};")
@@ -883,22 +905,41 @@ def write_package(programs, path):
                                  for index, (bank, place) in enumerate(rom.out_regs)]), "'0")
 
     # main program of each family
-    family_case(lines, programs, "main_start", "", lambda rom, family: [(None, f"8'd{rom.main_start[family]}")])
+    family_case(lines, roms, "main_start", "", lambda rom, family: [(None, f"8'd{rom.main_start[family]}")])
 
     # break after the last step of light n-1
-    family_case(lines, programs, "brk_pc", ", input int n",
+    family_case(lines, roms, "brk_pc", ", input int n",
                 lambda rom, family: [(lights, f"8'd{rom.brk[(family, lights)]}") for lights in range(1, NUM_LIGHTS)]
                 + [(NUM_LIGHTS, "8'd255")], default="8'd255")
 
-    family_case(lines, programs, "tail_start", ", input int n",
+    family_case(lines, roms, "tail_start", ", input int n",
                 lambda rom, family: [(lights, f"8'd{rom.tail_start[(family, lights)]}")
                                      for lights in range(NUM_LIGHTS)])
+
+    # pcs whose step reads register {bank, index} on a port, so that the register file can select from a pc
+    # decoded a cycle early instead of from the port address out of the ROM
+    lines.append("  function automatic logic [255:0] port_readers(input int pipes, input int port, input int bank,")
+    lines.append("                                                input int index);")
+    lines.append("    port_readers = '0;")
+    lines.append("    case (pipes)")
+    for pipes in PIPE_COUNTS:
+        lines.append(f"      {pipes}: begin")
+        lines.append("        case (port * 256 + bank * 16 + index)")
+        for (port, bank, index), mask in sorted(port_masks(roms[pipes]).items()):
+            lines.append(f"          'h{port:x}{bank:x}{index:x}: port_readers = 256'h{mask:064x};")
+        lines.append("          default: ;")
+        lines.append("        endcase")
+        lines.append("      end")
+    lines.append("      default: ;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    lines.append("")
 
     lines.append("  function automatic int prog_len(input int pipes);")
     lines.append("    prog_len = 0;")
     lines.append("    case (pipes)")
     for pipes in PIPE_COUNTS:
-        lines.append(f"      {pipes}: prog_len = {len(programs[pipes].words)};")
+        lines.append(f"      {pipes}: prog_len = {len(roms[pipes].words)};")
     lines.append("      default: ;")
     lines.append("    endcase")
     lines.append("  endfunction")
@@ -908,7 +949,18 @@ def write_package(programs, path):
         handle.write("\n".join(lines) + "\n")
 
 
-def family_case(lines, programs, name, extra, body, default="'0"):
+def port_masks(rom):
+    """{(port, bank, index): mask of the pcs whose step reads that register on that port}."""
+    masks = {}
+    for pc, word in enumerate(rom.words):
+        for port, place in enumerate(decode_step(word)["ports"]):
+            if place is not None:
+                key = (port, place[0], place[1])
+                masks[key] = masks.get(key, 0) | (1 << pc)
+    return masks
+
+
+def family_case(lines, roms, name, extra, body, default="'0"):
     """A function of the pipe count, the family and, with `extra`, the light count n."""
     lines.append(f"  function automatic logic [7:0] {name}(input int pipes, input int family{extra});")
     lines.append(f"    {name} = {default};")
@@ -917,7 +969,7 @@ def family_case(lines, programs, name, extra, body, default="'0"):
         lines.append(f"      {pipes}: begin")
         lines.append("        case (family)")
         for family in oplist.FAMILIES:
-            entries = body(programs[pipes], family)
+            entries = body(roms[pipes], family)
             if entries[0][0] is None:
                 lines.append(f"          {family}: {name} = {entries[0][1]};")
                 continue
@@ -937,7 +989,7 @@ def family_case(lines, programs, name, extra, body, default="'0"):
     lines.append("")
 
 
-def write_rom(programs, path):
+def write_rom(roms, path):
     lines = []
     lines.append("// generated by model/schedule.py")
     lines.append("")
@@ -951,7 +1003,7 @@ def write_rom(programs, path):
     lines.append("  generate")
     lines.append("    case (NUM_PIPES)")
     for pipes in PIPE_COUNTS:
-        rom = programs[pipes]
+        rom = roms[pipes]
         lines.append(f"      {pipes}: begin : g_pipes_{pipes}")
         lines.append("        always_comb begin")
         lines.append("          case (pc)")
@@ -1014,16 +1066,14 @@ def summary(program):
             f"{program.bank_sizes}, total {sum(program.bank_sizes)}")
 
 
-# Light release spacing in cycles and step fill patience, per pipe count and family. Wide spacing keeps about one
-# and a half lights in flight, which sets the register count; the 8-light step count is then a few steps above
-# its minimum.
-# Per pipe count: the point family runs a template of the modulo scheduler, and the uniform family the list
-# scheduler with its light release spacing in cycles and step fill patience, chosen as the fewest steps that fit
-# the point family's register banks.
-SETTINGS = {3: ({"stagger": 50, "patience": 0}, {"stagger": 40, "patience": 1}),
+# Settings by pipe count, as (uniform, point). At 4 pipes the point family runs a template of the modulo scheduler
+# (its cycles per vertex matter); elsewhere both families run the list scheduler with its light release spacing
+# in cycles and step fill patience. The point settings are the leanest in registers, and the uniform ones the
+# fewest steps that fit the point family's register banks.
+SETTINGS = {3: ({"stagger": 50, "patience": 1}, {"stagger": 40, "patience": 0}),
             4: ({"stagger": 45, "patience": 2}, {"template": True}),
-            5: ({"stagger": 40, "patience": 0}, {"stagger": 40, "patience": 0}),
-            6: ({"stagger": 50, "patience": 0}, {"stagger": 50, "patience": 0})}
+            5: ({"stagger": 75, "patience": 0}, {"stagger": 50, "patience": 1}),
+            6: ({"stagger": 70, "patience": 0}, {"stagger": 40, "patience": 0})}
 
 
 def build_rom(pipes):

@@ -2,7 +2,6 @@
 
 import argparse
 import os
-import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -46,8 +45,6 @@ class Sequencer:
         self.free_at = [0] * SLOTS
         self.retired = []
         self.worst_wait = 0
-        self.worst_wait_slot = 0
-        self.issues = 0
         self.latency = []
         self.loaded_at = {}
 
@@ -62,8 +59,7 @@ class Sequencer:
     def select(self, ready):
         if self.policy == "fixed":
             return ready[0] if ready else None
-        # oldest: the fixed-priority chain starting at the retire pointer, not in the plan, shown for comparison
-        first = self.retire if self.policy == "oldest" else self.last_issued + 1
+        first = self.last_issued + 1
         for offset in range(SLOTS):
             index = (first + offset) % SLOTS
             if index in ready:
@@ -83,10 +79,8 @@ class Sequencer:
             wait = cycle - slot.ready_since
             if wait > self.worst_wait:
                 self.worst_wait = wait
-                self.worst_wait_slot = chosen
             slot.ready_since = None
             self.last_issued = chosen
-            self.issues += 1
             step = self.steps[slot.pc]
             slot.last_issue = cycle
             if 0 < slot.lights < 8 and slot.pc == self.brk[slot.lights]:
@@ -136,12 +130,6 @@ def run(table, family, policy, lights_of, vertices=1000, warmup=200):
 
 def uniform(lights):
     return lambda vertex: lights
-
-
-def mixed(seed):
-    generator = random.Random(seed)
-    table = [generator.randint(0, 8) for _ in range(100000)]
-    return lambda vertex: table[vertex]
 
 
 def schedule_of_lights(table, family, lights):

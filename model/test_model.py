@@ -322,6 +322,15 @@ def test_corruptions_are_caught():
     assert errors, "the ROM check missed corrupt_rom"
     print(f"corrupt_rom: {errors[0]}")
 
+    # one pc moved from one port mask to its neighbour
+    table = copy.deepcopy(schedule.read_generated(os.path.join(REPO, "rtl"))[4])
+    key = min(table["port_readers"])
+    mask = table["port_readers"][key]
+    table["port_readers"][key] = mask ^ (mask & -mask) ^ ((mask & -mask) << 1)
+    errors = check_port_readers(table)
+    assert errors, "the port mask check missed a moved pc"
+    print(f"moved port mask bit: {errors[0]}")
+
 
 def test_generated_files_current():
     with tempfile.TemporaryDirectory() as folder:
@@ -332,11 +341,28 @@ def test_generated_files_current():
                 f"rtl/{name} differs from the generator's output"
 
 
+def check_port_readers(table):
+    """The package's port_readers masks name exactly the steps of the decoded ROM that read each register."""
+    errors = []
+    masks = {}
+    for pc, step in enumerate(table["steps"]):
+        for port, place in enumerate(step["ports"]):
+            if place is not None:
+                key = (port, place[0], place[1])
+                masks[key] = masks.get(key, 0) | (1 << pc)
+    for key in sorted(set(masks) | set(table["port_readers"])):
+        if masks.get(key, 0) != table["port_readers"].get(key, 0):
+            errors.append(f"port {key[0]}, register {key[1]}.{key[2]}: mask differs from the ROM")
+    return errors
+
+
 def test_rom_decodes_to_program():
     tables = schedule.read_generated(os.path.join(REPO, "rtl"))
     for pipes, rom in roms().items():
         table = tables[pipes]
         assert table["prog_len"] == len(rom.words) == len(table["steps"])
+        errors = check_port_readers(table)
+        assert not errors, f"{pipes} pipes: {errors[:3]}"
         for bank, size in enumerate(rom.bank_sizes):
             assert table["bank_size"][bank] == size
         for index, place in enumerate(rom.out_regs):

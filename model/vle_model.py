@@ -66,6 +66,7 @@ class Scene:
     shininess_back: float = 0.0
     two_sided: bool = False
     spot: bool = False
+    table_entries: dict = field(default_factory=dict)
 
     def mask(self):
         return sum(1 << index for index, light in enumerate(self.lights) if light is not None)
@@ -132,6 +133,7 @@ def scene_writes(scene):
                 writes.append((param_address(light_index, row, word), float_bits(value)))
     for base, shininess in ((SPEC_FRONT, scene.shininess_front), (SPEC_BACK, scene.shininess_back)):
         for index, entry in enumerate(spec_table(shininess)):
+            entry = scene.table_entries.get((base, index), entry)
             writes.append((base | (index << 2), entry))
     writes.append((LIGHT_ENABLE, scene.mask()))
     writes.append((LIGHT_MODEL, (2 if scene.spot else 0) | (1 if scene.two_sided else 0)))
@@ -253,9 +255,13 @@ def execute(op, values, state, physical, saturations):
     return result
 
 
-def light_vertex(state, word, trace=None):
-    """Color word of one vertex under one version's state; `trace` collects every value when given."""
+def light_vertex(state, word, trace=None, inputs=None):
+    """Color word of one vertex under one version's state; `trace` collects every value when given.
+
+    `inputs` replaces converted vertex values (the case search uses it to mimic a faulty input conversion).
+    """
     values, alpha = vertex_inputs(word)
+    values.update(inputs or {})
     physical = state.physical_lights()
     saturations = []
     for program_light, light in enumerate(physical):

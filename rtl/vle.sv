@@ -197,6 +197,8 @@ module vle #(
     logic                        param_read;
     logic [6:0]                  param_read_address;
     logic [7:0]                  rd_grant;
+    logic [15:0]                 rd_pc_high;
+    logic [15:0]                 rd_pc_low;
     logic [2:0]                  rd_slot;
     logic                        rd_version;
     vle_sched_pkg::step_t        rd_step;
@@ -222,6 +224,8 @@ module vle #(
         .param_read       (param_read),
         .param_address    (param_read_address),
         .rd_grant         (rd_grant),
+        .rd_pc_high       (rd_pc_high),
+        .rd_pc_low        (rd_pc_low),
         .rd_slot          (rd_slot),
         .rd_version       (rd_version),
         .rd_step          (rd_step),
@@ -371,6 +375,8 @@ module vle #(
         .fma_wb_data      (fma_wb_data),
         .fma_res_data     (fma_res_data),
         .rd_grant         (rd_grant),
+        .rd_pc_high       (rd_pc_high),
+        .rd_pc_low        (rd_pc_low),
         .rd_slot          (rd_slot),
         .rd_version       (rd_version),
         .rd_step          (rd_step),

@@ -37,6 +37,8 @@ module vle_orf #(
 
     // read stage
     input  logic [7:0]                        rd_grant,
+    input  logic [15:0]                       rd_pc_high,
+    input  logic [15:0]                       rd_pc_low,
     input  logic [2:0]                        rd_slot,
     input  logic                              rd_version,
     // the step control, valid bits and tags are decoded in the sequencer
@@ -207,21 +209,41 @@ module vle_orf #(
     // that ends RD. On a match the port takes that source's result register in OP.
     logic [7:0][NUM_SOURCES-1:0] port_bypass;
 
+    // The pc comes from IS as two one-hot halves, so a register select is an AND and an OR of constant terms.
+    logic [255:0] pc_decoded;
+
+    always_comb begin
+        for (int pc = 0; pc < 256; pc++) begin
+            pc_decoded[pc] = rd_pc_high[pc / 16] & rd_pc_low[pc % 16];
+        end
+    end
+
     for (genvar port = 0; port < 8; port++) begin : g_port
         vle_sched_pkg::port_t     address;
         logic [23:0]              value;
         logic [NUM_SOURCES-1:0]   bypass;
+        logic [NUM_BANKS*16-1:0]  selected;
 
         assign address = rd_step.ports[port];
+
+        // registers this port reads at the decoded pc
+        for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+            for (genvar index = 0; index < 16; index++) begin : g_register
+                if (index < bank_size(NUM_PIPES, bank)) begin : g_present
+                    localparam logic [255:0] READERS = port_readers(NUM_PIPES, port, bank, index);
+
+                    assign selected[bank * 16 + index] = |(READERS & pc_decoded);
+                end else begin : g_absent
+                    assign selected[bank * 16 + index] = 1'b0;
+                end
+            end
+        end
 
         always_comb begin
             value = '0;
             for (int bank = 0; bank < NUM_BANKS; bank++) begin
                 for (int index = 0; index < 16; index++) begin
-                    if (index < bank_size(NUM_PIPES, bank) && address.bank == 3'(bank)
-                        && address.index == 4'(index)) begin
-                        value = value | slot_view[bank][index];
-                    end
+                    value = value | ({24{selected[bank * 16 + index]}} & slot_view[bank][index]);
                 end
             end
         end

@@ -28,6 +28,8 @@ module vle_seq #(
 
     // read stage
     output logic [7:0]                   rd_grant,
+    output logic [15:0]                  rd_pc_high,
+    output logic [15:0]                  rd_pc_low,
     output logic [2:0]                   rd_slot,
     output logic                         rd_version,
     output vle_sched_pkg::step_t         rd_step,
@@ -213,6 +215,8 @@ module vle_seq #(
         fetch_count <= grant_count;
         fetch_family <= grant_family;
         read_pc <= grant_pc;
+        rd_pc_high <= 16'd1 << grant_pc[7:4];
+        rd_pc_low <= 16'd1 << grant_pc[3:0];
     end
 
     // step word of the issued step
