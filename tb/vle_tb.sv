@@ -98,14 +98,15 @@ module vle_tb;
     // single-slave bus
     assign ahb_hready = ahb_hreadyout;
 
-    // protocol checks
+    // protocol checks; the link rules hold outside the core reset and its entry and tail
+    logic core_link_running;
     int vertex_link_errors;
     int color_link_errors;
     int bus_rule_errors;
 
     vle_tb_link_check #(.WIDTH(224), .NAME("vertex link")) u_vertex_link_check (
         .clk    (core_clk),
-        .rst_n  (core_rst_n),
+        .rst_n  (core_link_running),
         .valid  (vtx_in_valid),
         .ready  (vtx_in_ready),
         .data   (vtx_in_data),
@@ -114,7 +115,7 @@ module vle_tb;
 
     vle_tb_link_check #(.WIDTH(128), .NAME("color link")) u_color_link_check (
         .clk    (core_clk),
-        .rst_n  (core_rst_n),
+        .rst_n  (core_link_running),
         .valid  (col_out_valid),
         .ready  (col_out_ready),
         .data   (col_out_data),
@@ -540,6 +541,7 @@ module vle_tb;
     longint output_cycle_of [65536];
     longint worst_latency;
     int     worst_latency_index;
+    longint worst_latency_of [STATE_MAX];
 
     initial begin
         model_version = 0;
@@ -557,6 +559,9 @@ module vle_tb;
         vertices_checked = 0;
         worst_latency = 0;
         worst_latency_index = -1;
+        foreach (worst_latency_of[i]) begin
+            worst_latency_of[i] = 0;
+        end
     end
 
     function automatic int segment_of(input int index);
@@ -620,6 +625,51 @@ module vle_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Link ports around a core reset
+    // ------------------------------------------------------------------
+
+    // Core edges since the reset pin last fell and last rose, counted before the current edge. The core domain is
+    // reset from the third edge after the pin falls through the fourth edge after it rises, so transfers at the
+    // first three edges after a fall are discarded, and from the fourth edge after the fall until four edges after
+    // the rise neither link may move.
+    int core_fall_edges;
+    int core_rise_edges;
+
+    // The pin is low from time zero without a falling edge, so the synchronizer is cleared by the first clock
+    // edge instead, and the reset reaches the ports two edges later than after a fall.
+    initial begin
+        core_fall_edges = -2;
+        core_rise_edges = 1000;
+    end
+
+    always @(negedge core_rst_n) begin
+        core_fall_edges = 0;
+    end
+
+    always @(posedge core_rst_n) begin
+        core_rise_edges = 0;
+    end
+
+    function automatic bit core_link_ignored();
+        return !core_rst_n || core_fall_edges < 3;
+    endfunction
+
+    assign core_link_running = core_rst_n && core_fall_edges >= 3 && core_rise_edges >= 4;
+
+    always @(posedge core_clk) begin
+        if (core_fall_edges < 1000) begin
+            core_fall_edges <= core_fall_edges + 1;
+        end
+        if (core_rise_edges < 1000) begin
+            core_rise_edges <= core_rise_edges + 1;
+        end
+        if (core_fall_edges >= 3 && (!core_rst_n || core_rise_edges < 4) && (vtx_in_ready || col_out_valid)) begin
+            fail($sformatf("link active in core reset (edge %0d after the pin fell, %s): ready %b valid %b",
+                           core_fall_edges + 1, core_rst_n ? "high again" : "low", vtx_in_ready, col_out_valid));
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Vertex link driver
     // ------------------------------------------------------------------
 
@@ -630,7 +680,7 @@ module vle_tb;
     end
 
     always @(posedge core_clk) begin
-        if (!core_rst_n) begin
+        if (core_link_ignored()) begin
             vtx_in_valid <= 1'b0;
         end else begin
             if (vtx_in_valid && vtx_in_ready) begin
@@ -661,7 +711,7 @@ module vle_tb;
     endfunction
 
     always @(posedge core_clk) begin
-        if (!core_rst_n) begin
+        if (core_link_ignored()) begin
             col_out_ready <= 1'b0;
         end else begin
             if (col_out_valid && col_out_ready) begin
@@ -679,6 +729,9 @@ module vle_tb;
                         worst_latency = latency;
                         worst_latency_index = item.index;
                     end
+                    if (latency > worst_latency_of[item.state]) begin
+                        worst_latency_of[item.state] = latency;
+                    end
                     if (col_out_data !== item.word) begin
                         fail($sformatf("color mismatch: vertex %0d (case vertex %0d, state %s)", item.index,
                                        item.vertex, state_label(item.state)));
@@ -691,38 +744,6 @@ module vle_tb;
                 stall_cycles <= stall_cycles + 1;
             end
             col_out_ready <= ($urandom_range(99) >= stall_percent);
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Link ports around a core reset
-    // ------------------------------------------------------------------
-
-    int core_reset_edges;
-    int core_run_edges;
-
-    initial begin
-        core_reset_edges = 0;
-        core_run_edges = 1000;
-    end
-
-    // The synchronized reset reaches the port flops a few edges after the pin falls; from the fifth edge on, and
-    // until four edges after the pin rises, neither link may move.
-    always @(posedge core_clk) begin
-        if (!core_rst_n) begin
-            core_reset_edges <= core_reset_edges + 1;
-            core_run_edges <= 0;
-            if (core_reset_edges >= 4 && (vtx_in_ready || col_out_valid)) begin
-                fail($sformatf("link active in core reset: vtx_in_ready %b col_out_valid %b", vtx_in_ready,
-                               col_out_valid));
-            end
-        end else begin
-            core_reset_edges <= 0;
-            core_run_edges <= core_run_edges + 1;
-            if (core_run_edges < 4 && (vtx_in_ready || col_out_valid)) begin
-                fail($sformatf("link active at edge %0d after the core reset pin rose: ready %b valid %b",
-                               core_run_edges + 1, vtx_in_ready, col_out_valid));
-            end
         end
     end
 
@@ -1354,14 +1375,18 @@ module vle_tb;
                 $display("FIGURE workload_from_ns %0d", output_cycle_of[first] * (core_high_ps + core_low_ps) / 1000);
                 $display("FIGURE workload_to_ns %0d", output_cycle_of[last] * (core_high_ps + core_low_ps) / 1000);
             end
+
+            // eight more, one at a time, after the window, so every step issues at its least distance
+            inflight_limit = 1;
+            release_limit = release_limit + 8;
             run_end();
         endtask
 
         static task automatic run_lightmix();
-            string names [10];
+            string names [11];
             names = '{"lightmix_point_1", "lightmix_point_2", "lightmix_point_4", "lightmix_spot_as_point_2",
                       "lightmix_directional_1", "lightmix_directional_2", "lightmix_directional_4",
-                      "lightmix_spot_1", "lightmix_spot_2", "lightmix_spot_4"};
+                      "lightmix_spot_1", "lightmix_spot_2", "lightmix_spot_4", "saturation"};
             gap_percent = 10;
             stall_percent = 10;
             foreach (names[i]) begin
@@ -1369,12 +1394,19 @@ module vle_tb;
                 load_case(names[i], number);
             end
             start_up();
+
+            // Three vertices more than the case wraps round, so the vertices meet other slots from draw to draw.
+            // Two draws send their vertices one at a time, so every step issues at its least distance.
             foreach (names[i]) begin
                 int number;
+                int length;
                 load_case(names[i], number);
-                draw(2 * number, case_vertex_count[number], 0);
+                length = case_vertex_count[number] + 3;
+                inflight_limit = (names[i] == "lightmix_spot_4") ? 1 : UNLIMITED;
+                draw(2 * number, length, 0);
                 if (state_present[2 * number + 1]) begin
-                    draw(2 * number + 1, case_vertex_count[number], 0);
+                    inflight_limit = (names[i] == "lightmix_point_2") ? 1 : UNLIMITED;
+                    draw(2 * number + 1, length, 0);
                 end
             end
             run_end();
@@ -1592,6 +1624,22 @@ module vle_tb;
             repeat (300) @(posedge core_clk);
             draw(a, -1, 8);
             repeat (300) @(posedge core_clk);
+
+            // a reset pulse of one or two cycles: the core holds its reset indication until the fabric has seen it
+            core_reset_assert();
+            segment_start.push_back(0);
+            segment_case.push_back(number);
+            draw_open = 1'b1;
+            release_limit = UNLIMITED;
+            core_reset_release();
+            wait_writable();
+            status_read(status);
+            if ((status & (STATUS_VERSION | STATUS_ARMED | STATUS_LOST)) != 0) begin
+                fail($sformatf("STATUS 0x%08h after a short core reset: expected version 0, nothing armed", status));
+            end
+            repeat (200) @(posedge core_clk);
+            draw(a, -1, 8);
+            repeat (200) @(posedge core_clk);
             run_end();
         endtask
 
@@ -1844,16 +1892,19 @@ module vle_tb;
             inflight_limit = 8;
             start_up();
 
-            // the same eight lights in both versions in turn
-            draw(2 * number, -1, 0);
-            repeat (2500) @(posedge core_clk);
+            // Eight lights in both versions in turn: B runs the uniform program, A the point one. The first
+            // vertices, which load all slots at once, wait longest.
+            draw(2 * number + 1, -1, 0);
+            repeat (3000) @(posedge core_clk);
             draw(2 * number, -1, 4);
             repeat (2000) @(posedge core_clk);
-            draw(2 * number, -1, 4);
+            draw(2 * number + 1, -1, 4);
             repeat (2000) @(posedge core_clk);
             run_end();
             $display("starvation: worst latency %0d core cycles (stalls taken out) at vertex %0d, bound %0d",
                      worst_latency, worst_latency_index, bound);
+            $display("starvation: worst latency %0d under A, %0d under B", worst_latency_of[2 * number],
+                     worst_latency_of[2 * number + 1]);
             if (bound <= 0) begin
                 fail("starvation: no latency bound given");
             end else if (worst_latency > bound) begin

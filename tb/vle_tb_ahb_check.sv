@@ -14,11 +14,12 @@ module vle_tb_ahb_check (
     int     reset_edges;
     longint edges;
 
+    // At power-up the reset pin has no falling edge, so the slave's reset comes two edges later than after a fall.
     initial begin
         errors = 0;
         data_phase = 1'b0;
         error_first = 1'b0;
-        reset_edges = 0;
+        reset_edges = -2;
         edges = 0;
     end
 
@@ -34,7 +35,7 @@ module vle_tb_ahb_check (
             data_phase <= 1'b0;
             error_first <= 1'b0;
 
-            // the synchronous reset reaches the slave two edges after the pin falls
+            // the slave is reset from the third edge after the pin falls
             if (reset_edges >= 3 && (!hreadyout || hresp)) begin
                 report("response other than OKAY without wait states during reset");
             end
