@@ -1,0 +1,15 @@
+# vle
+
+include flow/flow.mk
+
+.PHONY: test model_tables
+
+# Everything CI runs, in order; tests/run_checks.sh prints one verdict a check and the totals
+test:
+	tests/run_checks.sh
+
+# Generated RTL and cases, rebuilt from their generators
+model_tables:
+	python3 model/sfu_tables.py
+	python3 model/schedule.py
+	python3 model/gen_cases.py

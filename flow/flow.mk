@@ -1,0 +1,70 @@
+# Flow targets of vle, included by the top Makefile. Outputs go to $(FLOW_OUT), logs and stage times to
+# $(FLOW_OUT)/logs, reports to $(FLOW_OUT)/reports.
+
+NUM_PIPES ?= 4
+FLOW_OUT ?= build/flow
+RTL_FILES ?= $(filter-out rtl/vle_clock_gate.sv,$(wildcard rtl/*.sv))
+OPENROAD ?= openroad -no_init -no_splash -exit
+YOSYS ?= yosys
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl constraints/vle_func.sdc
+
+export FLOW_OUT NUM_PIPES RTL_FILES
+
+# A stage runs with its log in logs/STAGE.log and its wall time in logs/STAGE.seconds
+define run_stage
+	@mkdir -p $(FLOW_OUT)/logs
+	@echo "stage $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(FLOW_OUT)/logs/$(1).log 2>&1; then \
+		echo $$(( $$(date +%s) - start )) > $(FLOW_OUT)/logs/$(1).seconds; \
+	else \
+		grep -E "ERROR|Error|error:" $(FLOW_OUT)/logs/$(1).log | tail -20; \
+		echo "stage $(1) failed, see $(FLOW_OUT)/logs/$(1).log"; \
+		exit 1; \
+	fi
+endef
+
+.PHONY: synth floorplan gplace place report check_floorplan check_floorplan_bad_input
+
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_2_scan.odb
+gplace: $(FLOW_OUT)/3_1_gplace.odb
+place: $(FLOW_OUT)/3_place.odb $(FLOW_OUT)/reports/place_summary.txt
+
+$(FLOW_OUT)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/vle_clock_gate.v flow/abc.script flow/cell_report.tcl
+	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pins.cfg
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_OUT)/2_2_scan.odb: $(FLOW_OUT)/2_1_floorplan.odb flow/scan.tcl
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(FLOW_OUT)/3_1_gplace.odb: $(FLOW_OUT)/2_2_scan.odb flow/gplace.tcl
+	$(call run_stage,gplace,$(OPENROAD) flow/gplace.tcl)
+
+$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_gplace.odb flow/place.tcl
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+
+# The layout picture needs Qt without a display
+$(FLOW_OUT)/reports/place_summary.txt: $(FLOW_OUT)/3_place.odb flow/report.tcl flow/cell_report.tcl constraints/vle_shift.sdc
+	$(call run_stage,report,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl)
+
+report: $(FLOW_OUT)/reports/place_summary.txt
+
+# Floorplan and scan targets, on the floorplan and on a later database. Chains are judged only once they are
+# stitched (CHECK_CHAINS=1); before that the check says plainly that it left them out.
+CHECK_ODB ?= $(FLOW_OUT)/3_place.odb
+CHECK_CHAINS ?= 0
+check_floorplan: $(FLOW_OUT)/2_2_scan.odb $(CHECK_ODB)
+	CHECK_STAGE=floorplan CHECK_DB=$(FLOW_OUT)/2_2_scan.odb CHECK_CHAINS=$(CHECK_CHAINS) $(OPENROAD) flow/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DB=$(CHECK_ODB) CHECK_CHAINS=$(CHECK_CHAINS) $(OPENROAD) flow/check_floorplan.tcl
+
+# The floorplan check must fail on a floorplan with one color link pin moved to the west edge
+check_floorplan_bad_input: $(FLOW_OUT)/2_2_scan.odb
+	@mkdir -p $(FLOW_OUT)/logs
+	GOOD_DB=$(FLOW_OUT)/2_2_scan.odb BAD_DB=$(FLOW_OUT)/bad_pin.odb $(OPENROAD) tests/floorplan/move_pin.tcl
+	if CHECK_STAGE=floorplan CHECK_DB=$(FLOW_OUT)/bad_pin.odb CHECK_CHAINS=0 $(OPENROAD) flow/check_floorplan.tcl \
+		> $(FLOW_OUT)/logs/bad_input.log 2>&1; then echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep "FAIL pins:.*col_out_valid is not on the north edge" $(FLOW_OUT)/logs/bad_input.log

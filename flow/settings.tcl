@@ -1,0 +1,104 @@
+# Flow settings shared by the Yosys and OpenROAD scripts
+
+set design vle
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+
+# Threshold voltages, the first gives the flops, clock gates and ties
+set vt_flavors {L R SL}
+set vt_names {LVT RVT SLVT}
+set primary_vt L
+
+# Liberty by corner: SS for setup, FF for hold
+set liberty(ss) {}
+set liberty(ff) {}
+set logic_liberty_ss {}
+foreach flavor $vt_names {
+    foreach corner {SS FF} {
+        set files [list \
+            $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz]
+        lappend liberty([string tolower $corner]) {*}$files \
+            $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+        if {$corner eq "SS"} {
+            lappend logic_liberty_ss {*}$files
+        }
+    }
+}
+set flop_liberty_ss $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# Macros: typical view only, read for both corners
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32}
+set macro_liberty {}
+set macro_lef {}
+foreach master $macro_masters {
+    lappend macro_liberty $lib_dir/$master.lib
+    lappend macro_lef $lef_dir/$master.lef
+}
+
+# Physical views
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lef [list \
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set site asap7sc7p5t
+
+# Cells kept out of synthesis. The small xp and x1p cells crowd the pins (kit setting). Flops without a scan
+# twin stay out so that every flop can become an SDFH, and scan flops and clock gates come only by name.
+set dont_use_synthesis {
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+    SDF*
+    ICG*
+    DFFHQx4_*
+    DFFLQ*
+    DHL*
+    DLL*
+}
+
+# Cells kept out of repair: plain flops and latches
+set dont_use_repair {
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+    DFF*
+    DHL*
+    DLL*
+}
+
+# Named cells
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set tie_high_cell TIEHIx1_ASAP7_75t_$primary_vt
+set tie_low_cell TIELOx1_ASAP7_75t_$primary_vt
+set buffer_cell BUFx2_ASAP7_75t_$primary_vt
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Scan twins: plain flop master to scan flop master, same drive and flavor
+set scan_twin_pattern {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$}
+set scan_twin_format {SDFHx%s_ASAP7_75t_%s}
+
+# Routing: M1 carries cell pins and rails only
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Timing
+set core_period_ps 1111
+set thread_count 8
+
+# Planning
+set target_utilization 0.46
+set aspect_ratio 0.5
+set placed_utilization_bound 0.60
+set placement_density 0.60
+set slvt_share_bound 0.25
+
+# Flops that stay plain and off the chains: synchronizer first stages and the reset synchronizers
+set scan_keep_patterns {
+    *first_stage*
+    u_core_reset_sync.*
+    u_fabric_reset_sync.*
+}
