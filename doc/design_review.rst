@@ -126,9 +126,11 @@ named by their ``+test=`` argument, as in the testbench. The second review's fin
      - At one step in three cycles, fixed priority left the oldest slots running alone at the end of each round,
        for about 111 cycles a vertex.
      - serious
-     - The schedule interleaves lights so that two ready slots fill the issue, and 99 cycles under fixed priority
-       is the sequencer model's pass limit.
-     - sequencer model, bench ``workload``
+     - Point and directional draws run a program without the spot operations in which every step comes exactly
+       four cycles after the last, so ready slots interleave without gaps and fixed priority loses about one cycle a
+       vertex (94.1 in the sequencer model). 99 cycles under fixed priority is the model's pass limit. Draws with
+       spot lights run the longer uniform program and stay above 99 cycles.
+     - sequencer model, bench ``workload`` (``FIGURE vertex_cycles_8l 95``)
    * - R18
      - A core reset shorter than the fabric's synchronizer could end before the fabric withdrew its command, so the
        restarted core executed a stale SWAP.

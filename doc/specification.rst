@@ -4,7 +4,7 @@ Wickenburg-VLE specification
 The vertex lighting engine ``vle`` computes OpenGL SC fixed-function lighting for a display GPU. It takes
 eye-space vertices from the transform stage, lights each one with up to eight point, directional or spot lights,
 and hands front and back primary and secondary colors to primitive assembly in the order the vertices came. It is
-one flat block in ASAP7, with about 50,000 placed cells and 14 SRAM macros, running at 900 MHz on ``core_clk``.
+one flat block in ASAP7, with about 73,000 placed cells and 14 SRAM macros, running at 900 MHz on ``core_clk``.
 The host loads light and material state over an AHB-Lite slave on ``hclk`` at 400 MHz, asynchronous to the core.
 
 Inside, every value is a 24-bit float. Eight vertex slots step through a fixed schedule of operations, and an
@@ -384,8 +384,8 @@ parameter rows, so at four pipes its multiply-adds bind. The goal is 99 cycles p
 two-sided, measured by the top-level testbench's sustained workload, which runs the point program.
 
 The sequencer model runs the generated program on a sustained stream in which every vertex has the same number of
-lights, with three cycles from a slot's retirement to the next vertex's bank 0 write. With the uniform program at
-four pipes and 39 registers a slot, it gives the following cycles per vertex.
+lights, with three cycles from a slot's retirement to the next vertex's bank 0 write. The first uniform schedule
+at four pipes, with 39 registers a slot, gave the following cycles per vertex (run sched-1).
 
 ======  =====  ==============  ===========
 Lights  Steps  Fixed priority  Round-robin
@@ -404,27 +404,55 @@ flight shortens T but costs registers, and the best uniform schedule found, at 6
 cycles. The uniform program thus cannot meet 99 at eight lights, which is why draws without a spot light run the
 point program.
 
-**[To be filled from the sequencer model once the point program is tuned: its steps and cycles per vertex at 1,
-2, 4 and 8 lights under both policies, the registers a slot of the final schedule, and the measured
-``FIGURE vertex_cycles_8l``.]**
+The point program at four pipes places every light from one fixed pattern, and every step of it is exactly 4
+cycles after the previous one, the first 1 cycle after the bank 0 write. A dependence then spans two steps, 8
+cycles, which covers both producer latencies. Four slots take the issue cycles in turn, so fixed priority loses
+only about one cycle a vertex against the step count. The final schedule needs 38 registers a slot, 9, 3, 6, 7, 7
+and 6 in banks 0 to 5, and the uniform program is fitted into the same banks. The model gives the following cycles
+per vertex.
+
+======  ===========  ==============  ===========  =============  ==============  ===========
+Lights  Point steps  Fixed priority  Round-robin  Uniform steps  Fixed priority  Round-robin
+======  ===========  ==============  ===========  =============  ==============  ===========
+1       32           34.0            32.6         23             29.8            23.6
+2       41           43.0            41.6         35             42.5            35.6
+4       59           61.0            59.6         59             69.6            59.6
+8       93           94.1            93.6         103            123.5           103.6
+======  ===========  ==============  ===========  =============  ==============  ===========
+
+With eight point lights the engine meets the goal of 99 cycles under fixed priority, at 94.1 cycles in the model,
+and the testbench's workload run prints ``FIGURE vertex_cycles_8l 95``. Draws with a spot light run the uniform
+program and take 123.5 cycles a vertex at eight lights, or 103.6 with round-robin, which the goal does not cover.
+At one and two lights the point program takes more steps than the uniform one, because its steps up to the last
+operation of the last enabled light stay on the 4-cycle pattern and still carry the predicated steps of the
+lights that follow.
 
 Under fixed priority a slot waits for at most two vertices of every higher slot, its current one and the next.
 A higher slot gets a newer vertex only after its older one retires, and that newer vertex cannot retire before the
 waiting slot does, because retirement is in order. Slot 7 therefore waits for at most 14 vertices. With the
-uniform program a vertex with eight lights then takes at most 450 + 9 + 14 × 104 = 1,915 cycles from its bank 0
+point program a vertex with eight lights then takes at most 369 + 9 + 14 × 93 = 1,680 cycles from its bank 0
 write to done, which is its own program at the least distances, the done delay, and the issue cycles of the 14
-vertices. The model's worst case in a sustained eight-light stream was 1,602 cycles. The point program's bound
-follows in the same way from its own step count and length.
+vertices. Each step of a higher slot's vertex takes at most one issue cycle while the waiting vertex is ready, and
+cycles in which it is not ready cost it nothing. With the uniform program the bound is 408 + 9 + 14 × 103 = 1,859
+cycles, and this also covers any mix of the two programs, because the uniform program is the longer in both its
+length and its step count. The model's worst case in a sustained eight-light stream of the point program was
+1,119 cycles.
 
 The bound is stated at the ports, where the testbench can measure it. For each vertex the latency is the number of
 core cycles from the edge at which the vertex link transfers it to the edge at which the color link transfers its
 color word, less the cycles between them in which ``col_out_valid`` was high and ``col_out_ready`` low. With at
 most eight vertices in flight, every vertex has eight lights, and any pattern of gaps on the vertex link, the
 latency stays within L, the bound from bank 0 write to done plus the fixed cycles from the link to the slot's bank
-0 write and from done to ``col_out_valid``. For the uniform program L is 1,915 cycles plus those fixed cycles.
+0 write and from done to ``col_out_valid``.
 
-**[To be filled from the RTL and the tuned point program: the fixed cycles of the input and output paths, and L
-for each program.]**
+The RTL takes 5 core edges from the edge at which the link transfers the vertex to the bank 0 write, and 6 from
+done to ``col_out_valid``, so 11 cycles are added to the bound. L is thus 1,691 cycles when every vertex runs the
+point program, and 1,870 cycles with the uniform program or any mix of the two. The testbench's starvation runs
+saw at most about 1,020 cycles with the point program and 1,525 with the uniform program.
+
+A vertex alone in the engine issues every step at its least distance, so its latency is exact: with eight lights
+and the point program it takes 5 + 369 + 9 + 6 = 389 cycles from the link transfer to the color word's transfer,
+with ``col_out_ready`` held high. The workload run checks that figure on eight single vertices, one in each slot.
 
 Round-robin from the last-issued slot, which ECO A brings, bounds the wait of a ready slot to seven issue cycles.
 
@@ -624,12 +652,15 @@ shift. The reset synchronizers and the first stage of every two-flop synchronize
 shift mode, case analysis holds ``scan_en`` at 1 and both resets inactive, and both clocks run at 10 ns.
 
 Every functional flop is mapped to a plain flop that has a scan twin of the same drive and threshold, and the scan
-step swaps it for that twin with its scan enable on ``scan_en``. In the first synthesis at four pipes this gives
-17,372 scan flops, and 16 flops stay off the chains, the eight flops of the two reset synchronizers and the eight
-first stages of the crossing synchronizers. The chains on ``core_clk`` are balanced among themselves, and each holds
-about one seventh of that clock's flops, and one chain load at 100 MHz takes about 25 us.
+step swaps it for that twin with its scan enable on ``scan_en``. In run place-1 this gives 12,583 scan flops, and
+16 flops stay plain and off the chains, the eight flops of the two reset synchronizers and the eight first stages
+of the crossing synchronizers.
 
-**[To be filled from the chain stitching run: flops on each of the eight chains.]**
+The chains are not stitched yet, and the number of flops on each chain comes with the stitching. The plan is eight
+chains of about 1,570 flops on average (12,583 / 8), seven on ``core_clk`` and one on ``hclk``. The ``hclk`` domain
+is small, so the chains are balanced within each clock and not across the two. Each ``core_clk`` chain then holds
+about one seventh of that clock's flops, at most about 1,800, and one chain load at 100 MHz takes at most about
+18 us.
 
 Floorplan
 ---------
@@ -679,19 +710,20 @@ together, with every flop counted as the scan flop it becomes. Its height is rou
 and its width to whole sites of 0.054 um. With the planning estimate of 7,000 um2 of cells the core area would be
 (3,932.5 + 7,000) / 0.46 = 23,766 um2, or 218 x 109 um.
 
-The first synthesis at four pipes gives 87,671 cells with 13,780.5 um2 of cell area, so the core is
-(13,780.5 + 3,932.5) / 0.46 = 38,507 um2, which becomes 277.56 x 138.78 um on 514 rows, and the die is
-279.72 x 140.94 um. That synthesis is well above the planned 50,000 cells (section Size), and the outline will
-shrink with it, because the floorplan derives it from the synthesized area.
+The first synthesis at four pipes (run synth-1) had 81,334 cells, and its floorplan a core of 277.6 x 138.8 um. The
+outline shrank with the register file, because the floorplan derives it from the synthesized area.
 
-**[To be filled from the floorplan run of the size-corrected synthesis: cell area, core and die size.]**
+With four pipes and 38 registers a slot, synthesis gives 71,334 standard cells, and the floorplan derives a core
+of 252.774 x 126.360 um (31,940.5 um2) on 468 rows, at 46.4% utilization. The die is 254.934 x 128.520 um. After
+placement in run place-1 the design holds 72,782 cells and 5,566 taps with 11,000.6 um2 of cell area. Cells, taps
+and macros then fill 47.3% of the core, and the cell density outside the macros is 39.3%.
 
 The north edge carries 226 pins of the vertex link on its west half and 130 of the color link on its east half, on
 M5. Each link's pins follow the abutting neighbor's order with bit 0 westmost, then valid and ready. The west edge
 carries 108 pins on M4. The 87 AHB-Lite pins with ``hclk`` and ``hresetn`` take its northern half, and
 ``core_clk``, ``core_rst_n`` and the 17 scan pins its southern half. The pins are spread evenly over their range,
-so on the present outline the vertex pins stand 0.61 um apart and the AHB-Lite pins 0.78 um. The die extends four
-rows, 1.08 um, beyond the core on every side to hold the pins, their vias and their first turn.
+so on the present outline the vertex pins stand about 0.56 um apart and the AHB-Lite pins 0.71 um. The die
+extends four rows, 1.08 um, beyond the core on every side to hold the pins, their vias and their first turn.
 
 ==================================  ============================================================
 Region                              Contents
@@ -746,8 +778,8 @@ crossed by at least one M5 strap of each net. For example, the M6 drop is 8.1 uA
 ohm/um x (21.6 um)^2 / 8 = 6.7 mV. The total of about 9.2 mV is 1.5% of the supply, which leaves room for the via
 resistance and for a power figure that is off by a factor of two.
 
-**[To be filled from the power analysis of the routed design: supply current and the static drop found per
-rail.]**
+The grid has not been analyzed on a routed design yet, so the 1.5% above is a hand estimate. The supply current
+and the static drop of each rail come with the power analysis of the routed design.
 
 Size
 ----
@@ -775,9 +807,30 @@ and 90 at five and six (section Throughput and latency). Three pipes cannot meet
 among four to six pipes, and we take the count whose placed cell count comes nearest 50,000.
 
 The register file budget assumes 24 to 32 registers a slot, 4,608 to 6,144 flops for the eight slots. The first
-synthesis at four pipes has 87,671 cells and 17,388 flops, because its schedule needs 52 registers a slot, 9,984
-flops in the register file alone. Each register saved in a slot saves 192 flops and about 350 cells of select
-logic, so the schedule generator now limits the values in flight, and the present schedule needs 39 registers a
-slot, 7,488 flops. The pipe count is chosen once the block is near its budget at four pipes.
+synthesis at four pipes (run synth-1) has 81,334 cells and 15,440 flops, because its schedule needs 52 registers a
+slot, 9,984 flops in the register file alone. Each register saved in a slot saves 192 flops and about 350 cells of select
+logic, so the schedule generator now limits the values in flight.
 
-**[To be filled from the size-corrected synthesis: registers a slot, cells per unit, and the chosen NUM_PIPES.]**
+The final schedule needs 38 registers a slot, 7,296 flops in the register file. With the 39-register schedule
+before it, and synthesized with the same scripts but without ABC's buffering, the block has 66,770 cells at four
+pipes and 61,226 at three (run synth-2), so a pipe with its operand selection costs about 5,500 cells. No setting
+reaches 50,000 cells. Three pipes would come nearer, but they cannot meet 99 cycles, because eight point lights
+need 303 multiply-adds, which is at least 101 steps of three. We therefore keep the planned ``NUM_PIPES`` = 4 and
+correct the size to about 73,000 placed cells (run place-1).
+
+A quick synthesis of each module alone, with RVT cells only, shows where the cells are.
+
+==================  ===============================  ============
+Module              Unit                             Cells
+==================  ===============================  ============
+``vle_orf``         register file and bypass         about 28,000
+``vle_fma``         FMA pipe                         3,100 each
+``vle_seq``         sequencer                        5,800
+``vle_sfu``         special-function unit            4,700
+``vle_out``         output unit                      2,900
+``vle_out_fifo``    output FIFO control              2,200
+``vle_spec``        specular lookup                  1,300
+``vle_in_conv``     input conversion                 1,300
+``vle_core_ctl``    versions and commands, core      1,100
+``vle_ahb``         AHB-Lite slave                   800
+==================  ===============================  ============

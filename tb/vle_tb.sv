@@ -39,10 +39,14 @@ module vle_tb;
 
     localparam int UNLIMITED = 32'h7FFF_FFFF;
 
-    // Fixed-priority latency bound of the uniform program at eight lights, from the specification, section
-    // Throughput and latency: 1,915 cycles from bank 0 write to done, plus 16 cycles allowed for the paths from the
-    // link to bank 0 and from done to the color link until the specification gives them.
-    localparam int LATENCY_BOUND = 1915 + 16;
+    // Fixed-priority latency bound at eight lights for any mix of the two programs, from the specification,
+    // section Throughput and latency: 1,859 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
+    // from done to the color link
+    localparam int LATENCY_BOUND = 1859 + 11;
+
+    // A vertex alone in the engine with eight point lights, from the specification, section Throughput and latency:
+    // 5 cycles from the link to bank 0, 369 of program, 9 to done and 6 to the color link
+    localparam int ISOLATED_LATENCY_POINT_8L = 5 + 369 + 9 + 6;
 
     // ports
     logic         core_clk;
@@ -521,6 +525,7 @@ module vle_tb;
     int          release_limit;
     int          delivered;
     int          inflight_limit;
+    int          isolated_latency;
     longint      stall_cycles;
     bit          draw_open;
     int          segment_start [$];
@@ -554,6 +559,7 @@ module vle_tb;
         release_limit = 0;
         delivered = 0;
         inflight_limit = UNLIMITED;
+        isolated_latency = 0;
         stall_cycles = 0;
         draw_open = 1'b0;
         vertices_checked = 0;
@@ -728,6 +734,10 @@ module vle_tb;
                     if (latency > worst_latency) begin
                         worst_latency = latency;
                         worst_latency_index = item.index;
+                    end
+                    if (isolated_latency != 0 && latency != isolated_latency) begin
+                        fail($sformatf("vertex %0d alone took %0d cycles, expected exactly %0d", item.index, latency,
+                                       isolated_latency));
                     end
                     if (latency > worst_latency_of[item.state]) begin
                         worst_latency_of[item.state] = latency;
@@ -1376,8 +1386,10 @@ module vle_tb;
                 $display("FIGURE workload_to_ns %0d", output_cycle_of[last] * (core_high_ps + core_low_ps) / 1000);
             end
 
-            // eight more, one at a time, after the window, so every step issues at its least distance
+            // Eight more, one at a time, after the window, so every step issues at its least distance. Each one
+            // meets every slot once and must take exactly the program's latency.
             inflight_limit = 1;
+            isolated_latency = ISOLATED_LATENCY_POINT_8L;
             release_limit = release_limit + 8;
             run_end();
         endtask

@@ -1,0 +1,63 @@
+Run table
+=========
+
+One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and
+placement parasitics, hold at the fast corner (FF) with ideal clocks and no hold repair yet. Cells count standard
+cells without taps. Area is the core. The record of each run is the file of its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Core (um)
+   * - synth-1
+     - 52 registers a slot, NUM_PIPES 4
+     - synthesis, floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 81,334
+     - 277.6 x 138.8
+   * - place-probe
+     - as synth-1
+     - detailed placement
+     - -2.6
+     - -8.3
+     - not measured
+     - not routed
+     - not routed
+     - about 92,000
+     - 277.6 x 138.8
+   * - synth-2
+     - 39 registers a slot, NUM_PIPES 3 and 4
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 61,226 and 66,770
+     - none
+   * - place-1
+     - 38 registers a slot, NUM_PIPES 4, commit 2a40bb2
+     - detailed placement
+     - +27.3
+     - 0
+     - -17.8
+     - 0
+     - not routed
+     - 72,782
+     - 252.8 x 126.4
+
+Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
+parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants).
