@@ -11,8 +11,8 @@ flat level in ASAP7, with 14 SRAM macros, and runs at 900 MHz.
 
 ## Targets and measured figures
 
-Figures come from the runs named in the last column (records in `runs/`), on the RTL of commit dd58beb and the
-flow of commit 2a40bb2. Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates
+Figures come from the runs named in the last column (records in `runs/`): place-1 on the RTL of commit dd58beb
+and the flow of commit 2a40bb2, and the testbench figures on commit 4aee682. Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates
 and the locked uncertainty, on the placed design with ideal clocks and placement parasitics. Nothing has been
 routed or signed off yet.
 
