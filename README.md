@@ -5,16 +5,17 @@ fixed-function lighting for up to eight point, directional or spot lights per ve
 separate specular, in a 24-bit internal float. Vertices arrive on a 224-bit valid/ready link, and front and back
 primary and secondary colors leave in order on a 128-bit link. Light and material state comes in over an AHB-Lite
 slave at 400 MHz, in two versions so that the next draw can be loaded while the current one is lit. The block is one
-flat level in ASAP7, with 14 SRAM macros, and runs at 900 MHz.
+flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 
 ![Placed layout](runs/img/place.png)
 
 ## Targets and measured figures
 
 Figures come from the runs named in the last column (records in `runs/`): place-1 on the RTL of commit dd58beb
-and the flow of commit 2a40bb2, and the testbench figures on commit 4aee682. Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates
-and the locked uncertainty, on the placed design with ideal clocks and placement parasitics. Nothing has been
-routed or signed off yet.
+and the flow of commit 2a40bb2, and the testbench figures on commit 4aee682. Neither the RTL nor the flow has
+changed since. Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates and the
+locked uncertainty, on the placed design with ideal clocks and placement parasitics. Nothing has been routed or
+signed off yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
