@@ -32,23 +32,41 @@ floorplan: $(FLOW_OUT)/2_2_scan.odb
 gplace: $(FLOW_OUT)/3_1_gplace.odb
 place: $(FLOW_OUT)/3_place.odb $(FLOW_OUT)/reports/place_summary.txt
 
-$(FLOW_OUT)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/vle_clock_gate.v flow/abc.script flow/cell_report.tcl
+# Each stage depends on a stamp that holds a hash of its inputs' content and is rewritten only when that hash
+# changes, so a fresh checkout beside a kept build folder redoes only the stages whose inputs really changed
+STAMPS := $(FLOW_OUT)/stamps
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/vle_clock_gate.v flow/abc.script flow/cell_report.tcl
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pins.cfg
+SCAN_INPUTS := $(FLOW_COMMON) flow/scan.tcl
+GPLACE_INPUTS := $(FLOW_COMMON) flow/gplace.tcl
+PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
+REPORT_INPUTS := $(FLOW_COMMON) flow/report.tcl flow/cell_report.tcl constraints/vle_shift.sdc
+
+.PHONY: content_changed
+content_changed:
+
+$(STAMPS)/%.sha: content_changed
+	@mkdir -p $(STAMPS)
+	@{ echo "NUM_PIPES $(NUM_PIPES)"; sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_OUT)/1_synth.v: $(STAMPS)/synth.sha
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 
-$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pins.cfg
+$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/1_synth.v $(STAMPS)/floorplan.sha
 	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(FLOW_OUT)/2_2_scan.odb: $(FLOW_OUT)/2_1_floorplan.odb flow/scan.tcl
+$(FLOW_OUT)/2_2_scan.odb: $(FLOW_OUT)/2_1_floorplan.odb $(STAMPS)/scan.sha
 	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
 
-$(FLOW_OUT)/3_1_gplace.odb: $(FLOW_OUT)/2_2_scan.odb flow/gplace.tcl
+$(FLOW_OUT)/3_1_gplace.odb: $(FLOW_OUT)/2_2_scan.odb $(STAMPS)/gplace.sha
 	$(call run_stage,gplace,$(OPENROAD) flow/gplace.tcl)
 
-$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_gplace.odb flow/place.tcl
+$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_gplace.odb $(STAMPS)/place.sha
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 
 # The layout picture needs Qt without a display
-$(FLOW_OUT)/reports/place_summary.txt: $(FLOW_OUT)/3_place.odb flow/report.tcl flow/cell_report.tcl constraints/vle_shift.sdc
+$(FLOW_OUT)/reports/place_summary.txt: $(FLOW_OUT)/3_place.odb $(STAMPS)/report.sha
 	$(call run_stage,report,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl)
 
 report: $(FLOW_OUT)/reports/place_summary.txt

@@ -58,7 +58,6 @@ Open, each with its reason:
 - Not built yet: clock trees, hold repair, scan chain stitching (the floorplan check prints the chains as left out),
   routing, GDS, the power and IR-drop analysis, the four-state reset simulation, coverage in CI and the whole
   sign-off run.
-- The make targets rebuild by file date, so a build folder kept across checkouts is rebuilt from synthesis.
 
 ## Building and testing
 
