@@ -378,7 +378,9 @@ def numeric():
     # state B: no light enabled
     second = copy.deepcopy(first)
     second.lights = [None] * NUM_LIGHTS
-    second.spot = False
+
+    # SPOT stays set with no light enabled, so the uniform family's no-light tail runs
+    second.spot = True
     second.emission_front = (0.2, 0.1, 0.0)
     second.emission_back = (0.0, 0.1, 0.2)
     case.scenes = [first, second]
@@ -422,6 +424,11 @@ def numeric():
         position_values, normal_values, vertex_color = model.random_vertex(generator)
         case.add_vertex(position_values, normal_values, vertex_color, "random")
 
+    # 59.8 degrees off the wide light's axis: cos^128 is about 2^-126.9, which EXP2 flushes to zero
+    flush_position = [bits(value) for value in around(wide.position, 2.0, 59.8)]
+    word = model.vertex_word(flush_position, [bits(1.0), 0, 0], [200, 100, 50, 255])
+    case.add_vertex(None, None, None, "EXP2 argument between -128 and -126", raw=word)
+
     # the wide spot light raises its cosine to 128, so that EXP2 takes arguments below -126
     state = EngineState.from_writes(model.scene_writes(first))
     wide_light = state.physical_lights().index(3)
@@ -431,6 +438,7 @@ def numeric():
         model.light_vertex(state, word, trace)
         exponents.append(fp24.to_float(trace[f"L{wide_light}.e"]))
     assert min(exponents) < -126.0, "no EXP2 argument below -126"
+    assert any(-128.0 < value < -126.0 for value in exponents), "no EXP2 argument between -128 and -126"
 
     # two front table entries that clamp: value 0 with the steepest fall, 0xFFFF with the steepest rise
     lookups = front_lookups(state, case.vertices)
