@@ -3,6 +3,7 @@
 # chains are stitched. Exits 1 on any failure.
 source flow/settings.tcl
 source flow/pins.tcl
+source flow/floorplan_measures.tcl
 
 set stage $::env(CHECK_STAGE)
 read_db $::env(CHECK_DB)
@@ -23,7 +24,6 @@ proc um {value} {
 }
 
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -32,17 +32,9 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization: cells, taps and macros over the core
-set area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set inst_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    set area [expr {$area + $inst_area}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $inst_area}]
-    }
-}
-set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+lassign [layout_areas $block] areas counts
+set area [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+set utilization [expr {$area / [dict get $areas core]}]
 if {$stage eq "floorplan"} {
     set ok [expr {abs($utilization - $target_utilization) <= 0.015}]
     result utilization $ok [format "%.1f%% against the plan of %.0f%% (within 1.5 points, taps included)" \
@@ -158,66 +150,13 @@ foreach inst $macros {
 result keep-outs [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad ", "] : "halos and gap blockages in place, [llength $blockages] blockages"}]
 
 # Pin sides: each port on its edge, inside its span, in the listed order
-set bad {}
-set listed {}
-set die_right [um [$die xMax]]
-set die_top [um [$die yMax]]
-set core_width [expr {$core_right - $core_left}]
-set core_height [expr {$core_top - $core_bottom}]
-foreach group [read_pin_groups flow/pins.cfg] {
-    lassign $group side from to ports
-    set low [expr {min($from, $to)}]
-    set high [expr {max($from, $to)}]
-    set previous ""
-    foreach port $ports {
-        lappend listed $port
-        set bterm [$block findBTerm $port]
-        if {$bterm eq "NULL"} {
-            lappend bad "$port is not a port"
-            continue
-        }
-        set pins [$bterm getBPins]
-        if {![llength $pins]} {
-            lappend bad "$port has no pin"
-            continue
-        }
-        set box [lindex [[lindex $pins 0] getBoxes] 0]
-        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-        switch $side {
-            north {
-                set on_edge [expr {[um [$box yMax]] == $die_top}]
-                set position [expr {($x - $core_left) / $core_width}]
-            }
-            south {
-                set on_edge [expr {[um [$box yMin]] == 0}]
-                set position [expr {($x - $core_left) / $core_width}]
-            }
-            west {
-                set on_edge [expr {[um [$box xMin]] == 0}]
-                set position [expr {($y - $core_bottom) / $core_height}]
-            }
-            east {
-                set on_edge [expr {[um [$box xMax]] == $die_right}]
-                set position [expr {($y - $core_bottom) / $core_height}]
-            }
-        }
-        if {!$on_edge} {
-            lappend bad "$port is not on the $side edge"
-        } elseif {$position < $low - 0.005 || $position > $high + 0.005} {
-            lappend bad [format "%s at %.3f of the %s edge, outside %s to %s" $port $position $side $from $to]
-        } elseif {$previous ne "" && ($to > $from ? $position <= $previous : $position >= $previous)} {
-            lappend bad "$port is out of order"
-        }
-        set previous $position
-    }
+set groups [read_pin_groups flow/pins.cfg]
+set bad [pin_side_problems $block $groups flow/pins.cfg]
+set listed 0
+foreach group $groups {
+    incr listed [llength [lindex $group 3]]
 }
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
-        lappend bad "[$bterm getName] is not in flow/pins.cfg"
-    }
-}
-result pins [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] ", "] : "[llength $listed] ports on their edges and halves, in order"}]
+result pins [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] ", "] : "$listed ports on their edges and halves, in order"}]
 
 # Routing layers: the flow routes no higher than M7, and no signal pin or wire lies above it
 set tech [[ord::get_db] getTech]
@@ -263,7 +202,22 @@ result layers [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $ba
 set bad {}
 set scan_flops {}
 set kept 0
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Driver of a net through buffers and inverters: a port or a cell. Chains are traced from scan_out back
+# through it and each flop's SI to scan_in, and SE pins through it to scan_en
+proc driver_of {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [list port [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return [list inst $inst]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(DFF|SDF)} $master]} {
@@ -282,7 +236,7 @@ foreach inst [$block getInsts] {
         }
     } elseif {![string match SDF* $master]} {
         lappend bad "[$inst getName] ($master) is not a scan flop"
-    } elseif {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    } elseif {[driver_of [[$inst findITerm SE] getNet]] ne {port scan_en}} {
         lappend bad "[$inst getName] SE is not on scan_en"
     } else {
         lappend scan_flops $inst
@@ -300,24 +254,10 @@ foreach inst $scan_flops {
         }
     }
 }
-# A chain is traced from scan_out back through buffers and inverters and each flop's SI to scan_in
-proc driver_of {net} {
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return [list port [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]]
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV|HB)} $master]} {
-            return [list inst $inst]
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-}
 set bad {}
 set chains 0
 set chained 0
+set core_lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set length 0
@@ -339,6 +279,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$length > 0} {
         incr chains
         incr chained $length
+        if {$chain < 7} {
+            lappend core_lengths $length
+        }
     } else {
         lappend bad "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
     }
@@ -350,6 +293,10 @@ if {$stitched == 0 && !$::env(CHECK_CHAINS)} {
 } elseif {$stitched == 0} {
     result chains 0 "not stitched: every SI is tied low, so the eight chains cannot be traced"
 } else {
+    # The seven core_clk chains are balanced to one flop
+    if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+        lappend bad "core_clk chains are not balanced: $core_lengths"
+    }
     set ok [expr {![llength $bad] && $chained == [llength $scan_flops]}]
     result chains $ok [expr {$ok ? "$chains chains hold all [llength $scan_flops] scan flops" : [join [concat $bad [list "$chained of [llength $scan_flops] scan flops on chains"]] ", "]}]
 }
