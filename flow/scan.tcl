@@ -6,7 +6,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
-set tie [odb::dbInst_create $block [$db findMaster $tie_low_cell] scan_tie_low]
+set tie [odb::dbInst_create $block [$db findMaster $tie_low_cell] scan_tie_low_cell]
 set tie_net [odb::dbNet_create $block scan_tie_low]
 [$tie findITerm L] connect $tie_net
 
