@@ -13,3 +13,9 @@ model_tables:
 	python3 model/sfu_tables.py
 	python3 model/schedule.py
 	python3 model/gen_cases.py
+
+# Sign-off of the base design: the flow from a clean checkout to GDS, the sign-off command, then the project's
+# own checks for what the command does not measure. Every step runs, and the target fails if any failed.
+.PHONY: signoff
+signoff: final
+	tests/signoff_all.sh

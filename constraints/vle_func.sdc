@@ -18,8 +18,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_* */fakeram7_*}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_* */fakeram7_*}]
 
-# Scan enable is low in functional operation; shift has its own mode
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable is low in functional operation, and shift has its own mode. The flow leaves it free, so that
+# repair also buffers its net and mends hold on the shift paths.
+if {![info exists ::flow_scan_enable_free] || !$::flow_scan_enable_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -56,10 +59,18 @@ set_input_delay {*}$core -max 450 [get_ports {scan_en scan_in[0] scan_in[1] scan
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$fabric -max 450 [get_ports scan_in[7]]
 set_input_delay {*}$fabric -min 0 [get_ports scan_in[7]]
+
 set_output_delay {*}$core -max 500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$fabric -max 500 [get_ports scan_out[7]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out[7]]
+
+# In the flow scan_en is free only so that the shift paths get hold repair. Both modes hold it constant. Its own
+# tree into the SE pins and clock gates must settle within one 100 MHz shift cycle, and has no hold check.
+if {[info exists ::flow_scan_enable_free] && $::flow_scan_enable_free} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}
 
 # Resets
 set_input_delay {*}$core -max 450 [get_ports core_rst_n]

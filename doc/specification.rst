@@ -656,11 +656,21 @@ step swaps it for that twin with its scan enable on ``scan_en``. In run place-1 
 16 flops stay plain and off the chains, the eight flops of the two reset synchronizers and the eight first stages
 of the crossing synchronizers.
 
-The chains are not stitched yet, and the number of flops on each chain comes with the stitching. The plan is eight
-chains of about 1,570 flops on average (12,583 / 8), seven on ``core_clk`` and one on ``hclk``. The ``hclk`` domain
-is small, so the chains are balanced within each clock and not across the two. Each ``core_clk`` chain then holds
-about one seventh of that clock's flops, at most about 1,800, and one chain load at 100 MHz takes at most about
-18 us.
+The chains are stitched by location after global placement, balanced within each clock and not across the two,
+since the ``hclk`` domain is small. The ``core_clk`` flops are split into seven horizontal bands of equal count,
+the lowest band for the lowest ``scan_in`` pin, and each chain runs east along the lower half of its band and
+back west along the upper half, so that both of its ends lie near the scan pins on the west edge. Chain 7 takes
+the ``hclk`` flops in the same way. The stitching writes the chain list, which the scan shift simulation reads.
+
+=====  ============  ======
+Chain  Clock         Flops
+=====  ============  ======
+0-6    ``core_clk``  1,771
+7      ``hclk``      186
+=====  ============  ======
+
+One chain load at 100 MHz takes 17.7 us. Hold repair may put buffers between a flop's output and the next scan
+input, and the simulation traces their parity.
 
 Floorplan
 ---------

@@ -25,12 +25,16 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan gplace place report check_floorplan check_floorplan_bad_input
+.PHONY: synth floorplan gplace stitch place report cts route final check_floorplan check_floorplan_bad_input
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_2_scan.odb
 gplace: $(FLOW_OUT)/3_1_gplace.odb
+stitch: $(FLOW_OUT)/3_2_stitch.odb
 place: $(FLOW_OUT)/3_place.odb $(FLOW_OUT)/reports/place_summary.txt
+cts: $(FLOW_OUT)/4_cts.odb
+route: $(FLOW_OUT)/5_route.odb
+final: $(FLOW_OUT)/6_final.gds
 
 # Each stage depends on a stamp that holds a hash of its inputs' content and is rewritten only when that hash
 # changes, so a fresh checkout beside a kept build folder redoes only the stages whose inputs really changed
@@ -39,7 +43,12 @@ SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/vle_clock_gat
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pins.cfg
 SCAN_INPUTS := $(FLOW_COMMON) flow/scan.tcl
 GPLACE_INPUTS := $(FLOW_COMMON) flow/gplace.tcl
+STITCH_INPUTS := $(FLOW_COMMON) flow/stitch.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
+CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl
+ROUTE_GLOBAL_INPUTS := $(FLOW_COMMON) flow/route_global.tcl
+ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl
+FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl flow/gds.sh
 REPORT_INPUTS := $(FLOW_COMMON) flow/report.tcl flow/cell_report.tcl constraints/vle_shift.sdc
 
 .PHONY: content_changed
@@ -62,8 +71,25 @@ $(FLOW_OUT)/2_2_scan.odb: $(FLOW_OUT)/2_1_floorplan.odb $(STAMPS)/scan.sha
 $(FLOW_OUT)/3_1_gplace.odb: $(FLOW_OUT)/2_2_scan.odb $(STAMPS)/gplace.sha
 	$(call run_stage,gplace,$(OPENROAD) flow/gplace.tcl)
 
-$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_gplace.odb $(STAMPS)/place.sha
+$(FLOW_OUT)/3_2_stitch.odb: $(FLOW_OUT)/3_1_gplace.odb $(STAMPS)/stitch.sha
+	$(call run_stage,stitch,$(OPENROAD) flow/stitch.tcl)
+
+$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_2_stitch.odb $(STAMPS)/place.sha
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(STAMPS)/cts.sha
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_cts.odb $(STAMPS)/route_global.sha
+	$(call run_stage,route_global,$(OPENROAD) flow/route_global.tcl)
+
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_1_grt.odb $(STAMPS)/route.sha
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+# Database, DEF and netlist, then the GDS streamed from the DEF with the kit's cell layouts
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/5_route.odb $(STAMPS)/final.sha
+	$(call run_stage,final,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)
+	$(call run_stage,gds,flow/gds.sh)
 
 # The layout picture needs Qt without a display
 $(FLOW_OUT)/reports/place_summary.txt: $(FLOW_OUT)/3_place.odb $(STAMPS)/report.sha
@@ -71,12 +97,15 @@ $(FLOW_OUT)/reports/place_summary.txt: $(FLOW_OUT)/3_place.odb $(STAMPS)/report.
 
 report: $(FLOW_OUT)/reports/place_summary.txt
 
+# The final database, DEF and netlist come with the GDS
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.gds ;
+
 # Floorplan and scan targets, on the floorplan and on a later database. Chains are judged only once they are
 # stitched (CHECK_CHAINS=1); before that the check says plainly that it left them out.
 CHECK_ODB ?= $(FLOW_OUT)/3_place.odb
 CHECK_CHAINS ?= 0
 check_floorplan: $(FLOW_OUT)/2_2_scan.odb $(CHECK_ODB)
-	CHECK_STAGE=floorplan CHECK_DB=$(FLOW_OUT)/2_2_scan.odb CHECK_CHAINS=$(CHECK_CHAINS) $(OPENROAD) flow/check_floorplan.tcl
+	CHECK_STAGE=floorplan CHECK_DB=$(FLOW_OUT)/2_2_scan.odb CHECK_CHAINS=0 $(OPENROAD) flow/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DB=$(CHECK_ODB) CHECK_CHAINS=$(CHECK_CHAINS) $(OPENROAD) flow/check_floorplan.tcl
 
 # The floorplan check must fail on a floorplan with one color link pin moved to the west edge
@@ -86,3 +115,5 @@ check_floorplan_bad_input: $(FLOW_OUT)/2_2_scan.odb
 	if CHECK_STAGE=floorplan CHECK_DB=$(FLOW_OUT)/bad_pin.odb CHECK_CHAINS=0 $(OPENROAD) flow/check_floorplan.tcl \
 		> $(FLOW_OUT)/logs/bad_input.log 2>&1; then echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep "FAIL pins:.*col_out_valid is not on the north edge" $(FLOW_OUT)/logs/bad_input.log
+
+include flow/metrics.mk

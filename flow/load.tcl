@@ -50,6 +50,7 @@ set_dont_use $dont_use_repair
 if {[file extension $stage_input] eq ".odb"} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
+set ::flow_scan_enable_free 1
 if {![info exists stage_sdc]} {
     set stage_sdc constraints/vle_func.sdc
 }

@@ -1,5 +1,5 @@
 # Repair at the slow corner and detailed placement of vle
-set stage_input $::env(FLOW_OUT)/3_1_gplace.odb
+set stage_input $::env(FLOW_OUT)/3_2_stitch.odb
 source flow/load.tcl
 source flow/checks.tcl
 

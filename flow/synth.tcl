@@ -22,8 +22,9 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design -G NUM_PIPES=$num_pipe
 setattr -unset init
 hierarchy -check -top $design
 
-# Generic synthesis without an ABC pass or adder cells, still in modules
-synth -top $design -noabc -nordff -run :check
+# Generic synthesis without an ABC pass or adder cells, still in modules. State registers keep their RTL
+# encoding, so that the netlist's registers match the RTL's by name in equivalence checking.
+synth -top $design -noabc -nordff -nofsm -run :check
 
 # Registers take the names of the nets they drive inside their own module, then the design is flattened
 splitnets

@@ -31,12 +31,12 @@ signoff_verdict() {
 }
 
 signoff_function() {
-    signoff run signoff/vle.toml --only lock,design,bench,mutants | tee "$logs/signoff_function.out"
+    signoff run signoff/vle.toml --only lock,design,bench,coverage,mutants | tee "$logs/signoff_function.out"
     signoff_verdict "$logs/signoff_function.out"
 }
 
 signoff_early() {
-    signoff run signoff/vle.toml --early build/flow/3_1_gplace.odb | tee "$logs/signoff_early.out"
+    signoff run signoff/vle.toml --early build/flow/3_2_stitch.odb | tee "$logs/signoff_early.out"
     signoff_verdict "$logs/signoff_early.out"
 }
 
@@ -44,15 +44,20 @@ signoff_early() {
 check model python3 model/test_model.py
 check unit_arithmetic tests/unit/run.sh
 check unit_crossings tests/unit/fabric/run.sh 3
+check reset_four_state tests/reset4/run.sh
+check reset_four_state_bad_input tests/reset4/run.sh --bad-input
 
-# Testbench and mutants through the sign-off
+# Testbench, coverage and mutants through the sign-off
 check signoff_function signoff_function
 
-# Flow through global placement, its own checks, the early sign-off and the floorplan check
-check flow_gplace make gplace
+# Flow through global placement and chain stitching, its own checks, the early sign-off, the floorplan and scan
+# check and the design targets on the stitched database
+check flow_stitch make stitch
 check signoff_early signoff_early
-check floorplan make check_floorplan CHECK_ODB=build/flow/3_1_gplace.odb
+check floorplan make check_floorplan CHECK_ODB=build/flow/3_2_stitch.odb CHECK_CHAINS=1
 check floorplan_bad_input make check_floorplan_bad_input
+check design_metrics make design_metrics METRICS_DB=build/flow/3_2_stitch.odb
+check design_metrics_bad_input make design_metrics_bad_input METRICS_DB=build/flow/3_2_stitch.odb
 
 echo "checks: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
