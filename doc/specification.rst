@@ -519,6 +519,13 @@ enable on ``scan_en``. The macro clock pins are left off the tree builder's macr
 register tree after clock tree synthesis, which keeps their arrival close to that of the flops beside them and
 halves the hold buffers on the macro inputs.
 
+Each macro clock pin hangs on the nearest leaf of its own clock that drives flops. The ``hclk`` flops all sit in
+the west band, so the parameter RAMs' write clocks are 40 to 87 um from the nearest ``hclk`` leaf and each gets a
+buffer of its own beside the pin. In run cts-1 the ``core_clk`` tree reaches its 12,405 flops between 363 and
+458 ps at SS (placement parasitics), its 304 clock gates about 100 ps earlier, and the 20 core macro clock pins
+about 40 ps after the mean flop. The ``hclk`` flops lie within 8 ps of each other, and the four write clocks come
+about 97 ps after them, which adds margin to the write data's hold at the RAMs.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
@@ -844,3 +851,10 @@ Module              Unit                             Cells
 ``vle_core_ctl``    versions and commands, core      1,100
 ``vle_ahb``         AHB-Lite slave                   800
 ==================  ===============================  ============
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dd58beb, whose RTL files the base design is built from. The first full pass through
+clock trees, routing and sign-off called for no change to them. From the freeze on, every RTL change cites the
+report, review finding or failing test that calls for it.

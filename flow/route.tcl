@@ -28,10 +28,9 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# Layers as load.tcl set them for global routing
 detailed_route \
     -output_drc $report_dir/route_drc.rpt \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
     -verbose 1
 
 # The router's markers after its last pass

@@ -14,7 +14,9 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} \
     > $report_dir/grt_setup_before_repair.txt
 
-set setup_margin 5
+# The routing stage routes globally again, which took the worst setup slack from +5.1 to -62.6 ps in run route-1,
+# so setup is repaired with a margin of 30 ps here
+set setup_margin 30
 set hold_margin 5
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

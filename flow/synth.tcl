@@ -22,15 +22,50 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design -G NUM_PIPES=$num_pipe
 setattr -unset init
 hierarchy -check -top $design
 
-# Generic synthesis without an ABC pass or adder cells, still in modules. State registers keep their RTL
-# encoding, so that the netlist's registers match the RTL's by name in equivalence checking.
-synth -top $design -noabc -nordff -nofsm -run :check
+# Generic synthesis: the steps of synth without fsm and abc. Every opt keeps don't-care values, so that registers
+# that load the same value stay apart instead of merging, because the equivalence check pairs each RTL register
+# with the flop of its own name. State registers keep their RTL encoding for the same reason.
+yosys proc
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
 
-# Registers take the names of the nets they drive inside their own module, then the design is flattened
+# The don't-care values kept above also keep registers that never leave their reset value. They go here, and
+# then the registers that copy them, until none is left.
+set flop_count 0
+while 1 {
+    opt_dff
+    opt_expr
+    opt_clean
+    set previous_count $flop_count
+    set flop_count [tee -q -s result.string select -count {t:$_*DFF*}]
+    if {$flop_count eq $previous_count} {
+        break
+    }
+}
+stat
+check
+
+# Registers take the names of the nets they drive. read_slang gives one flat module, so flatten finds nothing.
 splitnets
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 flatten
-opt -purge
+opt -purge -keepdc
 
 # Flops: plain rising-edge flops with a scan twin, asynchronous ones only in the reset synchronizers
 set dont_use_args {}
