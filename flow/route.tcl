@@ -6,6 +6,11 @@ source flow/checks.tcl
 
 set block [ord::get_db_block]
 
+# Clock nets may use M2 and M3 here too. Each macro clock pin hangs on a leaf net, and with clocks held to M4 and
+# above, detailed routing found no path into a specular RAM's clock pin through the crowded M4 of its channel
+# (DRT-0255 in run route-1).
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
 # Global routing of the repaired placement must end without overflow
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
