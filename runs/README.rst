@@ -1,8 +1,9 @@
 Run table
 =========
 
-One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and
-placement parasitics, hold at the fast corner (FF) with ideal clocks and no hold repair yet. Cells count standard
+One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
+(FF), with placement parasitics and ideal clocks up to placement, propagated clocks from the clock tree on, and
+global-route parasitics where the row says so. Cells count standard
 cells without taps. Area is the core. The record of each run is the file of its name.
 
 .. list-table::
@@ -58,6 +59,57 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - not routed
      - 72,782
      - 252.8 x 126.4
+
+   * - synth-3
+     - ``-nofsm``, then equal registers kept apart, commit 5700c70
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 71,035, then 71,534
+     - none
+   * - stitch-1
+     - chains stitched, scan enable free in the flow, commit 7e42a30
+     - detailed placement
+     - no violation
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - not counted
+     - 252.8 x 126.4
+   * - cts-1
+     - clock trees, macro pins on the register tree, commit 7e42a30
+     - clock tree and repair
+     - +12.0
+     - 0
+     - +1.3
+     - not routed
+     - not routed
+     - not counted
+     - 252.8 x 126.4
+   * - route-1
+     - as cts-1
+     - detailed routing, stopped (DRT-0255)
+     - -62.6 (global route)
+     - -1,302
+     - -19.3 (global route)
+     - 0
+     - not finished
+     - not counted
+     - 252.8 x 126.4
+   * - route-2
+     - commits 5700c70 and 6c4d2b7
+     - detailed routing, stopped (DRT-0255)
+     - +0.8 (global route)
+     - 0
+     - -9.2 (global route)
+     - 0
+     - not finished
+     - 78,852
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants).

@@ -7,69 +7,87 @@ primary and secondary colors leave in order on a 128-bit link. Light and materia
 slave at 400 MHz, in two versions so that the next draw can be loaded while the current one is lit. The block is one
 flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 
-![Placed layout](runs/img/place.png)
+![Layout after repair at global route, run route-2, supply nets hidden](runs/img/route-2.png)
 
 ## Targets and measured figures
 
-Figures come from the runs named in the last column (records in `runs/`): place-1 on the RTL of commit dd58beb
-and the flow of commit 2a40bb2, and the testbench figures on commit 4aee682. Neither the RTL nor the flow has
-changed since. Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates and the
-locked uncertainty, on the placed design with ideal clocks and placement parasitics. Nothing has been routed or
-signed off yet.
+Figures come from the runs named in the last column (records in `runs/`). The design figures are those of
+route-2, built by the flow of commit 6c4d2b7 from the RTL of commit dd58beb, which is also the RTL freeze. Timing
+is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock
+gates, 5% derates and the locked uncertainty, propagated clocks and global-route parasitics. Detailed routing has
+not finished, so nothing here is signed off, and the sign-off's own timing, power, IR-drop, DRC and LVS checks
+have not run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz, setup slack of the placed design no worse than -55 ps | +27.3 ps, TNS 0 | place-1 |
-| fabric clock | 400 MHz, crossings bounded to 1.111 ns | +119 ps on the parameter RAM write bound, +909 ps on hclk paths | place-1 |
-| issue select slack kept for round robin | at least 120 ps | 168.8 ps | place-1 |
-| hold at FF | no negative slack | -17.8 ps before hold repair (no clock tree yet) | place-1, open |
-| throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 95 (`FIGURE vertex_cycles_8l`) | bench workload |
+| core clock | 900 MHz at sign-off, both modes, every corner | +0.8 ps setup, TNS 0, at global route; not extracted | route-2, open |
+| hold | no negative slack at FF | -9.2 ps at the second global route (after +5.0 ps from repair on the first) | route-2, open |
+| fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
+| issue select slack kept for round robin | at least 120 ps | 168.8 ps at placement, not measured since | place-1 |
+| throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 95 (`FIGURE vertex_cycles_8l`) | fn-3 |
 | color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50, 6 at 128 (a back-face case reaches 26, see Status) | model |
-| size | about 50,000 placed cells, 14 macros | 72,782 placed cells, 14 macros | place-1 |
-| utilization at floorplan | 46% | 46.4% (47.3% after placement) | place-1 |
-| outline | 2:1 rectangle, long edge north | core 252.8 x 126.4 um | place-1 |
-| pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | place-1 |
-| SLVT share | at most 25% of cells | 17.6% | place-1 |
-| signal layers | M1 to M7 | global route on M2 to M7, no overflow | place-1 |
+| size | about 50,000 placed cells, 14 macros | 78,852 placed cells after clock tree and repair, 14 macros | route-2, open |
+| utilization at floorplan | 46% | 46.4% (50.0% after repair at global route) | route-2 |
+| outline | 2:1 rectangle, long edge north | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um | route-2 |
+| pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | route-2 |
+| SLVT share | at most 25% of cells | 15.8% | route-2 |
+| signal layers | M1 to M7 | global route on M2 to M7 without overflow; detailed routing stopped (DRT-0255) | route-2, open |
+| scan | eight chains, seven on core_clk and one on hclk | 7 x 1,771 flops on core_clk, 186 on hclk; shift simulation passed on the stitched netlist | stitch-1 |
 | static IR drop | 3% per rail | not analysed (about 1.5% by hand) | open |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, control passed | fn-2 |
-| sign-off | SIGNOFF PASS in both modes at every corner | not run: no routed design yet | open |
+| coverage | 90% of lines and of branches | 100% and 100%, two written exclusions | fn-3 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | fn-3 |
+| RTL equivalence | netlist equal to the RTL | rtl and equiv passed | so-1 |
+| sign-off | SIGNOFF PASS in both modes at every corner | not run whole: no routed design | open |
 
 ## Status
 
+RTL freeze: the RTL is frozen at commit dd58beb. The first pass through scan, clock trees and routing called for
+no RTL change; every later RTL change cites the report, review finding or failing test behind it.
+
 Closed: the specification, interface and review table; the bit-exact model and the schedule generator; the full
-RTL at NUM_PIPES = 4; the self-checking testbench (all eleven runs pass in `signoff run --only lock,design,bench`);
-the constraints of both modes; the flow to detailed placement with the placed-timing goal met; the early sign-off
-and the floorplan check in CI; mutants at their bars.
+RTL at NUM_PIPES = 4; the self-checking testbench with 100% line and branch coverage and mutants at their bars;
+the four-state reset run; the constraints of both modes; synthesis whose netlist passes the sign-off's RTL
+equivalence; scan stitching with its shift simulation; the clock trees with the macro clock pins on the register
+tree; the flow through global routing with timing repaired there; the design-target and clock-tree scripts.
 
 Open, each with its reason:
 
-- Mutant survivors: the bars are met (26 of 30, and the control draw), but four one-ulp faults in an FMA pipe and
-  the SFU, which the unit benches catch and an 8-bit color rarely shows, and two sequencer faults still survive the
-  top-level bench (runs/fn-2.rst).
-- Size: 72,782 placed cells against the planned 50,000. No pipe count reaches 50,000. Three pipes would come nearer
-  (about 5,500 cells fewer) but can't meet 99 cycles per vertex (at least 101 steps), so the planned four pipes stay
-  and the size estimate is corrected (runs/synth-2.rst). The register file, 8 slots of 38 registers, is about
-  28,000 cells of it.
+- Routing and sign-off: detailed routing stopped in both passes with DRT-0255 (the router finds no path) on nets
+  of five macros, each where the macro's pin edge lies within about 2.7 um of a routing worker's edge
+  (runs/route-2.rst). The cause is not shown yet. Until routing finishes there is no final database, DEF, GDS or
+  SPEF, and the whole `signoff run signoff/vle.toml` in both modes, power and IR drop, and the scan shift
+  simulation of the final netlist have not run. The checks that need no routed layout passed (runs/so-1.rst).
+- Hold: the second global routing leaves -9.2 ps at FF before detailed routing, to be repaired on the routed
+  database.
+- Size: 78,852 placed cells against the planned 50,000. No pipe count reaches 50,000. Three pipes would come
+  nearer (about 5,500 cells fewer) but can't meet 99 cycles per vertex (at least 101 steps), so the planned four
+  pipes stay (runs/synth-2.rst). Clock tree and hold repair added about 6,900 cells to the 71,968 of the stitched
+  netlist.
+- Clock skew: the register-file clock gates are balanced only coarsely against the free branches, so the flops of
+  `core_clk` spread over 83 ps at SS (project clock report on route-2's tree, placement parasitics).
+- Mutant survivors: the bars are met, the first with no margin (26 of 30); four one-ulp faults in an FMA pipe and
+  the SFU, which the unit benches catch and an 8-bit color rarely shows, still survive the top-level bench
+  (runs/fn-3.rst).
 - Accuracy: the half vector is formed as 2 + 2 Lz and Nz + N.L, which cancel when a light is nearly behind the
   vertex as seen from the eye; the model found a back-face specular error of up to 26 unorm8 steps there.
 - Spot draws: with SPOT set the uniform program takes about 124 cycles per vertex at eight lights; the 99-cycle
   goal holds for point and directional lights.
-- Not built yet: clock trees, hold repair, scan chain stitching (the floorplan check prints the chains as left out),
-  routing, GDS, the power and IR-drop analysis, the four-state reset simulation, coverage in CI and the whole
-  sign-off run.
+- Not built yet: the hand-off views (LEF, Liberty) and the ECOs.
+
+The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
 Tools the project needs: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off), Yosys
-with read_slang, OpenROAD, Verilator, GNU make, g++ and Python 3. The ASAP7 platform is read from `$FLOW_HOME`.
-Regenerating the point program's placement pattern (`model/template_search.py`) also needs Z3; the committed
-pattern is used otherwise.
+with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, GNU make, g++ and Python 3. The ASAP7 platform is
+read from `$FLOW_HOME`. Regenerating the point program's placement pattern (`model/template_search.py`) also needs
+Z3; the committed pattern is used otherwise.
 
 | command | what it does |
 |---|---|
-| `make test` | every check CI runs: model self-test, unit benches, the testbench and mutants through `signoff`, the flow through global placement with the early sign-off and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | the flow, one stage a script, outputs in `build/flow` |
+| `make test` | every check CI runs: model self-test, unit benches, the four-state reset run, the testbench, coverage and mutants through `signoff`, the flow through chain stitching with the early sign-off, the floorplan and scan check and the design targets |
+| `make synth` ... `make final` | the flow, one stage a script, outputs in `build/flow` (stages in `flow/README.rst`) |
+| `make signoff` | the flow from a clean checkout to GDS, then `signoff run signoff/vle.toml` and the project's own checks (`tests/signoff_all.sh`) |
 | `signoff run signoff/vle.toml --only lock,design,bench` | the testbench on the RTL |
 | `make model_tables` | regenerates the schedule ROM, the SFU tables and the bench cases from their generators |
 
@@ -83,9 +101,9 @@ pattern is used otherwise.
 | `rtl/models/` | simulation models of the SRAM macros, written from their LEF and Liberty pins |
 | `tb/` | the self-checking testbench |
 | `model/` | FP24 reference, schedule generator, sequencer and datapath models, case generator |
-| `tests/` | unit benches, smoke bench, the bench's cases and the CI script |
+| `tests/` | unit benches, smoke bench, the bench's cases, the four-state reset run, the scan shift simulation and the CI script |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the pin order |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the pin order and the project's measuring scripts |
+| `signoff/` | sign-off configuration, the specification's limits and the list of open items |
 | `doc/` | specification, interface and design review |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the sign-off figures |
