@@ -44,8 +44,19 @@ and the back one of version 0, and a gate beside the back one. In each case the 
 worker box of 3.99 um, within 1.5 to 2.7 um of its edge (the pins of input FIFO RAM 0 at x = 25.24 um, the box from
 23.94 to 27.93 um), and the other end of the connection is an access point on that box edge. The clock net of
 route-1 failed in the same way at the other specular RAM. The other nine macros raised no error before the stop,
-but the pass had not finished, so that does not show that their pins route. We have not yet shown the cause. The next trial shifts the routing grid's origin by half a box, so that no
-pin edge keeps that position, and judges it by the first pass of detailed routing.
+but the pass had not finished, so that does not show that their pins route.
+
+A trial with the global routing grid's origin shifted by half a box (``global_route -grid_origin {1995 1995}``)
+failed at the same pins in the same worker boxes, so the detailed router's boxes do not follow that origin, and
+the trial showed nothing about the box edges.
+
+The failing nets themselves point at the cause. Synthesis maps every constant to one of two tie cells, and one
+TIEHIx1 drives 389 pins: the 64 write-mask pins of each of the six FIFO macros (tied high in the FIFO wrapper) and
+four reset synchronizer pins. A single tie-low drives 210 more. Such a net touches every other pin along a
+macro's edge, between the data pins, and the input FIFO RAM 0 failure above is on that net (``_067735_``,
+``wmask_in[20]``). The other failing nets run between the two macros of a pair, on the same M4 tracks. The place
+stage now gives each tie load its own tie cell beside it (``repair_tie_fanout``), which is how the stock flow
+handles constants, and run route-3 checks it.
 
 .. image:: img/route-2.png
 

@@ -53,8 +53,9 @@ tree; the flow through global routing with timing repaired there; the design-tar
 Open, each with its reason:
 
 - Routing and sign-off: detailed routing stopped in both passes with DRT-0255 (the router finds no path) on nets
-  of five macros, each where the macro's pin edge lies within about 2.7 um of a routing worker's edge
-  (runs/route-2.rst). The cause is not shown yet. Until routing finishes there is no final database, DEF, GDS or
+  at five macros' pins (runs/route-2.rst). The likeliest cause is that synthesis tied all 384 FIFO write-mask pins,
+  along six macro edges, to one tie-high net; the place stage now gives every tie load its own tie cell, and run
+  route-3 tests that. Until routing finishes there is no final database, DEF, GDS or
   SPEF, and the whole `signoff run signoff/vle.toml` in both modes, power and IR drop, and the scan shift
   simulation of the final netlist have not run. The checks that need no routed layout passed (runs/so-1.rst).
 - Hold: the second global routing leaves -9.2 ps at FF before detailed routing, to be repaired on the routed
