@@ -59,7 +59,6 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - not routed
      - 72,782
      - 252.8 x 126.4
-
    * - synth-3
      - ``-nofsm``, then equal registers kept apart, commit 5700c70
      - synthesis
@@ -109,6 +108,16 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 0
      - not finished
      - 78,852
+     - 253.3 x 126.6
+   * - route-3
+     - tie nets split, commit 2e29f94
+     - detailed routing, stopped by hand after DRT-0255
+     - -3.1 (global route)
+     - -3.1
+     - -21.9 (global route)
+     - 0
+     - not finished
+     - not counted
      - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the

@@ -56,7 +56,7 @@ four reset synchronizer pins. A single tie-low drives 210 more. Such a net touch
 macro's edge, between the data pins, and the input FIFO RAM 0 failure above is on that net (``_067735_``,
 ``wmask_in[20]``). The other failing nets run between the two macros of a pair, on the same M4 tracks. The place
 stage now gives each tie load its own tie cell beside it (``repair_tie_fanout``), which is how the stock flow
-handles constants, and run route-3 checks it.
+handles constants. Run route-3 showed that this does not cure the fault.
 
 .. image:: img/route-2.png
 

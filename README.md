@@ -12,7 +12,8 @@ flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 ## Targets and measured figures
 
 Figures come from the runs named in the last column (records in `runs/`). The design figures are those of
-route-2, built by the flow of commit 6c4d2b7 from the RTL of commit dd58beb, which is also the RTL freeze. Timing
+route-2, built by the flow of commit 6c4d2b7 from the RTL of commit dd58beb, which is also the RTL freeze. The
+flow has changed since only in the place stage, which now splits the tie nets (run route-3). Timing
 is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock
 gates, 5% derates and the locked uncertainty, propagated clocks and global-route parasitics. Detailed routing has
 not finished, so nothing here is signed off, and the sign-off's own timing, power, IR-drop, DRC and LVS checks
@@ -52,10 +53,10 @@ tree; the flow through global routing with timing repaired there; the design-tar
 
 Open, each with its reason:
 
-- Routing and sign-off: detailed routing stopped in both passes with DRT-0255 (the router finds no path) on nets
-  at five macros' pins (runs/route-2.rst). The likeliest cause is that synthesis tied all 384 FIFO write-mask pins,
-  along six macro edges, to one tie-high net; the place stage now gives every tie load its own tie cell, and run
-  route-3 tests that. Until routing finishes there is no final database, DEF, GDS or
+- Routing and sign-off: detailed routing stopped in all three passes with DRT-0255 (the router finds no path) on
+  nets at macro pins, the same pins of input FIFO RAM 0 each time (runs/route-2.rst, runs/route-3.rst). Splitting
+  the design's single tie-high net, which reached 384 macro write-mask pins, did not cure it, and the cause is not
+  shown yet. Until routing finishes there is no final database, DEF, GDS or
   SPEF, and the whole `signoff run signoff/vle.toml` in both modes, power and IR drop, and the scan shift
   simulation of the final netlist have not run. The checks that need no routed layout passed (runs/so-1.rst).
 - Hold: the second global routing leaves -9.2 ps at FF before detailed routing, to be repaired on the routed
