@@ -121,4 +121,5 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
-parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants).
+parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), and
+of the sign-off, ``so-1`` (the checks that need no routed layout).
