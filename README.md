@@ -54,7 +54,8 @@ tree; the flow through global routing with timing repaired there; the design-tar
 Open, each with its reason:
 
 - Routing and sign-off: detailed routing stopped in all three passes with DRT-0255 (the router finds no path) on
-  nets at macro pins, the same pins of input FIFO RAM 0 each time (runs/route-2.rst, runs/route-3.rst). Splitting
+  nets at macro pins: a specular RAM's clock pin in route-1, and in route-2 and route-3 the same pins of input FIFO
+  RAM 0, with four more macros in route-2 (runs/route-1.rst, runs/route-2.rst, runs/route-3.rst). Splitting
   the design's single tie-high net, which reached 384 macro write-mask pins, did not cure it, and the cause is not
   shown yet. Until routing finishes there is no final database, DEF, GDS or
   SPEF, and the whole `signoff run signoff/vle.toml` in both modes, power and IR drop, and the scan shift
