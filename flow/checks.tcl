@@ -34,7 +34,11 @@ proc check_crossings {} {
 proc check_macros {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+    set dbu [$block getDbUnitsPerMicron]
+    set m4_offset [expr {round(0.012 * $dbu)}]
+    set m4_pitch [expr {round(0.048 * $dbu)}]
+    set m5_offset [expr {round(0.012 * $dbu)}]
+    set m5_pitch [expr {round(0.048 * $dbu)}]
     set boxes {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -48,8 +52,17 @@ proc check_macros {} {
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
             error "macro $name lies outside the core"
         }
-        if {([$box xMin] - [$core xMin]) % $site_width} {
-            error "macro $name is off the site grid"
+        # Each signal pin's centre on an M4 track (y) and an M5 track (x), as flow/floorplan.tcl places them
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            if {($y - $m4_offset) % $m4_pitch || ($x - $m5_offset) % $m5_pitch} {
+                error "pin [[$iterm getMTerm] getName] of macro $name is off the M4 or M5 tracks"
+            }
         }
         foreach {other other_box} $boxes {
             if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {

@@ -49,7 +49,14 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 
 # Macro pairs face each other across a channel of 15 um or a little more that holds their registers. Pins lie
 # on the west side in R0, so the west macro of a pair is mirrored (MY) and the east one is not. Two pairs of a
-# group stand back to back. Every macro edge is put on the site grid.
+# group stand back to back.
+#
+# Every macro pin is a 24 nm square on M4 at the macro's edge, centred 12 nm in from the edge and at 12 nm plus a
+# multiple of 48 nm up from the origin. Each macro is placed so that those centres lie on the M4 tracks (y offset
+# 12 nm, pitch 48 nm) and on the M5 tracks (x offset 12 nm, pitch 48 nm): its origin y on a multiple of 48 nm, and
+# its origin x such that the pin column's centre is on an M5 track. Placed on the site grid alone, the pins stood
+# up to half a pitch off both grids, and detailed routing found no path into some of them (DRT-0255 in runs
+# route-1 to route-3).
 set channel 15.0
 proc macros_of {master} {
     set found {}
@@ -60,26 +67,59 @@ proc macros_of {master} {
     }
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
-proc place_macro {inst x y orient} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# The smallest value at or above value (at or below it when down is set) that is residue plus a multiple of step,
+# all in database units
+proc snap_residue {value residue step down} {
+    set base [expr {$residue + (($value - $residue) / $step) * $step}]
+    if {$down} {
+        return [expr {$base > $value ? $base - $step : $base}]
+    }
+    return [expr {$base < $value ? $base + $step : $base}]
+}
+# Places inst with its origin at or right of x and at y (snapped up at the core's bottom edge, down elsewhere so
+# that the macro stays inside the core), with its pins on the M4 and M5 tracks; returns the origin x in microns
+proc put_macro {inst x y orient} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pitch [expr {round(0.048 * $dbu)}]
+    set track_offset [expr {round(0.012 * $dbu)}]
+    set pin_center [expr {round(0.012 * $dbu)}]
+    set width [[$inst getMaster] getWidth]
+    if {$orient eq "MY"} {
+        set x_residue [expr {($track_offset - ($width - $pin_center)) % $pitch}]
+    } else {
+        set x_residue [expr {($track_offset - $pin_center) % $pitch}]
+    }
+    set x_dbu [snap_residue [expr {round($x * $dbu)}] $x_residue $pitch 0]
+    # The M5 straps of flow/pdn.tcl, 0.12 um wide, stand 2.7 um apart with the first centred 0.3 um right of the
+    # core's left edge. None may cover the pin column or come within 0.2 um of it, where it would take the via
+    # access above every pin of the macro.
+    set pin_x [expr {$orient eq "MY" ? $x_dbu + $width - $pin_center : $x_dbu + $pin_center}]
+    set core_left [[$block getCoreArea] xMin]
+    set strap_pitch [expr {round(2.7 * $dbu)}]
+    set strap_center [expr {round(0.3 * $dbu)}]
+    set keep [expr {round((0.06 + 0.012 + 0.2) * $dbu)}]
+    while {abs(($pin_x - $core_left - $strap_center + $strap_pitch / 2) % $strap_pitch - $strap_pitch / 2) < $keep} {
+        incr x_dbu $pitch
+        incr pin_x $pitch
+    }
+    set core_bottom [[$block getCoreArea] yMin]
+    set y_dbu [expr {round($y * $dbu)}]
+    set y_dbu [snap_residue $y_dbu 0 $pitch [expr {$y_dbu > $core_bottom}]]
     $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setLocation $x_dbu $y_dbu
     $inst setPlacementStatus FIRM
+    return [expr {double($x_dbu) / $dbu}]
 }
 proc snap {value origin step} {
     return [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
-proc snap_up {value origin step} {
-    return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
-}
 proc place_pair {pair left y channel site_width} {
     lassign $pair west east
-    set origin [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
     set width [expr {double([[$west getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-    place_macro $west $left $y MY
-    set east_left [snap_up [expr {$left + $width + $channel}] $origin $site_width]
-    place_macro $east $east_left $y R0
-    return [snap_up [expr {$east_left + $width}] $origin $site_width]
+    set west_left [put_macro $west $left $y MY]
+    set east_left [put_macro $east [expr {$west_left + $width + $channel}] $y R0]
+    return [expr {$east_left + $width}]
 }
 
 # Input FIFO, two pairs under the vertex pins, words 0 and 1 in the west pair
