@@ -52,7 +52,9 @@ set ratio [expr {double([$core dx]) / [$core dy]}]
 result outline [expr {abs($ratio - 2.0) < 0.01}] [format "core %.3f x %.3f um, width to height %.3f" \
     [um [$core dx]] [um [$core dy]] $ratio]
 
-# Macro orientation: R0, or MY for the west macro of a face-to-face pair with a channel of 15 um or a little more
+# Macro orientation: R0, or MY for the west macro of a face-to-face pair with a channel of 15 um or a little more.
+# The floorplan rounds each macro up to the track grid (under 0.05 um) and moves it right past an M5 strap
+# (at most 0.12 + 2 x 0.272 um), so a channel stays under 15.75 um.
 set bad {}
 foreach inst $macros {
     set orient [$inst getOrient]
@@ -72,7 +74,7 @@ foreach inst $macros {
         } else {
             set gap [um [expr {[$box xMin] - [$other_box xMax]}]]
         }
-        if {$gap >= 15.0 && $gap < 15.1} {
+        if {$gap >= 15.0 && $gap < 15.75} {
             set partner [$other getName]
         }
     }
