@@ -1,5 +1,5 @@
 # Final views of vle: database, DEF and netlist, extracted timing at SS and FF, layout and congestion pictures
-set stage_input $::env(FLOW_OUT)/5_route.odb
+set stage_input $::env(FLOW_OUT)/5_2_eco.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/checks.tcl
@@ -13,6 +13,7 @@ check_placement
 check_supplies
 
 # Extracted parasitics, one rule set for the kit, read for each corner
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 foreach corner {ss ff} {
@@ -29,11 +30,11 @@ set tns [sta::total_negative_slack -max -corner ss]
 set hold [sta::worst_slack -min -corner ff]
 set hold_tns [sta::total_negative_slack -min -corner ff]
 
-# Pictures: the layout, and the routing congestion from global routing's map
-save_image -resolution 0.25 $out_dir/vle_final.png
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -resolution 0.25 $out_dir/vle_congestion.png
-gui::set_display_controls "Heat Maps/Routing Congestion" visible false
+# The layout picture, supply nets hidden (the congestion map comes from the global routing stage); Qt draws
+# without a display
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $out_dir/vle_final.png
 
 set channel [open $report_dir/final_summary.txt w]
 puts $channel [format "setup WNS %.1f ps, TNS %.1f ps (SS, extracted)" $wns $tns]

@@ -25,7 +25,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan gplace stitch place report cts route final check_floorplan check_floorplan_bad_input
+.PHONY: synth floorplan gplace stitch place report cts route route_eco final check_floorplan check_floorplan_bad_input
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_2_scan.odb
@@ -34,6 +34,7 @@ stitch: $(FLOW_OUT)/3_2_stitch.odb
 place: $(FLOW_OUT)/3_place.odb $(FLOW_OUT)/reports/place_summary.txt
 cts: $(FLOW_OUT)/4_cts.odb
 route: $(FLOW_OUT)/5_route.odb
+route_eco: $(FLOW_OUT)/5_2_eco.odb
 final: $(FLOW_OUT)/6_final.gds
 
 # Each stage depends on a stamp that holds a hash of its inputs' content and is rewritten only when that hash
@@ -48,6 +49,7 @@ PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl
 ROUTE_GLOBAL_INPUTS := $(FLOW_COMMON) flow/route_global.tcl
 ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl
+ROUTE_ECO_INPUTS := $(FLOW_COMMON) flow/route_eco.tcl
 FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl flow/gds.sh
 REPORT_INPUTS := $(FLOW_COMMON) flow/report.tcl flow/cell_report.tcl constraints/vle_shift.sdc
 
@@ -86,8 +88,11 @@ $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_cts.odb $(STAMPS)/route_global.sha
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_1_grt.odb $(STAMPS)/route.sha
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
+$(FLOW_OUT)/5_2_eco.odb: $(FLOW_OUT)/5_route.odb $(STAMPS)/route_eco.sha
+	$(call run_stage,route_eco,$(OPENROAD) flow/route_eco.tcl)
+
 # Database, DEF and netlist, then the GDS streamed from the DEF with the kit's cell layouts
-$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/5_route.odb $(STAMPS)/final.sha
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/5_2_eco.odb $(STAMPS)/final.sha
 	$(call run_stage,final,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)
 	$(call run_stage,gds,flow/gds.sh)
 

@@ -1,0 +1,133 @@
+# Routed ECO of vle: timing on extracted parasitics, and where setup or hold is missed, repair, placement of the new
+# and resized cells alone, incremental global routing and detailed routing of the nets they touch
+set stage_input $::env(FLOW_OUT)/5_route.odb
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/checks.tcl
+
+set block [ord::get_db_block]
+set rcx_rules $platform/rcx_patterns.rules
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+set filler_cells {}
+foreach flavor $vt_flavors {
+    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# One extraction rule set for the kit, read for each corner
+define_process_corner -ext_model_index 0 X
+proc extract_and_time {round} {
+    global out_dir rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules
+    set spef $out_dir/5_2_eco_$round.spef
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "routed ECO round %d: setup WNS %.1f ps, hold WNS %.1f ps (extracted)" $round $setup $hold]
+    return [list $setup $hold]
+}
+
+# Each instance's master before repair, to find the new and resized cells after it
+proc masters {} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set found [$inst getName] [[$inst getMaster] getName]
+    }
+    return $found
+}
+
+proc eco_round {setup hold} {
+    global hold_cells filler_cells report_dir
+    set block [ord::get_db_block]
+    remove_fillers
+    set before [masters]
+    global_route -start_incremental
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+    }
+    if {$hold < 0} {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin 3 -setup_margin 0
+        set_dont_use $hold_cells
+    }
+
+    # Only new and resized cells move: the rest are locked around legalization
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # The wires of every signal net on a new or resized cell are routed again
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "routed ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    filler_placement $filler_cells
+    check_placement -verbose
+    global_connect
+    check_supplies
+    return [llength $changed]
+}
+
+lassign [extract_and_time 0] setup hold
+set round 0
+while {($setup < 0 || $hold < 0) && $round < 2} {
+    incr round
+    if {[eco_round $setup $hold] == 0} {
+        puts "routed ECO round $round changed no cell"
+        break
+    }
+    lassign [extract_and_time $round] setup hold
+}
+
+# The router's markers after the last round
+set violations 0
+if {$round > 0} {
+    if {![file exists $report_dir/eco_drc.rpt]} {
+        error "the routed ECO wrote no violation report"
+    }
+    set channel [open $report_dir/eco_drc.rpt r]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+set channel [open $report_dir/eco_summary.txt w]
+puts $channel [format "rounds %d, setup WNS %.1f ps, hold WNS %.1f ps (extracted), router violations %d" \
+    $round $setup $hold $violations]
+close $channel
+check_antennas -report_file $report_dir/eco_antenna.rpt
+
+write_db $out_dir/5_2_eco.odb
+if {$violations > 0} {
+    error "the routed ECO left $violations router violations, see $report_dir/eco_drc.rpt"
+}
