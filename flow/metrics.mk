@@ -8,7 +8,9 @@ CLOCK_DB ?= $(FLOW_OUT)/6_final.odb
 CLOCK_SPEF_SS ?=
 CLOCK_SPEF_FF ?=
 
-.PHONY: design_metrics design_metrics_bad_input clock_report clock_report_bad_input
+DENSITY_DB ?= $(FLOW_OUT)/5_1_grt.odb
+
+.PHONY: design_metrics design_metrics_bad_input clock_report clock_report_bad_input density
 
 design_metrics: $(METRICS_FLOORPLAN_DB) $(METRICS_DB)
 	METRICS_DB=$(METRICS_DB) METRICS_FLOORPLAN_DB=$(METRICS_FLOORPLAN_DB) $(OPENROAD) flow/design_metrics.tcl
@@ -38,3 +40,7 @@ clock_report_bad_input: $(FLOW_OUT)/3_place.odb
 		> $(METRICS_TEST_OUT)/no_tree.log 2>&1; then echo "clock_report passed a design without a clock tree"; exit 1; fi
 	grep "^FAIL core_clk: no clock tree" $(METRICS_TEST_OUT)/no_tree.log
 	grep "^FAIL hclk: no clock tree" $(METRICS_TEST_OUT)/no_tree.log
+
+# Cell area and pins in 10 um bins, densest first (a measurement, with no bound)
+density: $(DENSITY_DB)
+	DENSITY_DB=$(DENSITY_DB) $(OPENROAD) flow/density.tcl
