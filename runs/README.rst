@@ -119,6 +119,46 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - not finished
      - not counted
      - 253.3 x 126.6
+   * - route-4
+     - macro pins on the tracks, global routing in rounds, commit e860917
+     - detailed routing, stopped by hand in its second pass
+     - +11.6 (global route)
+     - 0
+     - -3.2 (global route)
+     - 0
+     - 50,753 after the first pass
+     - 80,456
+     - 253.3 x 126.6
+   * - grt-1
+     - as route-4, placement density 0.50
+     - global routing, four rounds
+     - -21.0 (global route)
+     - not recorded
+     - -5.5 (global route)
+     - 0
+     - not routed
+     - 79,544 after the clock trees
+     - 253.3 x 126.6
+   * - grt-2
+     - as grt-1, chains kept together on each clock net, two walks a band
+     - global routing, stopped in round 3
+     - -53.4 (global route)
+     - not recorded
+     - -21.3 (global route)
+     - 0
+     - not routed
+     - 77,582 after the clock trees
+     - 253.3 x 126.6
+   * - grt-3
+     - as route-4, each clock gate's flops together on one walk of a band
+     - clock trees, then global routing
+     - +9.0 (clock trees)
+     - 0
+     - +2.9 (clock trees)
+     - not routed at the clock trees
+     - not routed
+     - 77,508 after the clock trees
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), and

@@ -7,13 +7,14 @@ primary and secondary colors leave in order on a 128-bit link. Light and materia
 slave at 400 MHz, in two versions so that the next draw can be loaded while the current one is lit. The block is one
 flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 
-![Layout after repair at global route, run route-2, supply nets hidden](runs/img/route-2.png)
+![Layout after the last global routing, run route-4, supply nets hidden](runs/img/route-4.png)
 
 ## Targets and measured figures
 
 Figures come from the runs named in the last column (records in `runs/`). The design figures are those of
-route-2, built by the flow of commit 6c4d2b7 from the RTL of commit dd58beb, which is also the RTL freeze. The
-flow has changed since only in the place stage, which now splits the tie nets (run route-3). Timing
+route-4, built by the flow of commit e860917 from the RTL of commit dd58beb, which is also the RTL freeze. The
+flow has changed since in the stitch stage, which keeps each clock gate's flops together on a chain (trial grt-3
+ran it through the clock trees and global routing). Timing
 is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock
 gates, 5% derates and the locked uncertainty, propagated clocks and global-route parasitics. Detailed routing has
 not finished, so nothing here is signed off, and the sign-off's own timing, power, IR-drop, DRC and LVS checks
@@ -21,19 +22,19 @@ have not run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz at sign-off, both modes, every corner | +0.8 ps setup, TNS 0, at global route; not extracted | route-2, open |
-| hold | no negative slack at FF | -9.2 ps at the second global route (after +5.0 ps from repair on the first) | route-2, open |
+| core clock | 900 MHz at sign-off, both modes, every corner | +11.6 ps setup, TNS 0, at the last global routing; not extracted | route-4, open |
+| hold | no negative slack at FF | -3.2 ps at the last global routing, left to the routed ECO | route-4, open |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
 | issue select slack kept for round robin | at least 120 ps | 168.8 ps at placement, not measured since | place-1 |
 | throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 95 (`FIGURE vertex_cycles_8l`) | fn-3 |
 | color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50, 6 at 128 (a back-face case reaches 26, see Status) | model |
-| size | about 50,000 placed cells, 14 macros | 78,852 placed cells after clock tree and repair, 14 macros | route-2, open |
-| utilization at floorplan | 46% | 46.4% (50.0% after repair at global route) | route-2 |
-| outline | 2:1 rectangle, long edge north | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um | route-2 |
-| pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | route-2 |
-| SLVT share | at most 25% of cells | 15.8% | route-2 |
-| signal layers | M1 to M7 | global route on M2 to M7 without overflow; detailed routing stopped (DRT-0255) | route-2, open |
-| scan | eight chains, seven on core_clk and one on hclk | 7 x 1,771 flops on core_clk, 186 on hclk; shift simulation passed on the stitched netlist | stitch-1 |
+| size | about 50,000 placed cells, 14 macros | 80,456 placed cells after clock tree and repair, 14 macros | route-4, open |
+| utilization at floorplan | 46% | 46.4% | route-4 |
+| outline | 2:1 rectangle, long edge north | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um | route-4 |
+| pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | route-4 |
+| SLVT share | at most 25% of cells | 15.4% after global routing | route-4 |
+| signal layers | M1 to M7 | global route on M2 to M7 without overflow; detailed routing unfinished (50,753 violations after its first pass of two hours) | route-4, open |
+| scan | eight chains, seven on core_clk and one on hclk | 5 x 1,793 and 2 x 1,792 flops on core_clk, 188 on hclk; shift simulation passed on the stitched netlist | grt-3 |
 | static IR drop | 3% per rail | not analysed (about 1.5% by hand) | open |
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions | fn-3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | fn-3 |
@@ -49,23 +50,31 @@ Closed: the specification, interface and review table; the bit-exact model and t
 RTL at NUM_PIPES = 4; the self-checking testbench with 100% line and branch coverage and mutants at their bars;
 the four-state reset run; the constraints of both modes; synthesis whose netlist passes the sign-off's RTL
 equivalence; scan stitching with its shift simulation; the clock trees with the macro clock pins on the register
-tree; the flow through global routing with timing repaired there; the design-target and clock-tree scripts.
+tree; the floorplan with every macro pin on the routing tracks; the flow through global routing with timing
+repaired there in rounds; the design-target and clock-tree scripts.
 
 Open, each with its reason:
 
-- Routing and sign-off: detailed routing stopped in all three passes with DRT-0255 (the router finds no path) on
-  nets at macro pins: a specular RAM's clock pin in route-1, and in route-2 and route-3 the same pins of input FIFO
-  RAM 0, with four more macros in route-2 (runs/route-1.rst, runs/route-2.rst, runs/route-3.rst). Splitting
-  the design's single tie-high net, which reached 384 macro write-mask pins, did not cure it, and the cause is not
-  shown yet. Until routing finishes there is no final database, DEF, GDS or
-  SPEF, and the whole `signoff run signoff/vle.toml` in both modes, power and IR drop, and the scan shift
-  simulation of the final netlist have not run. The checks that need no routed layout passed (runs/so-1.rst).
-- Hold: the second global routing leaves -9.2 ps at FF before detailed routing, to be repaired on the routed
-  database.
-- Size: 78,852 placed cells against the planned 50,000. No pipe count reaches 50,000. Three pipes would come
+- Routing and sign-off: routes 1 to 3 stopped with DRT-0255 (the router finds no path) at macro pins. The macros'
+  M4 pins stood off the routing tracks, up to half a pitch, since the macros were placed on the site grid alone;
+  the floorplan now puts every pin on the M4 and M5 tracks, and route-4's first detailed routing pass completed
+  without DRT-0255 (runs/route-4.rst). That pass took two hours at 8 threads and left 50,753 violations, and the
+  run was stopped in its second pass. Cell area reached 91% in the densest 10 um bin against 50% over the core,
+  and most of that packing came after placement, from 4,040 hold buffers, 3,174 of them on scan SI pins: chains
+  stitched by location crossed between clock-gated and free branches at most links. Trials at global routing
+  (runs/grt-1.rst to runs/grt-3.rst): a placement density of 0.50 spread the bins (69.5% at most after the clock
+  trees) but left setup 21 ps short after the last global routing; chains kept together on each clock net cut the
+  hold buffers at the clock trees from 2,018 to 262, at the cost of longer chain wires. The stitch stage now walks
+  each band once and takes each clock gate's flops together (grt-3). Until routing finishes there is no final
+  database, DEF, GDS or SPEF, and the whole `signoff run signoff/vle.toml` in both modes, power and IR drop, the
+  routed ECO stage and the scan shift simulation of the final netlist have not run. The checks that need no
+  routed layout passed on route-2 (runs/so-1.rst).
+- Hold: the last global routing leaves -3.2 ps at FF before detailed routing, for the routed ECO stage
+  (`flow/route_eco.tcl`, not run yet).
+- Size: 80,456 placed cells (route-4) against the planned 50,000. No pipe count reaches 50,000. Three pipes would come
   nearer (about 5,500 cells fewer) but can't meet 99 cycles per vertex (at least 101 steps), so the planned four
-  pipes stay (runs/synth-2.rst). Clock tree and hold repair added about 6,900 cells to the 71,968 of the stitched
-  netlist.
+  pipes stay (runs/synth-2.rst). Clock tree, repair and hold buffers (4,040 of them) added about 8,500 cells
+  to the 71,968 of the stitched netlist.
 - Clock skew: the register-file clock gates are balanced only coarsely against the free branches, so the flops of
   `core_clk` spread over 83 ps at SS (project clock report on route-2's tree, placement parasitics).
 - Mutant survivors: the bars are met, the first with no margin (26 of 30); four one-ulp faults in an FMA pipe and
