@@ -4,7 +4,7 @@ grt-2: scan chains kept together on each clock net
 A trial from grt-1's global placement (target density 0.50) through global routing, in a folder of its own, with
 the stitch stage changed: within each chain's band the flops on one clock net (one clock gate's output, or the
 free clock) run together, each net's flops in the band's snake order and the nets in the order of their flops'
-mean place along it. 8 threads.
+mean place along it. The other stages are those of commit 8b50f70. 8 threads.
 
 Cause
 -----

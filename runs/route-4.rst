@@ -100,4 +100,5 @@ each flop's output runs straight to its neighbour's SI and the clock skew betwee
 A trial with routability-driven global placement (``global_placement -routability_driven`` after the 25% layer
 adjustment, everything else as this run, in a folder of its own) took 12 minutes against 3 and reached 66.7% in
 the densest bin at placement, against 67.8%. It was stopped at the clock tree stage, since it does not touch the
-density that the buffers add. A trial with a global placement target density of 0.50 in place of 0.60 followed.
+density that the buffers add. The trials grt-1 (placement density 0.50), grt-2 and grt-3 (scan chains kept
+together on each clock net) followed, each through the clock trees and global routing.
