@@ -54,38 +54,18 @@ foreach inst [$block getInsts] {
         error "scan flop [$inst getName] has no clock port behind it ($clock)"
     }
     lassign [center $inst] x y
-    lappend flops($clock) [list $x $y $inst [[[$inst findITerm CLK] getNet] getName]]
+    lappend flops($clock) [list $x $y $inst]
 }
 
-# One band: lower half eastward, upper half westward. The free clock's flops keep that order; the first time the
-# walk meets a flop behind a clock gate, all of that gate's flops in the band follow in that order, and the walk
-# goes on. Before the tree is built a flop's clock net is its gate's output (or the free clock), so a chain
-# leaves and rejoins the free flops once a gate. In run route-4, stitched by location alone, 2,297 of the 7,278
-# links between flops on different clock nets needed a hold buffer after the clock trees, against 115 of the 5,451
-# on one net, since the tree builder balances gated branches against free ones only coarsely (run grt-2).
+# One band: lower half eastward, upper half westward
 proc band_order {members} {
     set members [lsort -integer -index 1 $members]
     set half [expr {[llength $members] / 2}]
     set lower [lsort -integer -index 0 [lrange $members 0 [expr {$half - 1}]]]
     set upper [lsort -integer -decreasing -index 0 [lrange $members $half end]]
-    set walk [concat $lower $upper]
-    set by_net [dict create]
-    foreach member $walk {
-        dict lappend by_net [lindex $member 3] [lindex $member 2]
-    }
     set order {}
-    set done [dict create]
-    foreach member $walk {
-        set net [lindex $member 3]
-        if {$net in {core_clk hclk}} {
-            lappend order [lindex $member 2]
-        } elseif {![dict exists $done $net]} {
-            dict set done $net 1
-            lappend order {*}[dict get $by_net $net]
-        }
-    }
-    if {[llength $order] != [llength $members]} {
-        error "band order holds [llength $order] of [llength $members] flops"
+    foreach member [concat $lower $upper] {
+        lappend order [lindex $member 2]
     }
     return $order
 }

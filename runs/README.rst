@@ -151,11 +151,11 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 253.3 x 126.6
    * - grt-3
      - as route-4, each clock gate's flops together on one walk of a band
-     - clock trees, then global routing
-     - +9.0 (clock trees)
+     - global routing, stopped in its first repair round
+     - -112.9 (global route, before repair)
+     - not recorded
+     - -108.7 (global route, before repair)
      - 0
-     - +2.9 (clock trees)
-     - not routed at the clock trees
      - not routed
      - 77,508 after the clock trees
      - 253.3 x 126.6

@@ -1,8 +1,8 @@
 grt-3: each clock gate's flops inserted into one walk of the band
 =================================================================
 
-A trial from route-4's global placement (``3_1_gplace.odb``, target density 0.60) with the stitch stage of this
-record's commit: each band is walked once in route-4's snake order, the free clock's flops in that order, and the
+A trial from route-4's global placement (``3_1_gplace.odb``, target density 0.60) with the stitch stage of commit
+309305a: each band is walked once in route-4's snake order, the free clock's flops in that order, and the
 first time the walk meets a flop behind a clock gate, all of that gate's flops in the band follow before the walk
 goes on. Then placement, clock trees and global routing with the flow of commit 8b50f70, 8 threads, in a folder
 of its own.
@@ -50,3 +50,10 @@ chain 2 alone, as it must.
 The one walk keeps the hold buffers almost as low as grt-2's two walks, for a fifth less chain wire. The densest
 bin, north of the front specular RAM of version 0 at x = 140 um and y = 50 um, stays near 88%: what packs it is
 not the scan hold repair, and it is not found yet.
+
+Global routing of the repaired placement then needed over 20 extra iterations to remove overflow (route-4 needed
+five), and ended without overflow but at 969,998 um of wire against 895,447, with setup at -112.9 ps and hold at
+-108.7 ps before repair (route-4: -27.9 and -12.1 ps). The cause of the large hold miss was not read out. The
+trial was stopped in its first repair round. The longer chain wire loads the flops' functional outputs too (the
+SI pin hangs on QN) and crowds the routing, which outweighs the hold buffers saved, so the flow goes back to
+the chain order by location; an order that also bounds each link's length is still to be tried.

@@ -24,6 +24,9 @@ differ from run to run too.
 Figures
 -------
 
+The chains hold 5 x 1,793 and 2 x 1,792 flops on ``core_clk`` and 188 on ``hclk``. The shift simulation
+(``tests/scan/run.sh`` on a netlist written from ``3_2_stitch.odb``) passed all eight chains.
+
 .. list-table::
    :header-rows: 1
 

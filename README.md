@@ -12,9 +12,7 @@ flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 ## Targets and measured figures
 
 Figures come from the runs named in the last column (records in `runs/`). The design figures are those of
-route-4, built by the flow of commit e860917 from the RTL of commit dd58beb, which is also the RTL freeze. The
-flow has changed since in the stitch stage, which keeps each clock gate's flops together on a chain (trial grt-3
-ran it through the clock trees and global routing). Timing
+route-4, built by the flow of commit e860917 from the RTL of commit dd58beb, which is also the RTL freeze. Timing
 is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock
 gates, 5% derates and the locked uncertainty, propagated clocks and global-route parasitics. Detailed routing has
 not finished, so nothing here is signed off, and the sign-off's own timing, power, IR-drop, DRC and LVS checks
@@ -34,7 +32,7 @@ have not run.
 | pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | route-4 |
 | SLVT share | at most 25% of cells | 15.4% after global routing | route-4 |
 | signal layers | M1 to M7 | global route on M2 to M7 without overflow; detailed routing unfinished (50,753 violations after its first pass of two hours) | route-4, open |
-| scan | eight chains, seven on core_clk and one on hclk | 5 x 1,793 and 2 x 1,792 flops on core_clk, 188 on hclk; shift simulation passed on the stitched netlist | grt-3 |
+| scan | eight chains, seven on core_clk and one on hclk | 5 x 1,793 and 2 x 1,792 flops on core_clk, 188 on hclk, stitched by location; shift simulation passed on the stitched netlist | route-4 |
 | static IR drop | 3% per rail | not analysed (about 1.5% by hand) | open |
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions | fn-3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | fn-3 |
@@ -64,8 +62,9 @@ Open, each with its reason:
   stitched by location crossed between clock-gated and free branches at most links. Trials at global routing
   (runs/grt-1.rst to runs/grt-3.rst): a placement density of 0.50 spread the bins (69.5% at most after the clock
   trees) but left setup 21 ps short after the last global routing; chains kept together on each clock net cut the
-  hold buffers at the clock trees from 2,018 to 262, at the cost of longer chain wires. The stitch stage now walks
-  each band once and takes each clock gate's flops together (grt-3). Until routing finishes there is no final
+  hold buffers at the clock trees from 2,018 to 262, but the longer chain wires worsened global routing (grt-2,
+  grt-3), so the flow keeps the chain order by location until a better order or placement is shown at global
+  routing. Until routing finishes there is no final
   database, DEF, GDS or SPEF, and the whole `signoff run signoff/vle.toml` in both modes, power and IR drop, the
   routed ECO stage and the scan shift simulation of the final netlist have not run. The checks that need no
   routed layout passed on route-2 (runs/so-1.rst).
