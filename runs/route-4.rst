@@ -99,6 +99,8 @@ repair and hold buffers thus fill the bins that placement had already made the d
 buffers on ``5_1_grt.odb`` by what they drive: 3,174 drive a scan flop's SI pin, 740 other logic, 113 macro
 inputs, 57 flop D pins and 22 further hold buffers. The hold repair is thus mostly on the scan shift paths, where
 each flop's output runs straight to its neighbour's SI and the clock skew between them exceeds the path's delay.
+These buffers are not what fills the densest bin, though: with most of them gone (grt-3), the bin at x = 140 um,
+y = 50 um still held 87.8% after the clock trees.
 
 A trial with routability-driven global placement (``global_placement -routability_driven`` after the 25% layer
 adjustment, everything else as this run, in a folder of its own) took 12 minutes against 3 and reached 66.7% in

@@ -57,17 +57,18 @@ Open, each with its reason:
   M4 pins stood off the routing tracks, up to half a pitch, since the macros were placed on the site grid alone;
   the floorplan now puts every pin on the M4 and M5 tracks, and route-4's first detailed routing pass completed
   without DRT-0255 (runs/route-4.rst). That pass took two hours at 8 threads and left 50,753 violations, and the
-  run was stopped in its second pass. Cell area reached 91% in the densest 10 um bin against 50% over the core,
-  and most of that packing came after placement, from 4,040 hold buffers, 3,174 of them on scan SI pins: chains
-  stitched by location crossed between clock-gated and free branches at most links. Trials at global routing
-  (runs/grt-1.rst to runs/grt-3.rst): a placement density of 0.50 spread the bins (69.5% at most after the clock
-  trees) but left setup 21 ps short after the last global routing; chains kept together on each clock net cut the
-  hold buffers at the clock trees from 2,018 to 262, but the longer chain wires worsened global routing (grt-2,
-  grt-3), so the flow keeps the chain order by location until a better order or placement is shown at global
-  routing. Until routing finishes there is no final
-  database, DEF, GDS or SPEF, and the whole `signoff run signoff/vle.toml` in both modes, power and IR drop, the
-  routed ECO stage and the scan shift simulation of the final netlist have not run. The checks that need no
-  routed layout passed on route-2 (runs/so-1.rst).
+  run was stopped in its second pass. Cell area reached 91% in the densest 10 um bin against 50% over the core
+  (67.8% at most after placement). 3,174 of the 4,040 hold buffers sat on scan SI pins, since chains stitched by
+  location cross between clock-gated and free branches at most links. Trials at global routing (runs/grt-1.rst
+  to runs/grt-3.rst): a placement density of 0.50 spread the bins (69.5% at most after the clock trees) but left
+  setup 21 ps short after the last global routing; chains kept together on each clock net cut the hold buffers
+  at the clock trees from 2,018 to 262, but the longer chain wires worsened global routing, and the densest bin
+  (north of a specular RAM) stayed near 88% without those buffers, for a cause not found yet. The flow keeps the
+  placement density of 0.60 and the chain order by location until a change is shown better at global routing.
+  Until routing finishes there is no final database, DEF, GDS or SPEF, and the whole
+  `signoff run signoff/vle.toml` in both modes, power and IR drop, the routed ECO stage and the scan shift
+  simulation of the final netlist have not run. The checks that need no routed layout passed on route-2
+  (runs/so-1.rst).
 - Hold: the last global routing leaves -3.2 ps at FF before detailed routing, for the routed ECO stage
   (`flow/route_eco.tcl`, not run yet).
 - Size: 80,456 placed cells (route-4) against the planned 50,000. No pipe count reaches 50,000. Three pipes would come
