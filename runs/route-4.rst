@@ -100,7 +100,10 @@ buffers on ``5_1_grt.odb`` by what they drive: 3,174 drive a scan flop's SI pin,
 inputs, 57 flop D pins and 22 further hold buffers. The hold repair is thus mostly on the scan shift paths, where
 each flop's output runs straight to its neighbour's SI and the clock skew between them exceeds the path's delay.
 These buffers are not what fills the densest bin, though: with most of them gone (grt-3), the bin at x = 140 um,
-y = 50 um still held 87.8% after the clock trees.
+y = 50 um still held 87.8% after the clock trees. A listing of that bin on ``5_1_grt.odb`` found 133 scan flops,
+36 ICGx1 clock gates and 54 BUFx12 clock buffers (the roots of the operand register file's gated trees, named
+``clkbuf_0_u_orf.g_slot[N]...``), 42 hold buffers and 57 OAI22x1: the register file's clock gates sit together
+there, and the tree builder puts a large buffer for each gated net beside its gate.
 
 A trial with routability-driven global placement (``global_placement -routability_driven`` after the 25% layer
 adjustment, everything else as this run, in a folder of its own) took 12 minutes against 3 and reached 66.7% in
