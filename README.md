@@ -63,7 +63,7 @@ Open, each with its reason:
   to runs/grt-3.rst): a placement density of 0.50 spread the bins (69.5% at most after the clock trees) but left
   setup 21 ps short after the last global routing; chains kept together on each clock net cut the hold buffers
   at the clock trees from 2,018 to 262, but the longer chain wires worsened global routing, and the densest bin
-  (north of a specular RAM) stayed near 88% without those buffers: there the register file's 36 clock gates sit
+  (north of a specular RAM) stayed near 88% without those buffers: there 36 of the register file's clock gates sit
   together, each with a BUFx12 root buffer of its gated tree beside it. The flow keeps the
   placement density of 0.60 and the chain order by location until a change is shown better at global routing.
   Until routing finishes there is no final database, DEF, GDS or SPEF, and the whole
