@@ -7,17 +7,6 @@ source flow/checks.tcl
 # The guides are those of the last global routing of route_global, which met timing or left what it missed to the
 # routed ECO; routing globally again here took hold from +5 to -22 ps in run route-3.
 
-# Fill before detailed routing, so that the router sees the whole row. Decaps stay out: they are not needed for
-# the static drop target and can break spacing to wires.
-set filler_cells {}
-foreach flavor $vt_flavors {
-    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-check_supplies
-
 # Layers as the guides give them
 detailed_route \
     -output_drc $report_dir/route_drc.rpt \
@@ -31,6 +20,18 @@ set channel [open $report_dir/route_drc.rpt r]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 puts "detailed route violations: $violations"
+
+# Fill after detailed routing, as the installed OpenROAD flow scripts do: the fillers carry only the rails, and placing
+# them first gave the router 522,849 more instances to read in run route-4 (about 600,000 in all). Decaps stay
+# out: they are not needed for the static drop target and can break spacing to wires.
+set filler_cells {}
+foreach flavor $vt_flavors {
+    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+check_supplies
 
 # The kit's technology file has no antenna rules, so the check is expected to find nothing
 check_antennas -report_file $report_dir/route_antenna.rpt

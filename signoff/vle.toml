@@ -1,10 +1,14 @@
 include = "signoff/vle.limits.toml"
 design = "design.json"
 
+# The flow's output folder; a trial's folder is given with -D flow=PATH
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # functional mode first: it is the main mode
 [[mode]]
