@@ -7,7 +7,9 @@ source flow/checks.tcl
 # The guides are those of the last global routing of route_global, which met timing or left what it missed to the
 # routed ECO; routing globally again here took hold from +5 to -22 ps in run route-3.
 
-# Layers as the guides give them
+# Detailed routing runs alone (it peaked at 31.6 GB in run route-4), so it takes 12 of the machine's 15 cores
+# where the other stages take 8; the count is fixed so that runs repeat. Layers as the guides give them.
+set_thread_count 12
 detailed_route \
     -output_drc $report_dir/route_drc.rpt \
     -verbose 1

@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/checks.tcl
 
+# Like detailed routing, the routed ECO runs alone and takes 12 of the machine's 15 cores, a fixed count
+set_thread_count 12
+
 set block [ord::get_db_block]
 set rcx_rules $platform/rcx_patterns.rules
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
