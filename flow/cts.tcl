@@ -111,6 +111,41 @@ foreach {iterm net} $macro_clock_pins {
     }
 }
 
+# Each clock gate of the register file drives 24 flops, and the tree builder gave every gated net a BUFx12 root
+# and two BUFx12 branches: 912 of them in run route-4, whose roots sat beside their gates in the densest bins.
+# A BUFx4 drives the dozen clock pins of a branch; the gated trees' buffers are cut to it.
+set gated_tree_buffer [$db findMaster BUFx4_ASAP7_75t_$primary_vt]
+proc gated_tree_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            lappend found $inst
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[gated_tree_buffers $output]
+            }
+        }
+    }
+    return $found
+}
+set resized 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach buffer [gated_tree_buffers [[$inst findITerm GCLK] getNet]] {
+        if {[[$buffer getMaster] getName] ne [$gated_tree_buffer getName]} {
+            $buffer swapMaster $gated_tree_buffer
+            incr resized
+        }
+    }
+}
+puts "gated tree buffers cut to [$gated_tree_buffer getName]: $resized"
+
 # Port budgets now follow the built tree
 set ::clock_tree_built 1
 read_checked_sdc $stage_sdc

@@ -159,6 +159,26 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - not routed
      - 77,508 after the clock trees
      - 253.3 x 126.6
+   * - grt-4
+     - as route-4, global-routing adjustments 0.6 on M2, 0.5 on M3, 0.3 above
+     - global routing, stopped in its first routing after 24 extra iterations
+     - not timed
+     - not timed
+     - not timed
+     - not removed
+     - not routed
+     - 80,456 (route-4's clock-tree database)
+     - 253.3 x 126.6
+   * - grt-5
+     - as route-4, gated clock trees on BUFx4 (cts stage of the commit after 8b66126)
+     - global routing
+     - +23.2 (global route)
+     - 0
+     - +1.1 (global route)
+     - 0
+     - not routed
+     - 80,305
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), and
