@@ -170,7 +170,7 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 80,456 (route-4's clock-tree database)
      - 253.3 x 126.6
    * - grt-5
-     - as route-4, gated clock trees on BUFx4 (cts stage of the commit after 8b66126)
+     - as route-4, gated clock trees on BUFx4 (clock tree stage of commit ece5417)
      - global routing
      - +23.2 (global route)
      - 0
