@@ -10,9 +10,19 @@ source flow/checks.tcl
 # Detailed routing runs alone (it peaked at 31.6 GB in run route-4), so it takes 12 of the machine's 15 cores
 # where the other stages take 8; the count is fixed so that runs repeat. Layers as the guides give them.
 set_thread_count 12
+
+# A first pass through every stage may cap the router's iterations with ROUTE_END_ITERATION, to reach a routed
+# database, violations and all, for the sign-off within one working day; the flow itself sets no cap, and a
+# run's record names any cap that it used
+set route_limits {}
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+    lappend route_limits -droute_end_iter $::env(ROUTE_END_ITERATION)
+    puts "detailed routing capped at $::env(ROUTE_END_ITERATION) iterations"
+}
 detailed_route \
     -output_drc $report_dir/route_drc.rpt \
-    -verbose 1
+    -verbose 1 \
+    {*}$route_limits
 
 # The router's markers after its last pass
 if {![file exists $report_dir/route_drc.rpt]} {

@@ -103,9 +103,16 @@ proc eco_round {setup hold} {
     return [llength $changed]
 }
 
+# At most two repair rounds. A database whose detailed routing was capped (ROUTE_END_ITERATION in route.tcl) still
+# holds the router's violations, and each round's detailed routing would work on all of them again, so such a
+# run sets ROUTE_ECO_ROUNDS to 0: the stage then only extracts and times
+set eco_rounds 2
+if {[info exists ::env(ROUTE_ECO_ROUNDS)] && $::env(ROUTE_ECO_ROUNDS) ne ""} {
+    set eco_rounds $::env(ROUTE_ECO_ROUNDS)
+}
 lassign [extract_and_time 0] setup hold
 set round 0
-while {($setup < 0 || $hold < 0) && $round < 2} {
+while {($setup < 0 || $hold < 0) && $round < $eco_rounds} {
     incr round
     if {[eco_round $setup $hold] == 0} {
         puts "routed ECO round $round changed no cell"
