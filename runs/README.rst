@@ -179,7 +179,18 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - not routed
      - 80,305
      - 253.3 x 126.6
+   * - route-5
+     - route-4's global routing, fill after detailed routing, router on 12 threads, commit 8b66126
+     - detailed routing, stopped by hand in its second iteration
+     - +11.6 (global route)
+     - 0
+     - -3.2 (global route)
+     - 0
+     - 50,705 after the first iteration
+     - 80,456
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), and
-of the sign-off, ``so-1`` (the checks that need no routed layout).
+of the sign-off, ``so-1`` (the checks that need no routed layout) and ``so-2`` (the final stage and the sign-off's
+layout, deck, function and logic checks on a global-route database).
