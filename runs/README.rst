@@ -189,6 +189,16 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 50,705 after the first iteration
      - 80,456
      - 253.3 x 126.6
+   * - route-6
+     - grt-5's global routing, router capped at two iterations, routing stage of commit f117287
+     - final views and GDS (routed ECO not run)
+     - -37.3 (extracted)
+     - -244.6 (extracted)
+     - -0.4 (extracted)
+     - 0
+     - 16,240 after the second iteration
+     - 80,305
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), and
