@@ -7,22 +7,23 @@ primary and secondary colors leave in order on a 128-bit link. Light and materia
 slave at 400 MHz, in two versions so that the next draw can be loaded while the current one is lit. The block is one
 flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 
-![Layout after the last global routing, run route-4, supply nets hidden](runs/img/route-4.png)
+![Layout after detailed routing capped at two iterations (16,240 violations left), run route-6, supply nets hidden](runs/img/route-6.png)
 
 ## Targets and measured figures
 
 Figures come from the runs named in the last column (records in `runs/`). The design figures are those of
 route-4, built by the flow of commit e860917 from the RTL of commit dd58beb, which is also the RTL freeze, or of
-grt-5, the same design with the clock tree stage of commit ece5417, which the flow now uses. Timing is at the
-slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock gates, 5%
-derates and the locked uncertainty, propagated clocks and global-route parasitics. Detailed routing has not
-finished without violations, so nothing here is signed off, and the sign-off's own timing, power and IR-drop
-checks have not run on a routed design.
+grt-5, the same design with the clock tree stage of commit ece5417, which the flow now uses, or of route-6, grt-5
+routed with the router capped (routing stage of commit f117287). Timing is at the slow corner (SS, 0.63 V,
+100 C) for setup and the fast corner (FF) for hold, with scan flops, clock gates, 5% derates and the locked
+uncertainty and propagated clocks, from the flow's own extraction where the row says so and from global-route
+parasitics otherwise. Detailed routing has not finished without violations, so nothing here is signed off, and
+the sign-off has not run whole.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz at sign-off, both modes, every corner | +23.2 ps setup, TNS 0, at the last global routing; not extracted | grt-5, open |
-| hold | no negative slack at FF | +1.1 ps at the last global routing; not extracted | grt-5, open |
+| core clock | 900 MHz at sign-off, both modes, every corner | -37.3 ps setup, TNS -244.6 ps, extracted from a routing with 16,240 violations and no routed ECO (+23.2 ps at the last global routing, grt-5) | route-6, open |
+| hold | no negative slack at FF | -0.4 ps extracted, one endpoint, no routed ECO (+1.1 ps at the last global routing, grt-5) | route-6, open |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
 | issue select slack kept for round robin | at least 120 ps | 168.8 ps at placement, not measured since | place-1 |
 | throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 95 (`FIGURE vertex_cycles_8l`) | fn-3 |
@@ -32,7 +33,7 @@ checks have not run on a routed design.
 | outline | 2:1 rectangle, long edge north | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um | route-4 |
 | pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | route-4 |
 | SLVT share | at most 25% of cells | 15.5% after global routing | grt-5 |
-| signal layers | M1 to M7 | global route on M2 to M7 without overflow; detailed routing unfinished (50,705 violations after its first iteration, 1 h 13 min on 12 threads) | grt-5, route-5, open |
+| signal layers | M1 to M7 | global route on M2 to M7 without overflow; detailed routing capped at two iterations left 16,240 violations (2 h 45 min on 12 threads) | route-6, open |
 | scan | eight chains, seven on core_clk and one on hclk | 5 x 1,793 and 2 x 1,792 flops on core_clk, 188 on hclk, stitched by location; shift simulation passed on the stitched netlist | route-4 |
 | static IR drop | 3% per rail | not analysed (about 1.5% by hand) | open |
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions | fn-3 |
@@ -65,13 +66,17 @@ Open, each with its reason:
   Wider global-routing margins on M2 and M3 (0.6 and 0.5) did not remove overflow in those bins (runs/grt-4.rst);
   a placement density of 0.50 and chains kept together on each clock net also lost at global routing
   (runs/grt-1.rst to runs/grt-3.rst). 3,917 hold buffers remain, most on scan SI pins, where chains stitched by
-  location cross between gated and free branches. Route-6, grt-5's database with the router capped at two
-  iterations (`ROUTE_END_ITERATION=1`) to reach a routed database for the sign-off, was still routing when this
-  was written.
-- Sign-off: there is no final database, DEF, GDS or SPEF of a routed design yet, so the whole
-  `signoff run signoff/vle.toml` in both modes, power and IR drop, `signoff/pending`, `runs/signoff.csv`, the
-  routed ECO stage (`flow/route_eco.tcl`, which has not run) and the scan shift simulation of the final netlist
-  are still to come. On route-4's global-route database (runs/so-2.rst) the final stage wrote its views up to
+  location cross between gated and free branches. Route-6 routed grt-5's database with the router capped at
+  two iterations (`ROUTE_END_ITERATION=1`) to reach a routed database for the sign-off: 16,240 violations were
+  left after 2 h 45 min, 64% of them in 30 of the 228 bins with any, and those are the bins with the most signal
+  pins (about 18 a square micron) rather than the most cell area (runs/route-6.rst). Spreading pins at placement
+  is the next step, then routing without a cap started at the beginning of a session.
+- Sign-off: route-6's final stage wrote the database, DEF, netlist, SPEF and GDS of that routing, violations
+  and all, and its extracted timing misses setup by 37.3 ps (AHB parameter register into the parameter RAMs) and
+  hold by 0.4 ps. The routed ECO stage (`flow/route_eco.tcl`) has not run: with 16,240 router violations each of
+  its rounds would route them all again. The whole `signoff run signoff/vle.toml` in both modes, power and IR
+  drop, `signoff/pending`, `runs/signoff.csv` and the scan shift simulation of the final netlist are still to
+  come. On route-4's global-route database (runs/so-2.rst) the final stage wrote its views up to
   extraction, which found no wires, and the sign-off's grid, placement, macros, drc (no marker outside the rules
   that stock blocks break), design, size, structure, crossings, equiv, bench and coverage checks passed; lvs
   failed only as a design without wires and fill must. gatesim, rtl and mutants were not run on that netlist.
