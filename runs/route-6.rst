@@ -109,3 +109,41 @@ since the routed ECO did not run.
 
 The layout picture (``final.tcl``, supply nets hidden) shows the six north and eight south macros, the densest
 routing between them in the middle of the core, and the east fifth and the south-west corner almost empty.
+
+Checks on the final views
+-------------------------
+
+The shift simulation (``tests/scan/run.sh`` on ``6_final.v`` with the chains of ``reports/scan_chains.txt``)
+passed all eight chains: ``SCAN SHIFT PASS``.
+
+The sign-off ran in two parts beside each other, each with ``--only`` and its own output folder, so neither is a
+sign-off run:
+
+::
+
+   signoff run signoff/vle.toml --only placement,grid,routing,antenna -j 4 --out build/signoff/route6_layout
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 77 s
+   PASS  grid         7 of 7 items passed, 347 s
+
+   signoff run signoff/vle.toml --only timing -j 8 --out build/signoff/route6_timing
+   FAIL  electrical   9 of 13 items passed, 652 s
+           fail slew/func/SS: 362 pins over; worst _090347_/A 0.4265 ns (at most 0.32)
+           fail slew/func/TT: 10 pins over; worst _099415_/B1 0.3379 ns (at most 0.32)
+           fail slew/shift/SS, slew/shift/TT: the same pins
+   PASS  parasitics   3 of 3 items passed, 654 s
+   FAIL  slack        34 of 39 items passed, 657 s
+           fail setup/func/SS: -0.037281 ns, u_seq.rd_grant[6]_reg/QN to u_orf.port_value[141]_reg/D;
+                14 of 26802 endpoints miss, by 0.2446 ns in all
+           fail hold/func/SS: -0.001042 ns, ...stage3_significand[3]_reg/QN to ...value[11]_reg/SI; 1 endpoint
+           fail hold/func/FF: -0.000352 ns, u_spec.in_x[14]_reg/QN to ...value[14]_reg/SI; 2 endpoints
+           fail hold/shift/SS, hold/shift/FF: the same paths
+   PASS  corners      11 of 11 items passed, 657 s
+
+The sign-off's own extraction gives the same worst setup slack as the flow's (-37.3 ps, TNS -244.6 ps), here
+on a path from the sequencer's read grant into the register file's read port; the hold misses are on scan SI
+pins, of 1 ps at most. The slew misses are at SS, 362 pins over 0.32 ns, none repaired since the routed ECO did
+not run. The two runs were stopped by hand when the session's time ran out, the layout part in its routing
+check and the timing part in its clocks, electrical-free and exception checks (clocks, sdc, constrained and
+exceptions gave no verdict). Not run on these views: routing, macros, drc, lvs, power, ir and every function,
+logic and project check; signoff/pending and runs/signoff.csv are therefore not written.
