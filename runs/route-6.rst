@@ -144,6 +144,5 @@ The sign-off's own extraction gives the same worst setup slack as the flow's (-3
 on a path from the sequencer's read grant into the register file's read port; the hold misses are on scan SI
 pins, of 1 ps at most. The slew misses are at SS, 362 pins over 0.32 ns, none repaired since the routed ECO did
 not run. The two runs were stopped by hand when the session's time ran out, the layout part in its routing
-check and the timing part in its clocks, electrical-free and exception checks (clocks, sdc, constrained and
-exceptions gave no verdict). Not run on these views: routing, macros, drc, lvs, power, ir and every function,
+check and the timing part in its clocks, sdc, constrained and exceptions checks, which gave no verdict. Not run on these views: routing, macros, drc, lvs, power, ir and every function,
 logic and project check; signoff/pending and runs/signoff.csv are therefore not written.

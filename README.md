@@ -39,7 +39,7 @@ the sign-off has not run whole.
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions | fn-3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | fn-3 |
 | RTL equivalence | netlist equal to the RTL | rtl and equiv passed | so-1 |
-| sign-off | SIGNOFF PASS in both modes at every corner | not run whole: no routed design; the layout, deck, function and logic checks ran on a global-route database | so-2, open |
+| sign-off | SIGNOFF PASS in both modes at every corner | not run whole. On route-6's views: placement, grid, parasitics and corners pass; slack fails (setup -37.3 ps at SS, hold -1.0 ps on scan SI pins, both modes) and slew fails at SS (362 pins); the rest not run | route-6, so-2, open |
 
 ## Status
 
@@ -73,10 +73,13 @@ Open, each with its reason:
   is the next step, then routing without a cap started at the beginning of a session.
 - Sign-off: route-6's final stage wrote the database, DEF, netlist, SPEF and GDS of that routing, violations
   and all, and its extracted timing misses setup by 37.3 ps (AHB parameter register into the parameter RAMs) and
-  hold by 0.4 ps. The routed ECO stage (`flow/route_eco.tcl`) has not run: with 16,240 router violations each of
+  hold by 0.4 ps; the sign-off's own timing on those views agrees (setup -37.3 ps at SS; hold -1.0 ps at SS and
+  -0.35 ps at FF, on three scan SI pins, in both modes) and finds 362 pins over the 0.32 ns slew limit at SS. Its
+  placement, grid, parasitics and corners checks passed there, and the scan shift simulation passed on the final
+  netlist. The routed ECO stage (`flow/route_eco.tcl`) has not run: with 16,240 router violations each of
   its rounds would route them all again. The whole `signoff run signoff/vle.toml` in both modes, power and IR
-  drop, `signoff/pending`, `runs/signoff.csv` and the scan shift simulation of the final netlist are still to
-  come. On route-4's global-route database (runs/so-2.rst) the final stage wrote its views up to
+  drop, the routing, macros, drc and lvs checks on routed views, `signoff/pending` and `runs/signoff.csv` are
+  still to come. On route-4's global-route database (runs/so-2.rst) the final stage wrote its views up to
   extraction, which found no wires, and the sign-off's grid, placement, macros, drc (no marker outside the rules
   that stock blocks break), design, size, structure, crossings, equiv, bench and coverage checks passed; lvs
   failed only as a design without wires and fill must. gatesim, rtl and mutants were not run on that netlist.
