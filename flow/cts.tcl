@@ -111,40 +111,9 @@ foreach {iterm net} $macro_clock_pins {
     }
 }
 
-# Each clock gate of the register file drives 24 flops, and the tree builder gave every gated net a BUFx12 root
-# and two BUFx12 branches: 912 of them in run route-4, whose roots sat beside their gates in the densest bins.
-# A BUFx4 drives the dozen clock pins of a branch; the gated trees' buffers are cut to it.
-set gated_tree_buffer [$db findMaster BUFx4_ASAP7_75t_$primary_vt]
-proc gated_tree_buffers {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-            lappend found $inst
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend found {*}[gated_tree_buffers $output]
-            }
-        }
-    }
-    return $found
-}
-set resized 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach buffer [gated_tree_buffers [[$inst findITerm GCLK] getNet]] {
-        if {[[$buffer getMaster] getName] ne [$gated_tree_buffer getName]} {
-            $buffer swapMaster $gated_tree_buffer
-            incr resized
-        }
-    }
-}
-puts "gated tree buffers cut to [$gated_tree_buffer getName]: $resized"
+# The gated trees keep the tree builder's buffers. Cutting them to BUFx4 (run grt-5) thinned the densest bin, but a
+# register's 24 flops lie up to 55 um apart, and the sign-off found 603 clock pins over the 60 ps slew limit at TT
+# on the routed views of run route-6.
 
 # Port budgets now follow the built tree
 set ::clock_tree_built 1

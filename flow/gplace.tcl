@@ -13,7 +13,13 @@ check_supplies
 # and repair_design took over half an hour to rebuild those trees.
 buffer_ports -inputs -outputs
 
-global_placement -density $placement_density
+# Routability-driven: the placer estimates routing congestion along the way and inflates the cells where it exceeds
+# the layers' capacity, with the same layers and adjustment as global routing. Timing-driven: it weights the nets
+# of the worst paths, since spreading the cells at a target density of 0.50 alone lost 20 to 30 ps of setup at
+# global routing (run grt-1)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_placement -density $placement_density -routability_driven -timing_driven
 
 # Port buffers need their supplies too. The grid check waits for legal rows in place.tcl, since
 # unlegalized cells do not touch the rails.

@@ -93,7 +93,10 @@ set thread_count 8
 set target_utilization 0.46
 set aspect_ratio 0.5
 set placed_utilization_bound 0.60
-set placement_density 0.60
+# Global placement's target density, a little above the cells' share of the free area at global placement (45%),
+# so that the cells use the whole core: at 0.60 the logic crowded the middle of the core and left its east fifth
+# and south-west corner empty, and detailed routing's violations gathered in the crowded middle (run route-6)
+set placement_density 0.50
 set slvt_share_bound 0.25
 
 # Flops that stay plain and off the chains: synchronizer first stages and the reset synchronizers
