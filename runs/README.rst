@@ -199,8 +199,20 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 16,240 after the second iteration
      - 80,305
      - 253.3 x 126.6
+   * - grt-6
+     - RTL dd58beb, flow of commit e02b3c9: routability- and timing-driven placement at 0.50, gated trees on the
+       tree builder's buffers, denser power grid (built on the placed database in this trial)
+     - global routing, four rounds
+     - +9.5 (global route)
+     - 0
+     - -1.1 (global route)
+     - 0
+     - not routed
+     - 77,110
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), and
-of the sign-off, ``so-1`` (the checks that need no routed layout) and ``so-2`` (the final stage and the sign-off's
-layout, deck, function and logic checks on a global-route database).
+of the sign-off, ``so-1`` (the checks that need no routed layout), ``so-2`` (the final stage and the sign-off's
+layout, deck, function and logic checks on a global-route database) and ``so-3`` (the whole sign-off run on
+route-6's views, both modes, with the figures of ``signoff.csv``).
