@@ -49,9 +49,16 @@ set site asap7sc7p5t
 
 # Cells kept out of synthesis. The small xp and x1p cells crowd the pins (kit setting). Flops without a scan
 # twin stay out so that every flop can become an SDFH, and scan flops and clock gates come only by name.
+# AO221x1, AO222x2 and OA222x2 broke the M2 end-of-line keep-out between their own pins' access wires at
+# 0.6 to 0.8 router markers per instance, 45% of all such markers inside one cell (run grt-7); AO221x2 has
+# AO221x1's pin order one site wider.
 set dont_use_synthesis {
     *x1p*_ASAP7*
     *xp*_ASAP7*
+    AO221x1_ASAP7*
+    AO221x2_ASAP7*
+    AO222x2_ASAP7*
+    OA222x2_ASAP7*
     SDF*
     ICG*
     DFFHQx4_*
@@ -60,10 +67,14 @@ set dont_use_synthesis {
     DLL*
 }
 
-# Cells kept out of repair: plain flops and latches
+# Cells kept out of repair: plain flops and latches, and the AO221, AO222 and OA222 cells as in synthesis
 set dont_use_repair {
     *x1p*_ASAP7*
     *xp*_ASAP7*
+    AO221x1_ASAP7*
+    AO221x2_ASAP7*
+    AO222x2_ASAP7*
+    OA222x2_ASAP7*
     DFF*
     DHL*
     DLL*

@@ -210,6 +210,16 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - not routed
      - 77,110
      - 253.3 x 126.6
+   * - grt-7
+     - as grt-6, AO221, AO222 and OA222 cells kept out of synthesis and repair, grid built at the floorplan
+     - global routing, three rounds
+     - +24.0 (global route)
+     - 0
+     - +3.6 (global route)
+     - 0
+     - not routed
+     - 78,456
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), and
