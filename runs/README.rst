@@ -210,6 +210,16 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - not routed
      - 77,110
      - 253.3 x 126.6
+   * - route-7
+     - grt-6's global routing, router capped at two iterations, routing stage of commit e02b3c9
+     - final views and GDS (routed ECO not run)
+     - -39.0 (extracted)
+     - -1,418.3 (extracted)
+     - -0.8 (extracted)
+     - 0
+     - 7,315 after the second iteration
+     - 77,110
+     - 253.3 x 126.6
    * - grt-7
      - as grt-6, AO221, AO222 and OA222 cells kept out of synthesis and repair, grid built at the floorplan
      - global routing, three rounds
