@@ -125,5 +125,46 @@ Global routing met setup and hold in its third round, with more setup slack than
 netlist without the AO221 cells has more slack was not traced. The first detailed routing iteration on this
 database is recorded below.
 
-The first iteration of detailed routing on this database had not finished when this record was written.
+First iteration of detailed routing
+-----------------------------------
+
+The routing stage of commit ba8c4eb capped at one iteration (``ROUTE_END_ITERATION=0``), 12 threads, with a CI
+run beside it for most of the time, only to compare the first iteration with route-7's:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 29094.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     M7
+   CutSpcTbl            0      0      0      0    332      0     85      0      6      0      0
+   EOL                  0   1426      0    424      0    154      0      7      0      1      0
+   Metal Spacing      839   1403      0   2453      0    252      0      9      0      4      0
+   Recheck             10   3989      0   2426      0    448      0     49      0      1      1
+   Short                0   2873    118    898     43    274      5     12      0      4      0
+   eolKeepOut           0   8169      0   1492      0    851      0     33      0      3      0
+   [INFO DRT-0267] cpu time = 08:49:02, elapsed time = 00:52:11, memory = 26132.35 (MB), peak = 29187.47 (MB)
+   Total wire length = 614443 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the first iteration
+     - route-6 (grt-5)
+     - route-7 (grt-6)
+     - grt-7
+   * - violations
+     - 51,692
+     - 33,743
+     - 29,094
+   * - on M2
+     - 27,669
+     - 21,494
+     - 17,860
+   * - M2 end-of-line keep-outs
+     - 13,473
+     - 11,178
+     - 8,169
+
+Without the three cells the M2 keep-out markers fell by 27% and all violations by 14%. M2 still holds 61% of
+them, so other cells' pin access breaks the rule too; the next step is to read this iteration's markers by
+master in the same way. Whether the router converges on this database within a session is not known yet.
 

@@ -7,15 +7,17 @@ primary and secondary colors leave in order on a 128-bit link. Light and materia
 slave at 400 MHz, in two versions so that the next draw can be loaded while the current one is lit. The block is one
 flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 
-![Layout after detailed routing capped at two iterations (16,240 violations left), run route-6, supply nets hidden](runs/img/route-6.png)
+![Layout after detailed routing capped at two iterations (7,315 violations left), run route-7, supply nets hidden](runs/img/route-7.png)
 
 ## Targets and measured figures
 
 Figures come from the runs named in the last column (records in `runs/`). The design figures are those of
 route-4, built by the flow of commit e860917 from the RTL of commit dd58beb, which is also the RTL freeze; of
 grt-5, the same design with the clock tree stage of commit ece5417; of route-6, grt-5 routed with the router
-capped (routing stage of commit f117287), and so-3, the whole sign-off run on route-6's views; or of grt-6, the
-flow of commit e02b3c9 (placement, clock trees and power grid changed) on the same RTL, which is the flow now.
+capped (routing stage of commit f117287), and so-3, the whole sign-off run on route-6's views; of grt-6, the
+flow of commit e02b3c9 (placement, clock trees and power grid changed) on the same RTL, and route-7, grt-6
+routed with the router capped; or of grt-7, the flow of commit ba8c4eb (AO221, AO222 and OA222 cells kept out
+of synthesis), which is the flow now.
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops,
 clock gates, 5% derates and the locked uncertainty and propagated clocks, from the flow's own extraction where
 the row says so and from global-route parasitics otherwise. Detailed routing has not finished without
@@ -23,21 +25,21 @@ violations, so nothing here is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz at sign-off, both modes, every corner | -37.3 ps setup, TNS -244.6 ps, extracted from a routing with 16,240 violations and no routed ECO (+23.2 ps at the last global routing, grt-5; +9.5 ps with the flow now, grt-6) | route-6, open |
-| hold | no negative slack at FF | -0.4 ps extracted, one endpoint, no routed ECO (+1.1 ps at the last global routing, grt-5; -1.1 ps with the flow now, grt-6) | route-6, open |
+| core clock | 900 MHz at sign-off, both modes, every corner | -39.0 ps setup at SS, TNS -1.418 ns, in the sign-off's slack check on a routing with 7,315 violations and no routed ECO (+9.5 ps at its last global routing); -37.3 ps on route-6's views in the whole run so-3; +24.0 ps at the last global routing of the flow now | route-7, so-3, grt-7, open |
+| hold | no negative slack at FF | -0.8 ps at FF on one scan SI pin, no routed ECO (sign-off's slack check); +3.6 ps at the last global routing of the flow now | route-7, grt-7, open |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
 | issue select slack kept for round robin | at least 120 ps | 168.8 ps at placement, not measured since | place-1 |
 | throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 95 (`FIGURE vertex_cycles_8l`) | fn-3 |
 | color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50, 6 at 128 (a back-face case reaches 26, see Status) | model |
-| size | about 50,000 placed cells, 14 macros | 77,110 placed cells after clock tree and repair, 14 macros (80,305 in grt-5) | grt-6, open |
+| size | about 50,000 placed cells, 14 macros | 78,456 placed cells after clock tree and repair, 14 macros (80,305 in grt-5) | grt-7, open |
 | utilization at floorplan | 46% | 46.4% | route-4 |
 | outline | 2:1 rectangle, long edge north | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um | route-4 |
 | pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | route-4 |
-| SLVT share | at most 25% of cells | 9.7% after global routing (15.5% in grt-5) | grt-6 |
-| signal layers | M1 to M7 | global route on M2 to M7 without overflow (grt-6); detailed routing capped at two iterations left 16,240 violations (2 h 45 min on 12 threads) | route-6, open |
+| SLVT share | at most 25% of cells | 10.0% after global routing (15.5% in grt-5) | grt-7 |
+| signal layers | M1 to M7 | global route on M2 to M7 without overflow (grt-7); detailed routing capped at two iterations left 7,315 violations in 1 h 57 min on 12 threads (16,240 in route-6) | route-7, open |
 | scan | eight chains, seven on core_clk and one on hclk | 5 x 1,793 and 2 x 1,792 flops on core_clk, 188 on hclk, stitched by location; shift simulation passed on the stitched netlist | route-4 |
-| power | from the workload run | 99.9 mW at TT over the sustained stream's window (15.5 to 28.9 us of the bench), macros at the locked figures | so-3 |
-| static IR drop | 3% per rail | 4.42% on VDD and 3.84% on VSS at the north FIFO macros, at 99.9 mW of workload power; the flow's grid is now denser (1.11% and 1.18% in a probe on the same layout), not yet routed | so-3, open |
+| power | from the workload run | 98.0 mW at TT over the sustained stream's window (15.5 to 28.9 us of the bench), macros at the locked figures (99.9 mW on route-6's views) | route-7, so-3 |
+| static IR drop | 3% per rail | 1.11% on VDD and 1.18% on VSS with the denser grid (the sign-off's ir check passed on route-7's views, run with `--only`); 4.42% and 3.84% on route-6's grid in the whole run | route-7, so-3 |
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions | fn-3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 (fn-3); passed again in so-3 | fn-3, so-3 |
 | RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-1, so-3 |
@@ -53,7 +55,9 @@ RTL at NUM_PIPES = 4; the self-checking testbench with 100% line and branch cove
 the four-state reset run; the constraints of both modes; synthesis whose netlist passes the sign-off's RTL
 equivalence; scan stitching with its shift simulation; the clock trees with the macro clock pins on the register
 tree; the floorplan with every macro pin on the routing tracks; the flow through global routing with timing
-repaired there in rounds; the design-target and clock-tree scripts.
+repaired there in rounds; the design-target and clock-tree scripts; a first pass through every stage to GDS and
+a whole sign-off run in both modes with every miss listed in `signoff/pending` (run so-3); the static IR drop
+(1.11% and 1.18% on route-7's views with the denser grid).
 
 Open, each with its reason:
 
@@ -68,7 +72,17 @@ Open, each with its reason:
   margins on M2 and M3 did not help (runs/grt-4.rst), and a density of 0.50 for wire length alone lost 20 to 30
   ps of setup (runs/grt-1.rst). The flow now places routability- and timing-driven at 0.50: global routing
   needs 14% less wire (767,890 um), the densest 10 um bin holds 69% of cell area against 87%, and the last
-  global-route repair ends at +9.5 ps setup and -1.1 ps hold (runs/grt-6.rst). 3,807 hold buffers remain; in
+  global-route repair ends at +9.5 ps setup and -1.1 ps hold (runs/grt-6.rst). Routed with the same cap
+  (route-7), that database left 33,743 violations after the first iteration and 7,315 after the second, in
+  1 h 57 min, against route-6's 51,692 and 16,240 (runs/route-7.rst). Over half of what remains is on M2, most
+  of it the kit's M2 end-of-line keep-out between the access wires of two pins of one cell: in route-6, 3,519
+  of 3,768 such markers lay inside one cell, and AO221x1, AO222x2 and OA222x2 drew 45% of them at 0.6 to 0.8
+  a cell. The flow now keeps those cells out of synthesis and repair; its global routing met setup and hold in
+  the third round, +24.0 and +3.6 ps (runs/grt-7.rst). Its first detailed-routing iteration left 29,094
+  violations against route-7's 33,743, with 27% fewer M2 keep-out markers (8,169); M2 still holds 61% of
+  them. Next: the same reading of markers by master on this iteration, then routing without a cap, or in
+  capped parts that each session resumes from the saved routing (whether the router keeps its progress
+  when started on a routed database is not tried yet). 3,529 hold buffers remain (grt-7); in
   route-4 most of them drove scan SI pins, where chains stitched by location cross between gated and free
   branches of the tree (runs/grt-2.rst).
 - Sign-off: `signoff run signoff/vle.toml` ran whole, both modes at every corner, on route-6's views (run
@@ -84,6 +98,11 @@ Open, each with its reason:
   that the grid was sized for. The flow's grid now has three M5 straps of each net over every macro and M6
   and M7 straps at half their pitch; a probe with the sign-off's own drop script on route-6's layout read
   1.11% and 1.18% with it (runs/so-3.rst). The same views with the pending list read SIGNOFF OPEN: every failure is listed, nothing is signed off.
+  On route-7's views, with the denser grid and the full gated trees, the sign-off's power, ir, clocks, slack
+  and electrical checks (run with `--only`) found 1.11% and 1.18% of drop (pass), 50 clock pins over the TT
+  slew limit (worst 80.9 ps) instead of 603, setup -39.0 ps over 70 endpoints, hold -0.8 ps at FF on one
+  scan SI pin and 14 pins over the slew limit at FF; the pending list still describes route-6's views, the
+  last whole run.
 - Size: 80,305 placed cells (grt-5) against the planned 50,000. No pipe count reaches 50,000. Three pipes would
   come nearer (about 5,500 cells fewer) but can't meet 99 cycles per vertex (at least 101 steps), so the planned
   four pipes stay (runs/synth-2.rst). Clock tree, repair and hold buffers (3,917 of them) added about 8,300 cells
