@@ -165,6 +165,28 @@ run beside it for most of the time, only to compare the first iteration with rou
      - 8,169
 
 Without the three cells the M2 keep-out markers fell by 27% and all violations by 14%. M2 still holds 61% of
-them, so other cells' pin access breaks the rule too; the next step is to read this iteration's markers by
-master in the same way. Whether the router converges on this database within a session is not known yet.
+them, so other cells' pin access breaks the rule too. The same probe on this iteration's report (after one
+iteration, so the rates run higher than route-6's after two) put 7,131 of 7,695 M2 keep-out markers inside one
+cell, 192 across two cells and 372 under none. By master, markers and instances in this database:
+
+::
+
+   AO21x1      1317   7038 0.19
+   OA211x2     1014   2560 0.40
+   SDFHx1       759  12732 0.06
+   AO32x1       576    881 0.65
+   AO22x1       549   2126 0.26
+   OR4x1        480   2137 0.22
+   OR3x1        456   2341 0.19
+   OAI22x1      405   6647 0.06
+   AND3x1       312   1637 0.19
+   OA22x2       264    599 0.44
+   OR5x1        198    430 0.46
+   AO33x2        69     52 1.33
+   OA33x2        45     39 1.15
+
+No master now stands out as the three did: the markers spread over the common cells, AO32x1, OA211x2, OA22x2
+and OR5x1 at 0.4 to 0.65 a cell. Keeping more cells out would cost area and depth for each step, so the next
+steps are in the router (pin access points, iterations) rather than in the cell list. Whether the router
+converges on this database within a session is not known yet.
 
