@@ -138,3 +138,17 @@ Picture
 The layout picture (``final.tcl``, supply nets hidden) shows the logic out to the east edge of the core now;
 the south-east corner beside the last south macro, the north-east corner and a strip along the south-west edge
 stay empty. The densest wiring lies in the west half between the north and south macros.
+
+Starting the router again on the routed database
+------------------------------------------------
+
+To learn whether routing can go on over several sessions, a probe read route-7's ``5_route.odb``, removed the
+fillers and started ``detailed_route`` again with one iteration (``-droute_end_iter 0``), 12 threads. It ran
+pin access again and began its schedule at the first iteration, but from the existing wires: the running
+count of markers stood at 2,944, 4,848 and 6,761 at 30, 60 and 80% of the pass, against 7,265, 14,173 and 20,559
+for the first pass of the same database from global routing, and the pass took about 33 minutes to 80%
+against 25. The probe was stopped there, for the end of the working session, so its final count is not known;
+scaled as the first pass grew from 80 to 100% it would end near 9,000, above the 7,315 it started from (an
+extrapolation, not a count). So a second start keeps the wires but replays the router's schedule from its
+first iteration and gives some of the ground back; whether its later iterations then go below 7,315 was not
+seen.
