@@ -80,9 +80,10 @@ Open, each with its reason:
   a cell. The flow now keeps those cells out of synthesis and repair; its global routing met setup and hold in
   the third round, +24.0 and +3.6 ps (runs/grt-7.rst). Its first detailed-routing iteration left 29,094
   violations against route-7's 33,743, with 27% fewer M2 keep-out markers (8,169); M2 still holds 61% of
-  them. Next: the same reading of markers by master on this iteration, then routing without a cap, or in
-  capped parts that each session resumes from the saved routing (whether the router keeps its progress
-  when started on a routed database is not tried yet). 3,529 hold buffers remain (grt-7); in
+  them. Those markers now spread over the common cells (runs/grt-7.rst), so the next steps lie in the
+  router: routing without a cap from the start of a session, since a second start on a routed database keeps
+  the wires but replays the router's schedule from its first iteration (a probe on route-7's routing, stopped
+  at 80% of that pass). 3,529 hold buffers remain (grt-7); in
   route-4 most of them drove scan SI pins, where chains stitched by location cross between gated and free
   branches of the tree (runs/grt-2.rst).
 - Sign-off: `signoff run signoff/vle.toml` ran whole, both modes at every corner, on route-6's views (run
