@@ -7,6 +7,7 @@ set previous_netlist $::env(ECO_PREVIOUS_NETLIST)
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/checks.tcl
+source flow/eco_route.tcl
 
 # Thread count for runs beside other jobs
 if {[info exists ::env(ECO_THREADS)] && $::env(ECO_THREADS) ne ""} {
@@ -575,108 +576,11 @@ foreach name $changed_nets {
 puts "ECO routing: [llength $changed_nets] nets changed"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# The router takes every net that has guides, and the global router leaves guides on all of them, so on a fresh
-# session it would route the whole block again. Nets that keep their wires give up their guides for the detailed
-# routing and get them back after it. The router's first pass still visits the whole block.
-proc wire_print {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return ""
-    }
-    return [list [$wire length] [$wire count]]
-}
-proc hold_guides {net} {
-    global held_guides held_prints
-    set guides {}
-    foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-            [$guide isConnectedToTerm]]
-    }
-    dict set held_guides [$net getName] $guides
-    dict set held_prints [$net getName] [wire_print $net]
-    $net clearGuides
-}
-proc restore_guides {name} {
-    global held_guides held_prints
-    set net [[ord::get_db_block] findNet $name]
-    foreach guide [dict get $held_guides $name] {
-        lassign $guide layer via_layer box congested connected
-        [odb::dbGuide_create $net $layer $via_layer $box $congested] setIsConnectedToTerm $connected
-    }
-    dict unset held_guides $name
-    dict unset held_prints $name
-}
-set held_guides [dict create]
-set held_prints [dict create]
-set changed_set [dict create]
-foreach name $changed_nets {
-    dict set changed_set $name 1
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $changed_set [$net getName]]} {
-        hold_guides $net
-    }
-}
-puts "ECO routing: guides held on [dict size $held_guides] nets"
-
-# On a routed block the router can stop with DRT-1231 (a pin without access point) on nets that were not
-# touched. Their wires are destroyed too and the router runs again, at most three times.
-set attempts 0
-while 1 {
-    incr attempts
-    set log $report_dir/eco_route_$attempts.log
-    if {![catch {tee -file $log [list detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]} {
-        break
-    }
-    set channel [open $log r]
-    set text "[read $channel]\n$message"
-    close $channel
-    # The message names the pin (Pin INSTANCE/PIN does not have access point)
-    set stuck {}
-    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $text] {
-        foreach word [regexp -all -inline {[^\s,;:()']+} $line] {
-            set split [string last / $word]
-            set inst [$block findInst [string range $word 0 [expr {$split - 1}]]]
-            if {$split < 0 || $inst eq "NULL"} {
-                continue
-            }
-            set iterm [$inst findITerm [string range $word [expr {$split + 1}] end]]
-            if {$iterm eq "NULL"} {
-                continue
-            }
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                lappend stuck $net
-            }
-        }
-    }
-    if {$attempts >= 3 || ![llength $stuck]} {
-        error "detailed routing of the ECO failed: $message"
-    }
-    puts "ECO DRT-1231 on [llength $stuck] nets: their wires go and the router runs again"
-    foreach net $stuck {
-        odb::dbWire_destroy [$net getWire]
-        if {[dict exists $held_guides [$net getName]]} {
-            restore_guides [$net getName]
-        }
-        lappend changed_nets [$net getName]
-    }
-}
-set channel [open $report_dir/eco_drc.rpt r]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-
-# Held nets whose wires the router changed after all, then their guides back
-set disturbed {}
-dict for {name print} $held_prints {
-    if {[wire_print [$block findNet $name]] ne $print} {
-        lappend disturbed $name
-    }
-}
-puts "ECO routing: [llength $disturbed] nets without guides were rewired by the router"
-foreach name [dict keys $held_guides] {
-    restore_guides $name
-}
+# Detailed routing of the changed nets, with a retry on DRT-1231 (flow/eco_route.tcl)
+set routing [eco_detailed_route $changed_nets eco]
+set violations [dict get $routing violations]
+set disturbed [dict get $routing disturbed]
+set changed_nets [dict get $routing nets]
 
 # Fill and supplies
 set filler_cells {}
@@ -726,7 +630,7 @@ puts $channel "revision $revision from [file tail $stage_input] and [file tail $
 puts $channel "changed endpoints $changed_count, new registers [llength $new_registers], redefined net groups [llength $groups], pins moved [dict size $moves]"
 puts $channel "instances added $added, moved $moved, removed $removed, resized $resized (limit $eco_limit added or moved)"
 puts $channel "gates left without loads [llength $unloaded], of which [llength $reused] serve new gates and [llength $swept] are removed"
-puts $channel "nets routed again [llength [lsort -unique $changed_nets]], router violations $violations, nets without guides rewired [llength $disturbed]"
+puts $channel "nets routed again [llength [lsort -unique $changed_nets]] ([dict get $routing retried] after DRT-1231), router attempts [dict get $routing attempts], router violations $violations, nets without guides rewired $disturbed"
 puts $channel [format "setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), extracted" $setup $hold]
 puts $channel [format "select path slack %.1f ps (SS, extracted)" $select_slack]
 puts $channel ""

@@ -5,6 +5,7 @@ set stage_input $::env(FLOW_OUT)/5_route.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/checks.tcl
+source flow/eco_route.tcl
 
 # Like detailed routing, the routed ECO runs alone and takes 12 of the machine's 15 cores, a fixed count
 set_thread_count 12
@@ -50,14 +51,111 @@ proc masters {} {
     return $found
 }
 
-proc eco_round {setup hold electrical} {
+# Nets with an extracted slew, capacitance or fanout violation, from a report of report_check_types -violators.
+# A slew row names a load pin, a capacitance or fanout row the driver; either names the net.
+proc electrical_nets {report} {
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $text] {
+        set found [get_pins -quiet $pin]
+        if {[llength $found] != 1} {
+            error "$report: pin $pin not found"
+        }
+        set net [[sta::sta_to_db_pin $found] getNet]
+        if {$net eq "NULL"} {
+            error "$report: pin $pin has no net"
+        }
+        dict set nets [$net getName] $net
+    }
+    return [dict values $nets]
+}
+
+# Loads split into groups of at most max_loads by halving across the longer side of their spread, so that each
+# group lies close together. Each entry is {sta_pin x y}.
+proc split_groups {loads max_loads} {
+    if {[llength $loads] <= $max_loads} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 1]
+        lappend ys [lindex $load 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index [lsort -index 0 $loads]]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+        [split_groups [lrange $sorted $half end] $max_loads]]
+}
+
+# A net whose extracted wire is too slow for its loads gets one buffer for each group of nearby loads, placed at
+# the group's centre and driven by the net's driver. route-9's 46 slew misses lay on two nets of 67 and 68 loads
+# over 23 by 21 and 49 by 40 um, whose drivers had 16 to 33 ps of slew while their far loads saw up to 397 ps: the
+# wire's resistance, which the placement estimate that sized those nets leaves out. A buffer is a BUFx4f of the
+# driver's threshold voltage, and a group holds at most 20 loads.
+proc split_slow_nets {nets round} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net $nets {
+        set loads {}
+        set flavor R
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor
+                continue
+            }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} {
+                error "load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of [$net getName] has no place"
+            }
+            set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+            lappend loads [list $name $x $y]
+        }
+        set groups [split_groups $loads 20]
+        if {[llength $groups] < 2} {
+            puts "routed ECO: [$net getName] has [llength $loads] loads, too few to split"
+            continue
+        }
+        set sta_net [get_nets [string map {\\ {}} [$net getName]]]
+        foreach group $groups {
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load name x y
+                lappend pins [get_pins $name]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set units [$block getDbUnitsPerMicron]
+            set location [list [expr {double($sum_x) / [llength $group] / $units}] \
+                [expr {double($sum_y) / [llength $group] / $units}]]
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$flavor -net $sta_net -load_pins $pins -location $location \
+                -buffer_name eco${round}_split_$count -net_name eco${round}_split_net_$count
+            incr count
+        }
+        puts "routed ECO: [$net getName] split into [llength $groups] groups of its [llength $loads] loads"
+    }
+    return $count
+}
+
+proc eco_round {round setup hold electrical} {
     global hold_cells filler_cells report_dir
     set block [ord::get_db_block]
     remove_fillers
     set before [masters]
     global_route -start_incremental
     if {$electrical > 0} {
-        repair_design
+        split_slow_nets [electrical_nets $report_dir/eco_electrical_[expr {$round - 1}].txt] $round
     }
     if {$setup < 0} {
         repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
@@ -104,18 +202,16 @@ proc eco_round {setup hold electrical} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "routed ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+    puts "routed ECO: [llength $changed] new or resized cells, [dict size $nets] nets changed"
     global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-    # The global router leaves guides on every net and the router takes every net that has guides, so it routed
-    # the whole block again and found 1,296,732 violations at 30% of its first pass (route-9). Nets that keep
-    # their wires give up their guides.
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
-            $net clearGuides
-        }
-    }
-    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    set routing [eco_detailed_route [dict keys $nets] eco]
+    set channel [open $report_dir/eco_routing_$round.txt w]
+    puts $channel "round $round: [llength $changed] new or resized cells, [dict size $nets] changed nets,\
+        [dict get $routing retried] nets retried after DRT-1231,\
+        [dict get $routing attempts] router attempts, [dict get $routing violations] router violations,\
+        [dict get $routing disturbed] nets without guides rewired"
+    close $channel
     filler_placement $filler_cells
     check_placement -verbose
     global_connect
@@ -123,10 +219,14 @@ proc eco_round {setup hold electrical} {
     return [llength $changed]
 }
 
-# At most two repair rounds. A database whose detailed routing was capped (ROUTE_END_ITERATION in route.tcl) still
-# holds the router's violations, and each round's detailed routing would work on all of them again, so such a
-# run sets ROUTE_ECO_ROUNDS to 0: the stage then only extracts and times
-set eco_rounds 2
+# Repair rounds: none unless ROUTE_ECO_ROUNDS asks for up to that many. The stage then only extracts and times.
+# Its detailed routing has not yet converged on this design (run reco-1): with only the changed nets routed, the
+# router's first pass took 20 minutes and left about 1,500 violations, then stopped with DRT-1231, and its run
+# again in the same session kept the first run's wires in memory, so that the violations of both added up and
+# fell by 2% in the next 7 minutes. A round would keep make busy for hours without an end in sight, so it is off
+# until that routing converges. A database whose detailed routing was capped (ROUTE_END_ITERATION in route.tcl)
+# must not get a round either, since each round's detailed routing would work on all its violations again.
+set eco_rounds 0
 if {[info exists ::env(ROUTE_ECO_ROUNDS)] && $::env(ROUTE_ECO_ROUNDS) ne ""} {
     set eco_rounds $::env(ROUTE_ECO_ROUNDS)
 }
@@ -134,7 +234,7 @@ lassign [extract_and_time 0 $stage_input] setup hold electrical
 set round 0
 while {($setup < 0 || $hold < 0 || $electrical > 0) && $round < $eco_rounds} {
     incr round
-    if {[eco_round $setup $hold $electrical] == 0} {
+    if {[eco_round $round $setup $hold $electrical] == 0} {
         puts "routed ECO round $round changed no cell"
         break
     }
