@@ -17,8 +17,25 @@ model_tables:
 	python3 model/gen_cases.py
 	python3 model/eco_cases.py
 
-# Sign-off of the base design: the flow from a clean checkout to GDS, the sign-off command, then the project's
-# own checks for what the command does not measure. Every step runs, and the target fails if any failed.
-.PHONY: signoff
-signoff: final
-	tests/signoff_all.sh
+# Sign-off of every revision: the flow from a clean checkout to GDS for the base design, the ECO stages of eco_a
+# and eco_b on it, and for each revision the sign-off command with --record and the project's own checks
+# (tests/signoff_all.sh). Each revision's sign-off runs beside the next revision's ECO stage under make -j 2, on
+# 7 cores beside the ECO's 8 threads. Every sign-off runs; the target fails at the end if any failed.
+SIGNOFF_REVISIONS := base eco_a eco_b
+SIGNOFF_CORES ?= 7
+export SIGNOFF_CORES
+.PHONY: signoff $(SIGNOFF_REVISIONS:%=signoff_%)
+signoff: $(SIGNOFF_REVISIONS:%=signoff_%)
+	@for revision in $(SIGNOFF_REVISIONS); do \
+		echo "$$revision: $$(tail -n 1 build/checks/$$revision.out)"; \
+	done
+	@for revision in $(SIGNOFF_REVISIONS); do \
+		test "$$(cat build/checks/$$revision.rc)" = 0 || exit 1; \
+	done
+
+signoff_base: $(FLOW_OUT)/6_final.gds
+signoff_eco_a: $(ECO_ROOT)/eco_a/flow/6_final.gds
+signoff_eco_b: $(ECO_ROOT)/eco_b/flow/6_final.gds
+$(SIGNOFF_REVISIONS:%=signoff_%): signoff_%:
+	@mkdir -p build/checks
+	tests/signoff_all.sh $* > build/checks/$*.out 2>&1; echo $$? > build/checks/$*.rc; cat build/checks/$*.out

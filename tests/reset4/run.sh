@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Four-state reset run of the top in Icarus: tests/reset4/run.sh [--bad-input]
+# Four-state reset run of the top in Icarus: tests/reset4/run.sh [--bad-input] [DESIGN_JSON]
+# DESIGN_JSON names a revision's sources (build/rev/REVISION/design.json); its macro models lie beside it
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -7,11 +8,22 @@ folder=build/verif/reset4
 mode=good
 if [ "${1:-}" = "--bad-input" ]; then
     mode=bad
-elif [ $# -gt 0 ]; then
-    echo "usage: tests/reset4/run.sh [--bad-input]"
+    shift
+fi
+design_json=${1:-design.json}
+if [ $# -gt 1 ] || { [ $mode = bad ] && [ "$design_json" != design.json ]; }; then
+    echo "usage: tests/reset4/run.sh [--bad-input] [DESIGN_JSON] (the bad input is made from design.json)"
     exit 2
 fi
+if [ ! -f "$design_json" ]; then
+    echo "FAIL $design_json does not exist"
+    exit 1
+fi
+source_root=$(dirname "$design_json")
 folder=$folder/$mode
+if [ "$design_json" != design.json ]; then
+    folder=$folder-$(basename "$source_root")
+fi
 rm -rf "$folder"
 mkdir -p "$folder"
 
@@ -22,12 +34,12 @@ for tool in iverilog vvp python3; do
     fi
 done
 
-mapfile -t design < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+mapfile -t design < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design_json")
 if [ ${#design[@]} -eq 0 ]; then
     echo "FAIL design.json lists no design files"
     exit 1
 fi
-models=(rtl/models/*.sv)
+models=("$source_root"/rtl/models/*.sv)
 
 # The bad input is a copy of the RTL whose color link valid flop has lost its reset.
 if [ $mode = bad ]; then
