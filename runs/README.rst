@@ -270,6 +270,26 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 0 after 8 iterations
      - 76,695
      - 253.3 x 126.6
+   * - reco-1
+     - route-9's database, routed ECO stage of this record's commit (three starts)
+     - repair round placed, detailed routing stopped unconverged (about 1,500 violations after the first pass)
+     - +19.0 (extracted, before repair)
+     - 0 (extracted, before repair)
+     - -2.1 (extracted, before repair)
+     - 0
+     - not finished
+     - 76,724 with the round's 29 cells
+     - 253.3 x 126.6
+   * - route-10
+     - flow of commit f639918 from synthesis (select registers' hold uncertainty)
+     - global routing; detailed routing running when recorded
+     - +31.5 (global route)
+     - not recorded
+     - +3.1 (global route)
+     - 0
+     - running
+     - not counted
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), and

@@ -22,7 +22,7 @@ last hold and slew misses (Status).
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 900 MHz at sign-off, both modes, every corner | +19.0 ps setup at SS on the extracted routed design, `u_seq.read_pc` into the register file's select registers | route-9 |
-| hold | no negative slack at FF | -2.1 ps at FF on the extracted routed design (AHB parameter address into a parameter RAM), TNS -5.7 ps; the routed ECO has not run on it | route-9, open |
+| hold | no negative slack at FF | -2.1 ps at FF on the extracted routed design (AHB parameter address into a parameter RAM), TNS -5.7 ps; the routed ECO's repair round did not finish its routing (reco-1). route-10, with the select registers' hold uncertainty in the flow, meets hold at global routing (+3.1 ps) and has those RAM paths at +7.3 ps and above | route-9, reco-1, route-10, open |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
 | issue select slack kept for round robin | at least 120 ps | 222.8 ps at global routing | route-9 |
 | throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 95 (`FIGURE vertex_cycles_8l`); 89 on the ECO revisions | fn-4, fn-5 |
@@ -59,17 +59,19 @@ hand-off view scripts and their readback; the integration notes.
 Open, each with its reason:
 
 - Routed ECO: route-9's extracted design misses hold by up to 2.1 ps at FF on four paths and has 46 pins over
-  the slew limit at SS. The routed ECO stage's first round changed 22 cells and 43 nets, but the router then
-  assigned tracks for all 837,904 guides again and counted 1,296,732 violations at 30% of its first pass, so
-  that round was stopped and the stage only extracted and timed (runs/route-9.rst). The stage now takes the
-  guides away from the nets that keep their wires, so the router took 574 guides, but its first pass still
-  visited the whole block (16 minutes on 12 threads, 34 GB) and then stopped with DRT-1231 on the scan
-  enable pin of a register-file flop that the round had not touched (runs/route-9.rst). The stage has yet to
-  route such a pin's net again with its guides, and its repair works without parasitics on the nets it adds
-  (the resizer falls back to wire load models), so that round buffered only 2 nets for the 46 slews.
-- Hold margin on the select registers: the flow's setup margin on those clock pins also dropped their hold
-  uncertainty, so repair saw two of route-9's hold misses 8 ps better than they are. The flow now sets the
-  hold uncertainty there too (commit 1ccab86), but no routed run has used it yet.
+  the slew limit at SS, all on two nets of 67 and 68 loads whose wire resistance the placement estimate leaves
+  out. The stage now splits such nets itself (one buffer for each group of at most 20 nearby loads), repairs
+  hold, and routes only the changed nets in detail (flow/eco_route.tcl), with a retry on DRT-1231. Three starts
+  on route-9's database (run reco-1) did not converge: the router's first pass visits the whole block (about 20
+  minutes on 12 threads, 35 GB) and left about 1,500 violations for 51 changed nets, then stopped with DRT-1231
+  on an untouched scan enable pin 60 um from any change; its run again in the same session kept the first run's
+  wires, and the violations fell by 2% in the next 7 minutes. Giving guides to the nets around the changed cells
+  as well made it four times worse. The repair round is therefore off by default (`ROUTE_ECO_ROUNDS`), and the
+  stage extracts and times. Open: a retry in a session of its own, and routing the changed nets with all other
+  nets held as fixed special wires, so that the router does not work on the whole block.
+- route-10, the committed flow with the select registers' hold uncertainty (commit 1ccab86), meets setup
+  (+31.5 ps) and hold (+3.1 ps) at global routing with 220.5 ps on the issue select path; its detailed routing
+  was running when this README was written (runs/route-10.rst).
 - Sign-off: `signoff run signoff/vle.toml --record` ran whole on route-9's views (run so-4, 36 minutes on 10
   cores) and wrote `runs/signoff.csv`: SIGNOFF FAIL. 21 checks passed, among them clocks (no clock pin over the
   slew limit now, where so-3 had 603), ir, power (98.4 mW), macros, placement, grid, equiv, gatesim, rtl,
@@ -89,7 +91,8 @@ Open, each with its reason:
   router's first pass visits the whole block even for 988 nets (half of it in 28 minutes at 31 GB on 4 threads), so
   it could not run beside the base sign-off. Extraction, the final views, equivalence and the sign-off of eco_a
   and eco_b have not run. The select path's slack in eco_a was 133.1 ps on the global-routing estimate, close
-  to the 120 ps kept for it.
+  to the 120 ps kept for it. The ECO stage now shares the routed ECO's detailed routing step, so reco-1's
+  findings hold for it too: with 988 changed nets its routing would take hours on the router as it is used now.
 - Hand-off views: `make views` has run only on databases before detailed routing, with estimated parasitics.
 - Mutant survivors: none of the 30 in the bench's draw survives on any revision; two of 20 control mutants do
   (fn-4).
@@ -115,7 +118,7 @@ Z3; the committed pattern is used otherwise.
 |---|---|
 | `make test` | every check CI runs: model self-test, unit benches, the four-state reset run, the testbench, coverage and mutants through `signoff`, the ECO revisions' lint and testbench, the flow through chain stitching with the early sign-off, the floorplan and scan check and the design targets |
 | `make synth` ... `make final` | the flow, one stage a script, outputs in `build/flow` (stages in `flow/README.rst`) |
-| `make signoff` | the flow from a clean checkout to GDS, then `signoff run signoff/vle.toml --record` and the project's own checks (`tests/signoff_all.sh`) |
+| `make -j 2 signoff` | the base flow from a clean checkout to GDS, the ECO stages of eco_a and eco_b on it, and for each revision `signoff run signoff/vle_REVISION.toml --record` (7 cores) with the project's own checks (`tests/signoff_all.sh REVISION`); each revision's sign-off runs beside the next revision's ECO stage, and the target fails at the end if any revision failed. It has not yet run whole (Status). |
 | `make eco_lint`, `make eco_bench` | the ECO revisions' patched sources, their lint and their testbench |
 | `make eco_final` | the ECO revisions' layouts: synthesis of the patched sources and the ECO stage on the previous revision's final database |
 | `make views`, `make views_bad_input` | hand-off views of each revision, read back, and the readback failing on damaged views |
