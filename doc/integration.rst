@@ -63,15 +63,13 @@ chip joins the straps from its own M8 straps.
 ===============================  ===================================  =======
 Figure                           Value                                Run
 ===============================  ===================================  =======
-power at TT, sustained workload  98.0 mW                              route-7
-static drop, ``VDD``             1.11%                                route-7
-static drop, ``VSS``             1.18%                                route-7
+power at TT, sustained workload  98.4 mW                              so-4
+static drop, worse rail          1.18% (8.3 mV)                       so-4
 ===============================  ===================================  =======
 
-The power is the sign-off's own figure over the steady window of the testbench's sustained workload. The SRAM
+The power is the sign-off's own figure on route-9's views over the steady window of the testbench's sustained workload. The SRAM
 macros count at the fixed figures of the specification, section Power grid, because their Liberty views are typical
-only. The power and the drop are therefore estimates. The drop was computed with the supply applied at every M7
-strap. The chip has to reach every strap, and its own drop up to the straps adds to the block's. The
+only. The power and the drop are therefore estimates. The drop is the sign-off's figure for the worse rail, computed with the supply applied at every M7 strap. The chip has to reach every strap, and its own drop up to the straps adds to the block's. The
 specification's limit of 3% on each rail is shared between the two, which leaves the chip about 1.8% up to the
 block's pins. Note that the kit gives M8 and M9 no resistance, and a drop analysis at the chip must set it first.
 
@@ -86,8 +84,8 @@ SDC gives them. A clock group or a false path between the two clocks would remov
 
 Each clock port drives the block's own clock tree. The Liberty models carry the tree's insertion delay as the
 clock's shortest and longest path into the block, and the chip's tree balances against that. The insertion delay
-after the clock tree stage was about 380 ps at SS with placement parasitics in run grt-8, and it changes with every
-layout of the block.
+of ``core_clk`` was 384.9 ps at SS on route-9's extracted routed design (the project's clock report, no derate),
+and it changes with every layout of the block.
 
 Both resets are active low. Each is asserted asynchronously and released inside the block by its own reset
 synchronizer. The chip can therefore drive ``core_rst_n`` and ``hresetn`` from any source without synchronizing
@@ -173,8 +171,10 @@ eco_a     ``build/rev/eco_a/flow/6_final.odb``    ``make eco_final``: synthesis 
 eco_b     ``build/rev/eco_b/flow/6_final.odb``    ``make eco_final``, as eco_a, on eco_a's final database
 ========  ======================================  ================================================================
 
-The ECO stage has so far run only on a database after global routing, never on a routed one, so no ECO layout
-has been routed yet.
+The ECO stage has run ECO A and ECO B on route-9's final database only through incremental global routing; its
+detailed routing, which it shares with the base flow's routed ECO stage, has not converged on this design yet
+(run reco-1), so no ECO layout has been routed. ``make -j 2 signoff`` builds the three revisions in order and
+signs off each one beside the next one's ECO stage.
 
 ``make views`` writes the hand-off views of every revision into ``build/views/REVISION``, and ``make views_base``,
 ``make views_eco_a`` or ``make views_eco_b`` those of one. The views are built, never committed.
@@ -218,12 +218,15 @@ final views, because the early views' clock insertion delay differs from that of
 Sign-off status
 ---------------
 
-No revision is signed off. The last whole sign-off run of the base revision, so-3, ran on route-6's views, whose
-detailed routing had been capped at two iterations. It gave SIGNOFF FAIL, with 21 checks passing and routing,
-drc, lvs, slack, electrical, clocks and ir failing. Every failed item stands in ``signoff/pending`` with its
-figure and cause, and with that list the same views read SIGNOFF OPEN. Detailed routing has not yet finished
-without violations, and the routed timing repair has not run on a routed database. The figures above that come
-from route-7 and grt-8 come from those unfinished layouts.
+No revision is signed off. The last whole sign-off run of the base revision, so-4, ran on route-9's views, whose
+detailed routing finished without violations. It gave SIGNOFF FAIL, with 21 checks passing. Its routing, drc and
+lvs failures came from the routed ECO stage writing the database after extraction, which dropped the router's
+patches; on the database as the router wrote it those three checks passed (so-5), and the stage has extracted in a
+session of its own since. Slack misses hold by 2.1 ps at FF on the AHB parameter writes into a parameter RAM and
+two select register scan paths, and 39 pins on two high-fanout nets are over the slew limit at SS; both stand in
+``signoff/pending`` with their figures and causes. The routed ECO that would repair them has not converged in its
+detailed routing yet (reco-1). route-10, the flow with the select registers' hold uncertainty, meets hold at
+global routing with those RAM paths at +7.3 ps and above; its routed and extracted figures are not yet known.
 
 The ECO revisions have passed the sign-off's testbench, coverage and mutant checks on their RTL (run fn-5). Their
-layouts have not been built, and no views of a routed database have been made for any revision yet.
+layouts have not been routed, and no views of a routed database have been made for any revision yet.
