@@ -229,4 +229,5 @@ detailed routing yet (reco-1). route-10, the flow with the select registers' hol
 global routing with those RAM paths at +7.3 ps and above; its routed and extracted figures are not yet known.
 
 The ECO revisions have passed the sign-off's testbench, coverage and mutant checks on their RTL (run fn-5). Their
-layouts have not been routed, and no views of a routed database have been made for any revision yet.
+layouts have not been routed. The base views were built from route-9's final database and read back without an
+error (run views-1); they carry route-9's hold miss.

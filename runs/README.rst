@@ -296,4 +296,5 @@ parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench
 of the sign-off, ``so-1`` (the checks that need no routed layout), ``so-2`` (the final stage and the sign-off's
 layout, deck, function and logic checks on a global-route database) ``so-3`` (the whole sign-off run on
 route-6's views, both modes), ``so-4`` (the whole run on route-9's views, with the figures of ``signoff.csv``) and
-``so-5`` (routing, drc and lvs on route-9's database as the router wrote it).
+``so-5`` (routing, drc and lvs on route-9's database as the router wrote it); the hand-off views have ``views-1``
+(the base views of route-9's final database, read back).

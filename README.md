@@ -93,7 +93,9 @@ Open, each with its reason:
   and eco_b have not run. The select path's slack in eco_a was 133.1 ps on the global-routing estimate, close
   to the 120 ps kept for it. The ECO stage now shares the routed ECO's detailed routing step, so reco-1's
   findings hold for it too: with 988 changed nets its routing would take hours on the router as it is used now.
-- Hand-off views: `make views` has run only on databases before detailed routing, with estimated parasitics.
+- Hand-off views: `make views` built the base views from route-9's final database and read them back without an
+  error (run views-1, 20 minutes on 3 threads); they carry route-9's hold miss. The ECO revisions' views wait
+  for their routed layouts.
 - Mutant survivors: none of the 30 in the bench's draw survives on any revision; two of 20 control mutants do
   (fn-4).
 - Accuracy: the half vector is formed as 2 + 2 Lz and Nz + N.L, which cancel when a light is nearly behind the
