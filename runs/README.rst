@@ -281,14 +281,15 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 76,724 with the round's 29 cells
      - 253.3 x 126.6
    * - route-10
-     - flow of commit f639918 from synthesis (select registers' hold uncertainty)
-     - global routing; detailed routing running when recorded
-     - +31.5 (global route)
-     - not recorded
-     - +3.1 (global route)
+     - flow of commit f639918 from synthesis (select registers' hold uncertainty), stages after detailed
+       routing of commit 9a25265
+     - final views and GDS, detailed routing without violations (routed ECO: timing only)
+     - +49.7 (extracted)
+     - 0 (extracted)
+     - +0.8 (extracted)
      - 0
-     - running
-     - not counted
+     - 0 after 8 iterations
+     - 76,700
      - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
@@ -296,5 +297,6 @@ parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench
 of the sign-off, ``so-1`` (the checks that need no routed layout), ``so-2`` (the final stage and the sign-off's
 layout, deck, function and logic checks on a global-route database) ``so-3`` (the whole sign-off run on
 route-6's views, both modes), ``so-4`` (the whole run on route-9's views, with the figures of ``signoff.csv``) and
-``so-5`` (routing, drc and lvs on route-9's database as the router wrote it); the hand-off views have ``views-1``
+``so-5`` (routing, drc and lvs on route-9's database as the router wrote it) and ``so-6`` (the whole run on
+route-10's views, with the figures of ``signoff.csv``); the hand-off views have ``views-1``
 (the base views of route-9's final database, read back).

@@ -7,40 +7,41 @@ primary and secondary colors leave in order on a 128-bit link. Light and materia
 slave at 400 MHz, in two versions so that the next draw can be loaded while the current one is lit. The block is one
 flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 
-![Layout after detailed routing without violations, run route-9, supply nets hidden](runs/img/route-9.png)
+![Final layout, detailed routing without violations, run route-10, supply nets hidden](runs/img/route-10.png)
 
 ## Targets and measured figures
 
 Figures come from the runs named in the last column (records in `runs/`). The design figures are those of
-route-9, built by the flow of commit 60afb26 (routed ECO and final stages of commit 8a657ab) from the RTL of
-commit dd58beb, which is also the RTL freeze, and of so-4, the whole sign-off run on route-9's views, unless a
-row names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for
-hold, with scan flops, clock gates, 5% derates, the locked uncertainty and propagated clocks, on the flow's own
-extraction where the row says so. The base design is not signed off: the routed ECO has not yet repaired the
-last hold and slew misses (Status).
+route-10, built by the flow of commit f639918 through detailed routing and of commit 9a25265 after it (the same
+scripts for the earlier stages) from the RTL of commit dd58beb, which is also the RTL freeze, and of so-6, the
+whole sign-off run on route-10's views (commit 9a25265), unless a row names another run. Timing is at the slow
+corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock gates, 5% derates,
+the locked uncertainty and propagated clocks. The base design is not signed off: so-6 failed on 14 slews at FF
+over the limit by up to 5.9 ps, which stand in `signoff/pending`, and on the pending rows that it no longer needed
+(Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz at sign-off, both modes, every corner | +19.0 ps setup at SS on the extracted routed design, `u_seq.read_pc` into the register file's select registers | route-9 |
-| hold | no negative slack at FF | -2.1 ps at FF on the extracted routed design (AHB parameter address into a parameter RAM), TNS -5.7 ps; the routed ECO's repair round did not finish its routing (reco-1). route-10, with the select registers' hold uncertainty in the flow, meets hold at global routing (+3.1 ps) and has those RAM paths at +7.3 ps and above | route-9, reco-1, route-10, open |
+| core clock | 900 MHz at sign-off, both modes, every corner | +49.7 ps setup at SS (sign-off's timing of the routed design) | so-6 |
+| hold | no negative slack at FF | +0.8 ps at FF (a register-file write); route-9's -2.1 ps miss is gone with the select registers' hold uncertainty in the flow's repair | so-6 |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
-| issue select slack kept for round robin | at least 120 ps | 222.8 ps at global routing | route-9 |
+| issue select slack kept for round robin | at least 120 ps | 220.5 ps at global routing | route-10 |
 | throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 95 (`FIGURE vertex_cycles_8l`); 89 on the ECO revisions | fn-4, fn-5 |
 | color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50, 6 at 128 (a back-face case reaches 26, see Status) | model |
-| size | about 50,000 placed cells, 14 macros, corrected to the measured count | 76,695 placed cells after clock trees and repair, 14 macros; four pipes are the fewest that meet 99 cycles a vertex | route-9, synth-2 |
-| utilization at floorplan | 46% | 46.7% of the fixed core | route-9 |
-| outline | 2:1 rectangle, long edge north, die at most 32,896 um2 | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um (32,896 um2), fixed by the floorplan | route-9 |
-| pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | route-9 |
-| SLVT share | at most 25% of cells | 10.4% | route-9 |
-| signal layers | M1 to M7 | global routing on M2 to M7 (clocks on M4 to M7) without overflow; detailed routing without violations in 1 h 44.5 min on 12 threads | route-9 |
-| clock skew | balanced branches | 41.7 ps over the flops of `core_clk` with 384.9 ps of insertion at SS on the extracted routed design (project clock report, no derate); 33.3 ps at the clock tree stage against 83.9 ps before the gate balancing | route-9, grt-8 |
-| scan | eight chains, seven on core_clk and one on hclk | 5 x 1,793 and 2 x 1,792 flops on core_clk, 188 on hclk, a clock gate's flops together | route-9 |
-| power | from the workload run | 98.4 mW at TT over the sustained stream's window, macros at the locked figures | so-4 |
-| static IR drop | 3% per rail | within 3% on both rails (the sign-off's ir check, route-9's views); 1.11% on VDD and 1.18% on VSS on route-7's views | so-4, route-7 |
+| size | about 50,000 placed cells, 14 macros, corrected to the measured count | 76,700 placed cells after clock trees and repair, 14 macros; four pipes are the fewest that meet 99 cycles a vertex | route-10, synth-2 |
+| utilization at floorplan | 46% | 46.7% of the fixed core | so-6 |
+| outline | 2:1 rectangle, long edge north, die at most 32,896 um2 | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um (32,896 um2), fixed by the floorplan | so-6 |
+| pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | so-6 |
+| SLVT share | at most 25% of cells | 10.5% | so-6 |
+| signal layers | M1 to M7 | global routing on M2 to M7 (clocks on M4 to M7) without overflow; detailed routing without violations in 1 h 25.8 min on 12 threads | route-10 |
+| clock skew | balanced branches | 42.2 ps over the flops of `core_clk` with 384.2 ps of insertion at SS on the extracted routed design (project clock report, no derate); 33.3 ps at the clock tree stage against 83.9 ps before the gate balancing | so-6, grt-8 |
+| scan | eight chains, seven on core_clk and one on hclk | 5 x 1,793 and 2 x 1,792 flops on core_clk, 188 on hclk, a clock gate's flops together; shift simulation through every chain of the final netlist passed | route-10, so-6 |
+| power | from the workload run | 98.4 mW at TT over the sustained stream's window, macros at the locked figures | so-6 |
+| static IR drop | 3% per rail | 1.18% (8.3 mV) on the worse rail, supply at every M7 strap | so-6 |
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions, on every revision | fn-3, fn-5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 on base, eco_a and eco_b | fn-4, fn-5 |
-| RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-4 |
-| sign-off | SIGNOFF PASS in both modes at every corner | whole run on route-9's views: SIGNOFF FAIL, 21 checks pass (clocks' slew, ir, power, equiv, gatesim, mutants, coverage among them); routing, drc and lvs then failed on the router's patches, which the routed ECO stage had dropped, and pass on the database as the router wrote it (so-5); slack fails on hold at FF (-2.1 ps) and electrical on 39 slews at SS; both misses are in `signoff/pending` | so-4, so-5, open |
+| RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-6 |
+| sign-off | SIGNOFF PASS in both modes at every corner | whole run on route-10's views: SIGNOFF FAIL with 26 checks passing (routing, drc, lvs, clocks, ir, power, equiv, gatesim among them); electrical fails on 14 slews at FF up to 325.9 ps against 320 ps on one 67-load net, which stand in `signoff/pending`, and slack and electrical also on six pending rows that nothing failed any more, since removed | so-6, open |
 
 ## Status
 
@@ -53,36 +54,36 @@ RTL at NUM_PIPES = 4; the self-checking testbench with 100% line and branch cove
 bars on every revision; the four-state reset run; the constraints of both modes; synthesis whose netlist passes
 the sign-off's RTL equivalence; the fixed outline; scan stitching with its shift simulation; the clock trees
 with balanced gated branches; the flow through global routing with timing repaired there in rounds; detailed
-routing without violations (route-9); the ECO revisions' specification, patches, model and tests (fn-5); the
+routing without violations (route-9, route-10); hold at FF (so-6); the ECO revisions' specification, patches, model and tests (fn-5); the
 hand-off view scripts and their readback; the integration notes.
 
 Open, each with its reason:
 
-- Routed ECO: route-9's extracted design misses hold by up to 2.1 ps at FF on four paths and has 46 pins over
-  the slew limit at SS, all on two nets of 67 and 68 loads whose wire resistance the placement estimate leaves
-  out. The stage now splits such nets itself (one buffer for each group of at most 20 nearby loads), repairs
-  hold, and routes only the changed nets in detail (flow/eco_route.tcl), with a retry on DRT-1231. Three starts
-  on route-9's database (run reco-1) did not converge: the router's first pass visits the whole block (about 20
-  minutes on 12 threads, 35 GB) and left about 1,500 violations for 51 changed nets, then stopped with DRT-1231
-  on an untouched scan enable pin 60 um from any change; its run again in the same session kept the first run's
-  wires, and the violations fell by 2% in the next 7 minutes. Giving guides to the nets around the changed cells
-  as well made it four times worse. The repair round is therefore off by default (`ROUTE_ECO_ROUNDS`), and the
-  stage extracts and times. Open: a retry in a session of its own, and routing the changed nets with all other
-  nets held as fixed special wires, so that the router does not work on the whole block.
-- route-10, the committed flow with the select registers' hold uncertainty (commit 1ccab86), meets setup
-  (+31.5 ps) and hold (+3.1 ps) at global routing with 220.5 ps on the issue select path; its detailed routing
-  was running when this README was written (runs/route-10.rst).
-- Sign-off: `signoff run signoff/vle.toml --record` ran whole on route-9's views (run so-4, 36 minutes on 10
-  cores) and wrote `runs/signoff.csv`: SIGNOFF FAIL. 21 checks passed, among them clocks (no clock pin over the
-  slew limit now, where so-3 had 603), ir, power (98.4 mW), macros, placement, grid, equiv, gatesim, rtl,
-  mutants, coverage, crossings, corners, parasitics, sdc and constrained. The routing check found markers that
-  the router had not reported (21,989 M2 minimum-area markers, 6,734 M3 corner spacings and others), and the
-  deck 17,255 V1 enclosures by M2 and 377 M2 corner spacings in its sampled windows, with 14 M2 shapes of the
-  database missing from the GDS. The routed ECO stage had extracted the routed database and written it again,
-  and extraction drops the router's patches. With the routed database kept as the router wrote it, routing, drc
-  and lvs passed (run so-5), and the stage now extracts in a session of its own. Hold misses by 2.1 ps at FF
-  and 39 pins are over the slew limit at SS, both waiting for the routed ECO; these are the only rows in
-  `signoff/pending`. No whole run has been made with that list, so its verdict is not known.
+- Sign-off of the base design: so-6, the whole run on route-10's views with `--record` (21.6 minutes with the
+  project's checks, 14 cores), gave SIGNOFF FAIL with 26 checks passing, among them routing, drc, lvs, clocks,
+  ir, power, equiv, gatesim, crossings, placement and grid. Hold now meets (+0.8 ps at FF) and setup keeps +49.7
+  ps. Electrical fails on 14 slews at FF, up to 325.9 ps against 320 ps, all loads of one 67-load placement
+  buffer net (net6987) whose wire resistance the placement estimate leaves out; SS and TT pass. Slack and
+  electrical also failed on six pending rows that nothing failed under any more (route-9's hold and its SS and
+  TT slews); those rows are removed, and `signoff/pending` holds only the two FF slew rows. The project's own
+  checks on the final database passed: Vt mix 10.5%, utilization 46.7%, pin sides, outline, scan shift through
+  every chain, four-state reset, clock report. The whole verdict with the new list has not been run; see
+  runs/so-6.rst for the run of the two failing checks with it.
+- Routed ECO: the 14 slews need that net split behind buffers, which the routed ECO stage does (one buffer for
+  each group of at most 20 nearby loads), but its detailed routing of a change has not converged on this
+  design. Three starts on route-9's database (run reco-1): the router's first pass visits the whole block (about
+  20 minutes on 12 threads, 35 GB) and left about 1,500 violations for 51 changed nets, then stopped with
+  DRT-1231 on an untouched scan enable pin 60 um from any change; its run again in the same session kept the
+  first run's wires, and the violations fell by 2% in the next 7 minutes. Giving guides to the nets around the
+  changed cells as well made it four times worse. The repair round is therefore off by default
+  (`ROUTE_ECO_ROUNDS`), and the stage extracts and times. Open: a retry in a session of its own, and routing
+  the changed nets with all other nets held as fixed special wires, so that the router does not work on the
+  whole block. A fix before routing was looked for: fanout does not single the net out (959 nets have more
+  than 24 loads), and the placement estimate gives its worst load 109 ps.
+- `make signoff` has not run whole from a clean checkout: so-6 took the flow's stages from route-10's folder by
+  their content. Its base part would take about 2.3 hours to GDS on this machine (route-10: 42 minutes to global
+  routing beside other work, 91 minutes in the detailed routing stage, 6 minutes after it), then the sign-off; the ECO
+  revisions' part cannot finish until their routing does.
 - ECO layouts: the ECO stage (flow/eco.tcl) has run ECO A and ECO B through incremental global routing only.
   On a trial from route-9's final database, ECO A added 281 cells and moved 3 (upsized by repair), against 300,
   reused 217 of the 386 gates of the old select in place and removed the other 169, and ECO B added 16; the
@@ -94,16 +95,16 @@ Open, each with its reason:
   to the 120 ps kept for it. The ECO stage now shares the routed ECO's detailed routing step, so reco-1's
   findings hold for it too: with 988 changed nets its routing would take hours on the router as it is used now.
 - Hand-off views: `make views` built the base views from route-9's final database and read them back without an
-  error (run views-1, 20 minutes on 3 threads); they carry route-9's hold miss. The ECO revisions' views wait
-  for their routed layouts.
+  error (run views-1, 20 minutes on 3 threads); they carry route-9's hold miss. Route-10's views have not been
+  built. The ECO revisions' views wait for their routed layouts.
 - Mutant survivors: none of the 30 in the bench's draw survives on any revision; two of 20 control mutants do
   (fn-4).
 - Accuracy: the half vector is formed as 2 + 2 Lz and Nz + N.L, which cancel when a light is nearly behind the
   vertex as seen from the eye; the model found a back-face specular error of up to 26 unorm8 steps there.
 - Spot draws: with SPOT set the uniform program takes about 124 cycles per vertex at eight lights; the 99-cycle
   goal holds for point and directional lights.
-- CI took 29 to 33 minutes in its last three runs here, beside other runs (58 beside a detailed routing
-  before), against the 20 it aims at. Most of it is the flow through routability- and timing-driven global
+- CI took 29 to 33 minutes in its last runs here (31 minutes on commit 2328a8e, beside a detailed routing),
+  against the 20 it aims at. Most of it is the flow through routability- and timing-driven global
   placement and chain stitching (`flow_stitch`), which a placement of 73,000 cells needs; the ECO lint and
   testbench add about one minute.
 
