@@ -12,6 +12,7 @@ source flow/eco_route.tcl
 # Thread count for runs beside other jobs
 if {[info exists ::env(ECO_THREADS)] && $::env(ECO_THREADS) ne ""} {
     set_thread_count $::env(ECO_THREADS)
+    set ::eco_drt_threads $::env(ECO_THREADS)
 }
 
 # The simulation below recurses once for each gate level of the deepest cone
@@ -576,31 +577,21 @@ foreach name $changed_nets {
 puts "ECO routing: [llength $changed_nets] nets changed"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# Detailed routing of the changed nets, with a retry on DRT-1231 (flow/eco_route.tcl)
+# Detailed routing of the changed nets in a session of its own, with a retry on DRT-1231 (flow/eco_route.tcl).
+# That session also places fill, connects the supplies and writes the routed database; this one keeps the
+# database from before detailed routing, whose netlist is the same.
 set routing [eco_detailed_route $changed_nets eco]
 set violations [dict get $routing violations]
-set disturbed [dict get $routing disturbed]
 set changed_nets [dict get $routing nets]
 
-# Fill and supplies
-set filler_cells {}
-foreach flavor $vt_flavors {
-    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-check_supplies
-
-# The database is written before extraction, which rewrites the wires it reads. One with router violations is
-# kept under another name, so that make does not take it for a result.
+# A database with router violations is kept under another name, so that make does not take it for a result
 set result_db [expr {$violations > 0 ? "$out_dir/5_2_eco_failed.odb" : "$out_dir/5_2_eco.odb"}]
-write_db $result_db.new
+file rename -force [dict get $routing db] $result_db.new
 
-# Extracted timing: the whole block and the issue select into the parameter RAMs' address and read enable
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/5_2_eco.spef
+# Extracted timing of the routed database, extracted in a session of its own: the whole block and the issue select
+# into the parameter RAMs' address and read enable
+exec env EXTRACT_DB=$result_db.new EXTRACT_SPEF=$out_dir/5_2_eco.spef openroad -no_init -no_splash -exit \
+    flow/route_eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner {ss ff} {
     read_spef -corner $corner $out_dir/5_2_eco.spef
 }
@@ -609,6 +600,7 @@ set hold [sta::worst_slack -min -corner ff]
 report_checks -path_delay max -corner ss -group_path_count 5 -format full -fields {slew capacitance fanout} \
     > $report_dir/eco_setup.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -format full > $report_dir/eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
 set select_pins [get_pins {u_param_ram_*.u_macro/raddr_in[*] u_param_ram_*.u_macro/ren_in}]
 report_checks -path_delay max -corner ss -to $select_pins -format full -fields {slew capacitance fanout} \
     > $report_dir/eco_select.txt
@@ -630,7 +622,7 @@ puts $channel "revision $revision from [file tail $stage_input] and [file tail $
 puts $channel "changed endpoints $changed_count, new registers [llength $new_registers], redefined net groups [llength $groups], pins moved [dict size $moves]"
 puts $channel "instances added $added, moved $moved, removed $removed, resized $resized (limit $eco_limit added or moved)"
 puts $channel "gates left without loads [llength $unloaded], of which [llength $reused] serve new gates and [llength $swept] are removed"
-puts $channel "nets routed again [llength [lsort -unique $changed_nets]] ([dict get $routing retried] after DRT-1231), router attempts [dict get $routing attempts], router violations $violations, nets without guides rewired $disturbed"
+puts $channel "nets routed again [llength [lsort -unique $changed_nets]] ([dict get $routing retried] after DRT-1231), router attempts [dict get $routing attempts], router violations $violations"
 puts $channel [format "setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), extracted" $setup $hold]
 puts $channel [format "select path slack %.1f ps (SS, extracted)" $select_slack]
 puts $channel ""

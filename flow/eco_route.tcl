@@ -2,46 +2,23 @@
 # of each revision. The caller has destroyed the wires of the nets it changed and run the incremental global
 # routing, which left guides on every net.
 #
-# The router takes every net that has guides and routes it again on top of any wires that it still has, so on its
-# own it would work on the whole block (1,296,732 violations at 30% of its first pass on route-9). The changed
-# nets therefore keep the new guides, and every other net keeps its wires and gives up its guides while the
-# router runs, then gets them back. The router may still rip up and lay again a piece of such a net where it
-# meets a changed one. Giving guides to the nets that ran past the changed cells as well (991 more nets on
-# route-9's first repair round, their wires destroyed) left 14,406 violations after the router's first pass and
-# 8,208 after its second, 27 minutes each, where the changed nets alone left 1,355 at 90% of the first pass, so
-# only the changed nets are routed again.
+# The router takes every net that has guides, and in its first pass rips up and lays again whatever lies in each
+# of its windows, so on its own it works on the whole block (1,296,732 violations at 30% of its first pass on
+# route-9). Taking the guides off the other nets while it ran (run reco-1) still cost a first pass over the whole
+# block of about 20 minutes, left about 1,500 violations at 90% of it, and stopped with DRT-1231 on an unchanged
+# scan enable pin 60 um from the nearest change; its retry in the same session kept the first run's wires in
+# memory. The routing therefore runs in a session of its own (flow/eco_drt.tcl), where every other net is held
+# as special wiring, which the router keeps as fixed shapes: it then routes only the changed nets.
 #
-# The router can stop with DRT-1231 (a pin without access point) on a net that was not changed, after its first
-# pass (route-9: the scan enable pin of a register-file flop 60 um from the nearest changed cell, in both of the
-# variants above). That net loses its wires too, gets its guides back, and the router runs again, at most three
-# times in all. Known weakness: the router runs again in the same session, and there it kept the first run's
-# wires in memory (run reco-1: its violation count began where the first run had stopped, 1,467, and rose by as
-# much again in its first pass). The second run needs a session of its own.
+# The caller's session keeps the database as it was before detailed routing. It writes that database, the child
+# session routes it and writes the routed one, whose path the result names; extraction and timing then read the
+# routed database or its SPEF. Should the router stop with DRT-1231 (a pin without access point) on a net that
+# the change did not touch, that net loses its wires in the caller's database too and is routed with the changed
+# nets in a new session, at most three attempts in all.
 
-# Guides of one net as plain lists, to restore them after the routing
-proc eco_guide_list {net} {
-    set guides {}
-    foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-            [$guide isConnectedToTerm]]
-    }
-    return $guides
-}
-
-proc eco_wire_print {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return ""
-    }
-    return [list [$wire length] [$wire count]]
-}
-
-proc eco_restore_guides {net guides} {
-    foreach guide $guides {
-        lassign $guide layer via_layer box congested connected
-        [odb::dbGuide_create $net $layer $via_layer $box $congested] setIsConnectedToTerm $connected
-    }
-}
+# Nets routed by earlier calls in this session: their wires are not in the caller's database, so they are routed
+# again with each later change
+set ::eco_routed_nets [dict create]
 
 # The nets named by DRT-1231 messages in a log text ("Pin INSTANCE/PIN does not have access point"). The database
 # keeps the escapes that the message shows.
@@ -66,80 +43,62 @@ proc eco_stuck_nets {text} {
     return [lsort -unique $stuck]
 }
 
-# Routes the changed nets in detail. changed_nets: names of the nets whose wires the caller destroyed; tag: report
-# name prefix. Returns a dict with the router's violation count, the retried and disturbed net counts, the
-# attempts and the names of all nets routed again.
+# Routes the changed nets in detail in a session of its own. changed_nets: names of the nets whose wires the caller
+# destroyed; tag: report and database name prefix. Returns a dict with the router's violation count, the retried
+# net count, the attempts, the names of all nets routed and the routed database.
 proc eco_detailed_route {changed_nets tag} {
-    global report_dir
+    global out_dir report_dir
     set block [ord::get_db_block]
-    set routed [dict create]
     foreach name $changed_nets {
-        dict set routed $name 1
+        dict set ::eco_routed_nets $name 1
     }
-
-    puts "$tag routing: [dict size $routed] nets routed again"
-
-    set held_guides [dict create]
-    set held_prints [dict create]
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && ![dict exists $routed [$net getName]]} {
-            dict set held_guides [$net getName] [eco_guide_list $net]
-            dict set held_prints [$net getName] [eco_wire_print $net]
-            $net clearGuides
-        }
-    }
-    puts "$tag routing: guides held on [dict size $held_guides] nets"
-
+    set input $out_dir/${tag}_preroute.odb
+    set output $out_dir/${tag}_routed.odb
     set attempts 0
     set retried 0
     while 1 {
         incr attempts
+        set list_file $out_dir/${tag}_nets.txt
+        set channel [open $list_file w]
+        puts $channel [join [dict keys $::eco_routed_nets] \n]
+        close $channel
+        file delete -force $output
+        write_db $input
+        puts "$tag routing, attempt $attempts: [dict size $::eco_routed_nets] nets in a session of its own"
         set log $report_dir/${tag}_route_$attempts.log
-        if {![catch {tee -file $log [list detailed_route -output_drc $report_dir/${tag}_drc.rpt -verbose 1]} message]} {
+        set threads [expr {[info exists ::eco_drt_threads] ? $::eco_drt_threads : 12}]
+        set failed [catch {exec env ECO_DRT_THREADS=$threads ECO_DRT_INPUT=$input ECO_DRT_OUTPUT=$output ECO_DRT_NETS=$list_file \
+            ECO_DRT_TAG=$tag openroad -no_init -no_splash -exit flow/eco_drt.tcl >& $log} message]
+        set channel [open $log r]
+        set text [read $channel]
+        close $channel
+        if {!$failed && [file exists $output]} {
             break
         }
-        set channel [open $log r]
-        set text "[read $channel]\n$message"
-        close $channel
         if {![regexp {DRT-1231} $text]} {
-            error "detailed routing of the $tag change failed: $message"
+            error "detailed routing of the $tag change failed, see $log: $message"
+        }
+        if {$attempts >= 3} {
+            error "detailed routing of the $tag change stopped with DRT-1231 three times, see $log"
         }
         set stuck [eco_stuck_nets $text]
-        if {$attempts >= 3} {
-            error "detailed routing of the $tag change stopped with DRT-1231 three times: $message"
-        }
         puts "$tag DRT-1231 on [llength $stuck] nets: their wires go and the router runs again"
         foreach net $stuck {
-            set name [$net getName]
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
-            if {[dict exists $held_guides $name]} {
-                eco_restore_guides $net [dict get $held_guides $name]
-                dict unset held_guides $name
-                dict unset held_prints $name
-            }
-            dict set routed $name 1
+            dict set ::eco_routed_nets [$net getName] 1
             incr retried
         }
     }
-    set channel [open $report_dir/${tag}_drc.rpt r]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    set channel [open $report_dir/${tag}_routing.txt r]
+    set summary [read $channel]
     close $channel
-
-    # Held nets whose wires the router changed after all, then their guides back
-    set disturbed 0
-    dict for {name print} $held_prints {
-        if {[eco_wire_print [$block findNet $name]] ne $print} {
-            incr disturbed
-        }
+    if {![regexp {violations (\d+)} $summary -> violations]} {
+        error "$report_dir/${tag}_routing.txt: no violation count"
     }
-    dict for {name guides} $held_guides {
-        eco_restore_guides [$block findNet $name] $guides
-    }
-    puts "$tag routing: $violations router violations after $attempts attempts, $disturbed nets without guides\
-        rewired by the router"
-    return [dict create violations $violations retried $retried disturbed $disturbed attempts $attempts \
-        nets [dict keys $routed]]
+    puts "$tag routing: $violations router violations after $attempts attempts"
+    return [dict create violations $violations retried $retried attempts $attempts \
+        nets [dict keys $::eco_routed_nets] db $output]
 }

@@ -208,25 +208,18 @@ proc eco_round {round setup hold electrical} {
     set routing [eco_detailed_route [dict keys $nets] eco]
     set channel [open $report_dir/eco_routing_$round.txt w]
     puts $channel "round $round: [llength $changed] new or resized cells, [dict size $nets] changed nets,\
-        [dict get $routing retried] nets retried after DRT-1231,\
-        [dict get $routing attempts] router attempts, [dict get $routing violations] router violations,\
-        [dict get $routing disturbed] nets without guides rewired"
+        [dict get $routing retried] nets retried after DRT-1231, [dict get $routing attempts] router attempts,\
+        [dict get $routing violations] router violations"
     close $channel
-    filler_placement $filler_cells
-    check_placement -verbose
-    global_connect
-    check_supplies
+    file rename -force [dict get $routing db] $::out_dir/5_2_eco_round$round.odb
     return [llength $changed]
 }
 
-# Repair rounds: none unless ROUTE_ECO_ROUNDS asks for up to that many. The stage then only extracts and times.
-# Its detailed routing has not yet converged on this design (run reco-1): with only the changed nets routed, the
-# router's first pass took 20 minutes and left about 1,500 violations, then stopped with DRT-1231, and its run
-# again in the same session kept the first run's wires in memory, so that the violations of both added up and
-# fell by 2% in the next 7 minutes. A round would keep make busy for hours without an end in sight, so it is off
-# until that routing converges. A database whose detailed routing was capped (ROUTE_END_ITERATION in route.tcl)
-# must not get a round either, since each round's detailed routing would work on all its violations again.
-set eco_rounds 0
+# Repair rounds: at most ROUTE_ECO_ROUNDS, one unless set. A round's detailed routing works on the changed nets
+# alone in a session of its own (flow/eco_drt.tcl), which took under a minute for route-10's split (run reco-2).
+# A database whose detailed routing was capped (ROUTE_END_ITERATION in route.tcl) gets no round (ROUTE_ECO_ROUNDS
+# = 0), since the router's markers would stay.
+set eco_rounds 1
 if {[info exists ::env(ROUTE_ECO_ROUNDS)] && $::env(ROUTE_ECO_ROUNDS) ne ""} {
     set eco_rounds $::env(ROUTE_ECO_ROUNDS)
 }
@@ -238,7 +231,6 @@ while {($setup < 0 || $hold < 0 || $electrical > 0) && $round < $eco_rounds} {
         puts "routed ECO round $round changed no cell"
         break
     }
-    write_db $out_dir/5_2_eco_round$round.odb
     lassign [extract_and_time $round $out_dir/5_2_eco_round$round.odb] setup hold electrical
 }
 
@@ -256,9 +248,14 @@ set channel [open $report_dir/eco_summary.txt w]
 puts $channel [format "rounds %d, setup WNS %.1f ps, hold WNS %.1f ps, electrical violations %d (extracted),\
     router violations %d" $round $setup $hold $electrical $violations]
 close $channel
-check_antennas -report_file $report_dir/eco_antenna.rpt
-
-write_db $out_dir/5_2_eco.odb
+# The routed database of the last round is the stage's result; without a round the start is, with its antenna
+# check here (a round's routing session makes its own)
+if {$round > 0} {
+    file copy -force $out_dir/5_2_eco_round$round.odb $out_dir/5_2_eco.odb
+} else {
+    check_antennas -report_file $report_dir/eco_antenna.rpt
+    write_db $out_dir/5_2_eco.odb
+}
 if {$violations > 0} {
     error "the routed ECO left $violations router violations, see $report_dir/eco_drc.rpt"
 }
