@@ -5,7 +5,9 @@
 #
 # Inputs from the environment: ECO_DRT_INPUT (database after incremental global routing, the changed nets
 # without wires), ECO_DRT_NETS (file with the changed nets' names, one a line), ECO_DRT_OUTPUT (routed database),
-# ECO_DRT_TAG (report prefix), ECO_DRT_THREADS and FLOW_OUT.
+# ECO_DRT_KEEPOUTS (file of obstructions for the router, {layer x1 y1 x2 y2} a line in database units),
+# ECO_DRT_TAG (report prefix), ECO_DRT_THREADS, ECO_DRT_END_ITER (a cap on the router's iterations, empty for
+# none) and FLOW_OUT.
 source flow/settings.tcl
 source flow/checks.tcl
 set out_dir $::env(FLOW_OUT)
@@ -156,14 +158,35 @@ foreach access_point $access_points {
 }
 puts "$tag routing: [llength $access_points] stored access points removed"
 
+# Keep-outs from the router's checker on earlier attempts, as obstructions while the router runs
+set keepouts {}
+set channel [open $::env(ECO_DRT_KEEPOUTS) r]
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line layer x1 y1 x2 y2
+    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+}
+close $channel
+puts "$tag routing: [llength $keepouts] keep-outs"
+
 set log $report_dir/${tag}_route.log
-tee -file $log [list detailed_route -output_drc $report_dir/${tag}_drc.rpt -verbose 1]
+set route_limits {}
+if {[info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne ""} {
+    lappend route_limits -droute_end_iter $::env(ECO_DRT_END_ITER)
+}
+tee -file $log [list detailed_route -output_drc $report_dir/${tag}_drc.rpt -verbose 1 {*}$route_limits]
 if {![file exists $report_dir/${tag}_drc.rpt]} {
     error "detailed routing of the $tag change wrote no violation report"
 }
 set channel [open $report_dir/${tag}_drc.rpt r]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
+
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 
 # Held nets back: special wiring off, own wires checked, guides restored
 set disturbed 0

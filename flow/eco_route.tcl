@@ -12,13 +12,19 @@
 #
 # The caller's session keeps the database as it was before detailed routing. It writes that database, the child
 # session routes it and writes the routed one, whose path the result names; extraction and timing then read the
-# routed database or its SPEF. Should the router stop with DRT-1231 (a pin without access point) on a net that
-# the change did not touch, that net loses its wires in the caller's database too and is routed with the changed
-# nets in a new session, at most three attempts in all.
+# routed database or its SPEF. The router's checker then runs on the routed database in a third session
+# (flow/eco_check.tcl), since the router missed corner spacing against the held wiring (run so-7); its markers
+# count with the router's and become keep-outs for the next attempt. Should the router stop with DRT-1231 (a pin without access point) on a net that
+# the change did not touch, or leaves markers against nets that it holds, those nets lose their wires in the
+# caller's database too and are routed with the changed nets in a new session. Attempts before the last stop
+# after five router iterations, so that nets which must give way are found early: ECO A's 988 nets fell from
+# 1,104 markers to 113 in five iterations and stayed near 50 for the next seven (19 minutes on 8 threads), each
+# held net fixed where it lay. At most four attempts in all.
 
 # Nets routed by earlier calls in this session: their wires are not in the caller's database, so they are routed
-# again with each later change
+# again with each later change. Keep-outs likewise: {layer x1 y1 x2 y2} in database units.
 set ::eco_routed_nets [dict create]
+set ::eco_keepouts {}
 
 # The nets named by DRT-1231 messages in a log text ("Pin INSTANCE/PIN does not have access point"). The database
 # keeps the escapes that the message shows.
@@ -43,6 +49,64 @@ proc eco_stuck_nets {text} {
     return [lsort -unique $stuck]
 }
 
+# The router's marker count in its report
+proc eco_violations {report} {
+    if {![file exists $report]} {
+        error "$report: no violation report"
+    }
+    set channel [open $report r]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# The markers of a report as keep-out boxes {layer x1 y1 x2 y2} in database units, each bloat um wider on each
+# side ("bbox = (X1, Y1) - (X2, Y2) on Layer NAME", in um)
+proc eco_marker_boxes {report bloat} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set boxes {}
+    set pattern {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)}
+    foreach {match x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+        if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} {
+            error "$report names an unknown layer: $layer"
+        }
+        lappend boxes [list $layer [expr {round(($x1 - $bloat) * $units)}] [expr {round(($y1 - $bloat) * $units)}] \
+            [expr {round(($x2 + $bloat) * $units)}] [expr {round(($y2 + $bloat) * $units)}]]
+    }
+    if {[llength $boxes] != [eco_violations $report]} {
+        error "$report: [eco_violations $report] markers, [llength $boxes] boxes read"
+    }
+    return $boxes
+}
+
+# The held signal nets that the router's markers name (report of detailed_route -output_drc: "srcs: net:NAME ..."),
+# supplies, clock nets (the clock tree's wiring stays as built) and nets routed already left out
+proc eco_marker_nets {report} {
+    set block [ord::get_db_block]
+    if {![file exists $report]} {
+        error "$report: no violation report"
+    }
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "$report names an unknown net: $name"
+        }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $::eco_routed_nets $name]} {
+            continue
+        }
+        dict set nets $name $net
+    }
+    return [dict values $nets]
+}
+
 # Routes the changed nets in detail in a session of its own. changed_nets: names of the nets whose wires the caller
 # destroyed; tag: report and database name prefix. Returns a dict with the router's violation count, the retried
 # net count, the attempts, the names of all nets routed and the routed database.
@@ -54,32 +118,95 @@ proc eco_detailed_route {changed_nets tag} {
     }
     set input $out_dir/${tag}_preroute.odb
     set output $out_dir/${tag}_routed.odb
+    set max_attempts 4
     set attempts 0
     set retried 0
+    set uncapped 0
     while 1 {
         incr attempts
+        # Attempts before the last stop after five router iterations, unless an earlier one left markers only
+        # between routed nets: their markers name the held nets that must give way
+        set capped [expr {$attempts < $max_attempts && !$uncapped}]
         set list_file $out_dir/${tag}_nets.txt
         set channel [open $list_file w]
         puts $channel [join [dict keys $::eco_routed_nets] \n]
         close $channel
+        set keepout_file $out_dir/${tag}_keepouts.txt
+        set channel [open $keepout_file w]
+        foreach keepout $::eco_keepouts {
+            puts $channel $keepout
+        }
+        close $channel
         file delete -force $output
         write_db $input
-        puts "$tag routing, attempt $attempts: [dict size $::eco_routed_nets] nets in a session of its own"
+        set note [expr {$capped ? ", at most five router iterations" : ""}]
+        puts "$tag routing, attempt $attempts: [dict size $::eco_routed_nets] nets in a session of its own$note"
         set log $report_dir/${tag}_route_$attempts.log
         set threads [expr {[info exists ::eco_drt_threads] ? $::eco_drt_threads : 12}]
-        set failed [catch {exec env ECO_DRT_THREADS=$threads ECO_DRT_INPUT=$input ECO_DRT_OUTPUT=$output ECO_DRT_NETS=$list_file \
-            ECO_DRT_TAG=$tag openroad -no_init -no_splash -exit flow/eco_drt.tcl >& $log} message]
+        set end_iteration [expr {$capped ? 5 : ""}]
+        set failed [catch {exec env ECO_DRT_THREADS=$threads ECO_DRT_END_ITER=$end_iteration ECO_DRT_INPUT=$input \
+            ECO_DRT_OUTPUT=$output ECO_DRT_NETS=$list_file ECO_DRT_KEEPOUTS=$keepout_file ECO_DRT_TAG=$tag \
+            openroad -no_init -no_splash -exit flow/eco_drt.tcl >& $log} message]
         set channel [open $log r]
         set text [read $channel]
         close $channel
         if {!$failed && [file exists $output]} {
-            break
+            # The router's own markers against held nets name nets that must give way
+            set released [eco_marker_nets $report_dir/${tag}_drc.rpt]
+
+            # The router's checker on the routed database in a session of its own (flow/eco_check.tcl). Its
+            # markers lie between routed and held nets, on rules that the router did not check against held
+            # wiring (corner spacing), so releasing the held net only moved the miss to its next neighbor (run
+            # reco-2: 8, then 6 new markers). Each marker instead becomes a keep-out on its layer for the next
+            # attempt, which the router does respect, and the held net stays where it is. The keep-out is the
+            # marker's box 2 nm wider on each side: held 18 nm (the metal spacing) from it, a routed corner lies
+            # 20 nm (the corner spacing of M2 and M3) from the held corner. Boxes 20 nm wider left the router
+            # three markers against them after five iterations (trial of reco-2).
+            set check_log $report_dir/${tag}_check_$attempts.log
+            if {[catch {exec env ECO_DRT_THREADS=$threads ECO_CHECK_DB=$output ECO_DRT_NETS=$list_file \
+                ECO_CHECK_REPORT=$report_dir/${tag}_check.rpt openroad -no_init -no_splash -exit \
+                flow/eco_check.tcl >& $check_log} message]} {
+                error "the router's checker on the $tag change failed, see $check_log: $message"
+            }
+            set keepouts [eco_marker_boxes $report_dir/${tag}_check.rpt 0.002]
+            set channel [open $report_dir/${tag}_check.rpt r]
+            set markers [read $channel]
+            close $channel
+            set channel [open $report_dir/${tag}_drc.rpt a]
+            puts -nonewline $channel $markers
+            close $channel
+            set violations [eco_violations $report_dir/${tag}_drc.rpt]
+            puts "$tag routing, attempt $attempts: $violations markers, [llength $keepouts] of them from the\
+                router's checker"
+            if {$violations == 0 || $attempts >= $max_attempts} {
+                break
+            }
+            if {![llength $released] && ![llength $keepouts]} {
+                if {!$capped} {
+                    break
+                }
+                puts "$tag routing left $violations markers between routed nets: the router runs again uncapped"
+                set uncapped 1
+                continue
+            }
+            puts "$tag routing: [llength $released] held nets lose their wires and [llength $keepouts] keep-outs\
+                are added, and the router runs again"
+            foreach net $released {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+                dict set ::eco_routed_nets [$net getName] 1
+                incr retried
+            }
+            lappend ::eco_keepouts {*}$keepouts
+            continue
         }
         if {![regexp {DRT-1231} $text]} {
             error "detailed routing of the $tag change failed, see $log: $message"
         }
-        if {$attempts >= 3} {
-            error "detailed routing of the $tag change stopped with DRT-1231 three times, see $log"
+        if {$attempts >= $max_attempts} {
+            error "detailed routing of the $tag change stopped with DRT-1231 in its last attempt, see $log"
         }
         set stuck [eco_stuck_nets $text]
         puts "$tag DRT-1231 on [llength $stuck] nets: their wires go and the router runs again"
@@ -91,12 +218,6 @@ proc eco_detailed_route {changed_nets tag} {
             dict set ::eco_routed_nets [$net getName] 1
             incr retried
         }
-    }
-    set channel [open $report_dir/${tag}_routing.txt r]
-    set summary [read $channel]
-    close $channel
-    if {![regexp {violations (\d+)} $summary -> violations]} {
-        error "$report_dir/${tag}_routing.txt: no violation count"
     }
     puts "$tag routing: $violations router violations after $attempts attempts"
     return [dict create violations $violations retried $retried attempts $attempts \

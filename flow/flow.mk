@@ -49,7 +49,8 @@ PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl flow/repair_margins.tcl
 ROUTE_GLOBAL_INPUTS := $(FLOW_COMMON) flow/route_global.tcl flow/repair_margins.tcl
 ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl
-ROUTE_ECO_INPUTS := $(FLOW_COMMON) flow/route_eco.tcl flow/route_eco_extract.tcl flow/eco_route.tcl flow/eco_drt.tcl
+ROUTE_ECO_INPUTS := $(FLOW_COMMON) flow/route_eco.tcl flow/route_eco_extract.tcl flow/eco_route.tcl flow/eco_drt.tcl \
+	flow/eco_check.tcl
 FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl flow/gds.sh
 REPORT_INPUTS := $(FLOW_COMMON) flow/report.tcl flow/cell_report.tcl constraints/vle_shift.sdc
 
