@@ -63,11 +63,11 @@ chip joins the straps from its own M8 straps.
 ===============================  ===================================  =======
 Figure                           Value                                Run
 ===============================  ===================================  =======
-power at TT, sustained workload  98.4 mW                              so-4
-static drop, worse rail          1.18% (8.3 mV)                       so-4
+power at TT, sustained workload  98.4 mW                              so-8
+static drop, worse rail          1.18% (8.3 mV)                       so-8
 ===============================  ===================================  =======
 
-The power is the sign-off's own figure on route-9's views over the steady window of the testbench's sustained workload. The SRAM
+The power is the sign-off's own figure on the signed-off base views over the steady window of the testbench's sustained workload. The SRAM
 macros count at the fixed figures of the specification, section Power grid, because their Liberty views are typical
 only. The power and the drop are therefore estimates. The drop is the sign-off's figure for the worse rail, computed with the supply applied at every M7 strap. The chip has to reach every strap, and its own drop up to the straps adds to the block's. The
 specification's limit of 3% on each rail is shared between the two, which leaves the chip about 1.8% up to the
@@ -84,8 +84,8 @@ SDC gives them. A clock group or a false path between the two clocks would remov
 
 Each clock port drives the block's own clock tree. The Liberty models carry the tree's insertion delay as the
 clock's shortest and longest path into the block, and the chip's tree balances against that. The insertion delay
-of ``core_clk`` was 384.9 ps at SS on route-9's extracted routed design (the project's clock report, no derate),
-and it changes with every layout of the block.
+of ``core_clk`` is 384.2 ps at SS and 231.9 ps at FF on the signed-off base design (run so-8, the project's clock
+report on the extracted routed design, no derate), and it changes with every layout of the block.
 
 Both resets are active low. Each is asserted asynchronously and released inside the block by its own reset
 synchronizer. The chip can therefore drive ``core_rst_n`` and ``hresetn`` from any source without synchronizing

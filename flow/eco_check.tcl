@@ -26,11 +26,18 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
-# The box around every routed wire, 2 um wider on each side
+# The checker in windows of 30 um, each checked over 2 um more on every side and keeping only the markers whose
+# centre lies in the window itself: the checker reports false markers at the edges of the box it is given, and
+# over a quarter of the die it took 24 GB (56 s on 8 threads), so that a box around ECO A's nets was killed for
+# memory beside a sign-off run. Only windows that a routed wire reaches are checked.
+set pitch [expr {30 * $units}]
+set margin [expr {2 * $units}]
+set columns [expr {([$die xMax] - [$die xMin] + $pitch - 1) / $pitch}]
+set rows [expr {([$die yMax] - [$die yMin] + $pitch - 1) / $pitch}]
 set path_itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-set box {}
+set windows [dict create]
 foreach name [dict keys $routed] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -44,56 +51,72 @@ foreach name [dict keys $routed] {
     while {[$path_itr getNextPath $path]} {
         while {[$path_itr getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
-            if {![llength $box]} {
-                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            } else {
-                lassign $box x1 y1 x2 y2
-                set box [list [expr {min($x1, [$shape xMin])}] [expr {min($y1, [$shape yMin])}] \
-                    [expr {max($x2, [$shape xMax])}] [expr {max($y2, [$shape yMax])}]]
+            set c1 [expr {max(0, ([$shape xMin] - $margin - [$die xMin]) / $pitch)}]
+            set c2 [expr {min($columns - 1, ([$shape xMax] + $margin - [$die xMin]) / $pitch)}]
+            set r1 [expr {max(0, ([$shape yMin] - $margin - [$die yMin]) / $pitch)}]
+            set r2 [expr {min($rows - 1, ([$shape yMax] + $margin - [$die yMin]) / $pitch)}]
+            for {set c $c1} {$c <= $c2} {incr c} {
+                for {set r $r1} {$r <= $r2} {incr r} {
+                    dict set windows "$c $r" 1
+                }
             }
         }
     }
 }
-if {![llength $box]} {
+if {![dict size $windows]} {
     error "no routed net has a wire"
 }
-lassign $box x1 y1 x2 y2
-set margin [expr {2 * $units}]
-set box [list [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
-    [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
-lassign $box x1 y1 x2 y2
 
 set start [clock seconds]
-set all_report $::env(ECO_CHECK_REPORT).all
-drt::check_drc -box $box -output_file $all_report -marker_name eco_check
-if {![file exists $all_report]} {
-    error "the router's checker wrote no report"
-}
-set channel [open $all_report r]
-set text [read $channel]
-close $channel
 set kept {}
 set total 0
-foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
-    incr total
-    set routed_net 0
-    set held_net 0
-    foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
-        if {[dict exists $routed $name]} {
-            set routed_net 1
-        } else {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                set held_net 1
+set all_report $::env(ECO_CHECK_REPORT).window
+set marker_pattern {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)}
+foreach window [lsort [dict keys $windows]] {
+    lassign $window c r
+    set x1 [expr {[$die xMin] + $c * $pitch}]
+    set y1 [expr {[$die yMin] + $r * $pitch}]
+    set x2 [expr {min([$die xMax], $x1 + $pitch)}]
+    set y2 [expr {min([$die yMax], $y1 + $pitch)}]
+    set box [list [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
+        [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
+    file delete -force $all_report
+    drt::check_drc -box $box -output_file $all_report -marker_name eco_check_${c}_$r
+    if {![file exists $all_report]} {
+        error "the router's checker wrote no report for window $window"
+    }
+    set channel [open $all_report r]
+    set text [read $channel]
+    close $channel
+    foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+        if {![regexp $marker_pattern $marker -> mx1 my1 mx2 my2]} {
+            error "a marker of the router's checker without a box: $marker"
+        }
+        set mx [expr {($mx1 + $mx2) / 2.0 * $units}]
+        set my [expr {($my1 + $my2) / 2.0 * $units}]
+        if {$mx < $x1 || $mx >= $x2 || $my < $y1 || $my >= $y2} {
+            continue
+        }
+        incr total
+        set routed_net 0
+        set held_net 0
+        foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+            if {[dict exists $routed $name]} {
+                set routed_net 1
+            } else {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    set held_net 1
+                }
             }
         }
-    }
-    if {$routed_net && $held_net} {
-        lappend kept "violation type:$marker"
+        if {$routed_net && $held_net} {
+            lappend kept "violation type:$marker"
+        }
     }
 }
 set channel [open $::env(ECO_CHECK_REPORT) w]
 puts -nonewline $channel [join $kept ""]
 close $channel
-puts [format "router's checker: %d markers between routed and held nets, %d in all, in %.1f x %.1f um (%d s)" [llength $kept] \
-    $total [expr {double($x2 - $x1) / $units}] [expr {double($y2 - $y1) / $units}] [expr {[clock seconds] - $start}]]
+puts [format "router's checker: %d markers between routed and held nets, %d in all, in %d windows of 30 um (%d s)" \
+    [llength $kept] $total [dict size $windows] [expr {[clock seconds] - $start}]]

@@ -291,6 +291,18 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 0 after 8 iterations
      - 76,700
      - 253.3 x 126.6
+   * - reco-2
+     - route-10's database, routed ECO stage of commits 2308a4b (trial) and 66269d7 (the stage as kept), held
+       nets as special wiring
+     - repair round (net6987 split into 4), routed in 2 attempts without a marker of the router or its checker,
+       final views and GDS
+     - +49.8 (extracted)
+     - 0 (extracted)
+     - +0.8 (extracted)
+     - 0
+     - 0
+     - 76,704
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), and

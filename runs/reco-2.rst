@@ -70,9 +70,44 @@ The router's passes for the five nets: 90, 16, 6 and 0 violations, 41 s in all a
 took 437 s in route-10's folder, most of it two extractions (before and after the round) and the timing of
 each. route-10's four split buffers are ``eco1_split_0`` to ``eco1_split_3`` (BUFx4f, SLVT as the driver).
 
+The router's checker and keep-outs
+----------------------------------
+
+The first database made this way failed the sign-off's routing check on eight Corner Spacing markers between the
+split nets and held nets (run so-7), where the router had reported none: the router does not check corner
+spacing against the held nets' special wiring. ``drt::check_drc`` on the routed database, read in a new session,
+finds them (over 27 x 25 um in 12 s); run in the routing session itself, on the router's own copy of the design,
+it did not. The routing step (commit 66269d7) therefore runs the checker in a session of its own after each
+attempt, counts its markers between a routed and a held net with the router's, and acts on them in the next
+attempt. Three ways were tried, each a ``make`` of the stage in route-10's folder, stopped once it showed its
+course:
+
+.. list-table::
+   :header-rows: 1
+
+   * - action on a checker marker
+     - attempts
+     - outcome
+   * - the held net is routed again with the changed ones
+     - 8 markers, then 13 nets routed and 6 new markers against the next neighbours, then 19 nets
+     - stopped: each released net moved the miss to its next neighbour
+   * - a keep-out (obstruction) on the marker's layer, its box 20 nm wider on each side
+     - 8 markers, then 8 keep-outs and 3 router markers against them after five iterations
+     - stopped: the keep-outs crowded the split net's own corners
+   * - a keep-out 2 nm wider on each side (kept): held 18 nm from it, a routed corner lies 20 nm from the
+       held corner
+     - 8 markers, then 8 keep-outs: the router reached 0 in its fifth iteration (96, 22, 15, 1, 1, 0) and its
+       checker found no marker
+     - converged in 2 attempts
+
+The markers that the checker finds on a routed net alone (5 on ``eco1_split_net_211665`` over its M3 line end)
+are not counted: neither the router nor the sign-off's routing check reports them. The router's own markers
+against held nets still release those nets, clock nets excepted.
+
 Result
 ------
 
-route-10's database after this stage is the base design's final database from here on: setup +49.8 ps at SS,
-hold +0.8 ps at FF and no slew, capacitance or fanout miss on the flow's extracted timing, with no router
-violation. The sign-off's own judgement of its routing and of the spliced wires is run so-7.
+route-10's database after this stage (commit 66269d7, 2 attempts) is the base design's final database from here
+on: setup +49.8 ps at SS, hold +0.8 ps at FF and no slew, capacitance or fanout miss on the flow's extracted
+timing, with no marker of the router or of its checker. The sign-off's judgement of the first database is run
+so-7 and of this one run so-8.

@@ -7,41 +7,40 @@ primary and secondary colors leave in order on a 128-bit link. Light and materia
 slave at 400 MHz, in two versions so that the next draw can be loaded while the current one is lit. The block is one
 flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 
-![Final layout, detailed routing without violations, run route-10, supply nets hidden](runs/img/route-10.png)
+![Final layout, routed ECO and detailed routing without violations, run reco-2, supply nets hidden](runs/img/reco-2.png)
 
 ## Targets and measured figures
 
-Figures come from the runs named in the last column (records in `runs/`). The design figures are those of
-route-10, built by the flow of commit f639918 through detailed routing and of commit 9a25265 after it (the same
-scripts for the earlier stages) from the RTL of commit dd58beb, which is also the RTL freeze, and of so-6, the
-whole sign-off run on route-10's views (commit 9a25265), unless a row names another run. Timing is at the slow
-corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock gates, 5% derates,
-the locked uncertainty and propagated clocks. The base design is not signed off: so-6 failed on 14 slews at FF
-over the limit by up to 5.9 ps, which stand in `signoff/pending`, and on the pending rows that it no longer needed
-(Status).
+Figures come from the runs named in the last column (records in `runs/`). The design figures are those of the
+base design as signed off in so-8: route-10, built by the flow of commit f639918 through detailed routing from the
+RTL of commit dd58beb (the RTL freeze), then the routed ECO and final stages of commit 66269d7 (run reco-2, which
+split the one net whose slews failed so-6), unless a row names another run. Timing is at the slow corner (SS, 0.63
+V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock gates, 5% derates, the locked
+uncertainty and propagated clocks. The base design is signed off: so-8 gave SIGNOFF PASS with an empty pending
+list. It was not a `make signoff` from a clean checkout (Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz at sign-off, both modes, every corner | +49.7 ps setup at SS (sign-off's timing of the routed design) | so-6 |
-| hold | no negative slack at FF | +0.8 ps at FF (a register-file write); route-9's -2.1 ps miss is gone with the select registers' hold uncertainty in the flow's repair | so-6 |
+| core clock | 900 MHz at sign-off, both modes, every corner | +49.8 ps setup at SS (sign-off's timing of the routed design); shift mode +839 ps | so-8 |
+| hold | no negative slack at FF | +0.8 ps at FF (a register-file write), +6.4 ps at SS | so-8 |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
 | issue select slack kept for round robin | at least 120 ps | 220.5 ps at global routing | route-10 |
 | throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 95 (`FIGURE vertex_cycles_8l`); 89 on the ECO revisions | fn-4, fn-5 |
 | color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50, 6 at 128 (a back-face case reaches 26, see Status) | model |
-| size | about 50,000 placed cells, 14 macros, corrected to the measured count | 76,700 placed cells after clock trees and repair, 14 macros; four pipes are the fewest that meet 99 cycles a vertex | route-10, synth-2 |
-| utilization at floorplan | 46% | 46.7% of the fixed core | so-6 |
-| outline | 2:1 rectangle, long edge north, die at most 32,896 um2 | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um (32,896 um2), fixed by the floorplan | so-6 |
-| pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | so-6 |
-| SLVT share | at most 25% of cells | 10.5% | so-6 |
-| signal layers | M1 to M7 | global routing on M2 to M7 (clocks on M4 to M7) without overflow; detailed routing without violations in 1 h 25.8 min on 12 threads | route-10 |
-| clock skew | balanced branches | 42.2 ps over the flops of `core_clk` with 384.2 ps of insertion at SS on the extracted routed design (project clock report, no derate); 33.3 ps at the clock tree stage against 83.9 ps before the gate balancing | so-6, grt-8 |
-| scan | eight chains, seven on core_clk and one on hclk | 5 x 1,793 and 2 x 1,792 flops on core_clk, 188 on hclk, a clock gate's flops together; shift simulation through every chain of the final netlist passed | route-10, so-6 |
-| power | from the workload run | 98.4 mW at TT over the sustained stream's window, macros at the locked figures | so-6 |
-| static IR drop | 3% per rail | 1.18% (8.3 mV) on the worse rail, supply at every M7 strap | so-6 |
+| size | about 50,000 placed cells, 14 macros, corrected to the measured count | 76,704 placed cells after clock trees and repair, 14 macros; four pipes are the fewest that meet 99 cycles a vertex | so-8, synth-2 |
+| utilization at floorplan | 46% | 46.7% of the fixed core | so-8 |
+| outline | 2:1 rectangle, long edge north, die at most 32,896 um2 | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um (32,896 um2), fixed by the floorplan | so-8 |
+| pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | so-8 |
+| SLVT share | at most 25% of cells | 10.5% | so-8 |
+| signal layers | M1 to M7 | global routing on M2 to M7 (clocks on M4 to M7) without overflow; detailed routing without violations in 1 h 25.8 min on 12 threads; the routed ECO's change routed in two attempts of under a minute each | route-10, reco-2 |
+| clock skew | balanced branches | 42.2 ps over the flops of `core_clk` with 384.2 ps of insertion at SS on the extracted routed design (project clock report, no derate); 33.3 ps at the clock tree stage against 83.9 ps before the gate balancing | so-8, grt-8 |
+| scan | eight chains, seven on core_clk and one on hclk | 5 x 1,793 and 2 x 1,792 flops on core_clk, 188 on hclk, a clock gate's flops together; shift simulation through every chain of the final netlist passed | route-10, so-8 |
+| power | from the workload run | 98.4 mW at TT over the sustained stream's window, macros at the locked figures | so-8 |
+| static IR drop | 3% per rail | 1.18% (8.3 mV) on the worse rail, supply at every M7 strap | so-8 |
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions, on every revision | fn-3, fn-5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 on base, eco_a and eco_b | fn-4, fn-5 |
-| RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-6 |
-| sign-off | SIGNOFF PASS in both modes at every corner | whole run on route-10's views: SIGNOFF FAIL with 26 checks passing (routing, drc, lvs, clocks, ir, power, equiv, gatesim among them); electrical fails on 14 slews at FF up to 325.9 ps against 320 ps on one 67-load net, which stand in `signoff/pending`, and slack and electrical also on six pending rows that nothing failed any more, since removed | so-6, open |
+| RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-8 |
+| sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty | so-8 |
 
 ## Status
 
