@@ -171,10 +171,9 @@ eco_a     ``build/rev/eco_a/flow/6_final.odb``    ``make eco_final``: synthesis 
 eco_b     ``build/rev/eco_b/flow/6_final.odb``    ``make eco_final``, as eco_a, on eco_a's final database
 ========  ======================================  ================================================================
 
-The ECO stage has run ECO A and ECO B on route-9's final database only through incremental global routing; its
-detailed routing, which it shares with the base flow's routed ECO stage, has not converged on this design yet
-(run reco-1), so no ECO layout has been routed. ``make -j 2 signoff`` builds the three revisions in order and
-signs off each one beside the next one's ECO stage.
+The ECO stage routes only the nets that a revision changes, in sessions of its own, with every other net held
+in place (``flow/eco_route.tcl``). ``make -j 2 signoff`` builds the three revisions in order and signs off each
+one beside the next one's ECO stage.
 
 ``make views`` writes the hand-off views of every revision into ``build/views/REVISION``, and ``make views_base``,
 ``make views_eco_a`` or ``make views_eco_b`` those of one. The views are built, never committed.
@@ -218,16 +217,13 @@ final views, because the early views' clock insertion delay differs from that of
 Sign-off status
 ---------------
 
-No revision is signed off. The last whole sign-off run of the base revision, so-4, ran on route-9's views, whose
-detailed routing finished without violations. It gave SIGNOFF FAIL, with 21 checks passing. Its routing, drc and
-lvs failures came from the routed ECO stage writing the database after extraction, which dropped the router's
-patches; on the database as the router wrote it those three checks passed (so-5), and the stage has extracted in a
-session of its own since. Slack misses hold by 2.1 ps at FF on the AHB parameter writes into a parameter RAM and
-two select register scan paths, and 39 pins on two high-fanout nets are over the slew limit at SS; both stand in
-``signoff/pending`` with their figures and causes. The routed ECO that would repair them has not converged in its
-detailed routing yet (reco-1). route-10, the flow with the select registers' hold uncertainty, meets hold at
-global routing with those RAM paths at +7.3 ps and above; its routed and extracted figures are not yet known.
+The base revision is signed off: the whole sign-off run so-8 gave SIGNOFF PASS with 28 checks passing and an
+empty pending list, on route-10's routed database after the routed ECO that split its one slow net (run reco-2):
+setup +49.8 ps at SS, hold +0.8 ps at FF, power 98.4 mW at TT, static drop 1.18% on the worse rail. Its hand-off
+views were built from that database and read back without an error (run views-2). The run took the flow's stages
+up to detailed routing from route-10's folder; a ``make signoff`` from a clean checkout has not run.
 
 The ECO revisions have passed the sign-off's testbench, coverage and mutant checks on their RTL (run fn-5). Their
-layouts have not been routed. The base views were built from route-9's final database and read back without an
-error (run views-1); they carry route-9's hold miss.
+layouts are not signed off: the ECO stage of eco_a on the signed-off base placed its patch, but the detailed
+routing of its 988 changed nets did not converge in the working session (run eco-1), and ECO B waits on it. Their
+views have not been built.

@@ -303,12 +303,24 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 0
      - 76,704
      - 253.3 x 126.6
+   * - eco-1
+     - eco_a's patched RTL on reco-2's final database, ECO stage of this record's commit
+     - logic patch placed; detailed routing of 988 changed nets not converged in four attempts, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 196 markers of the router and 80 of its checker after attempt 3
+     - not counted
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), and
 of the sign-off, ``so-1`` (the checks that need no routed layout), ``so-2`` (the final stage and the sign-off's
 layout, deck, function and logic checks on a global-route database) ``so-3`` (the whole sign-off run on
 route-6's views, both modes), ``so-4`` (the whole run on route-9's views, with the figures of ``signoff.csv``) and
-``so-5`` (routing, drc and lvs on route-9's database as the router wrote it) and ``so-6`` (the whole run on
-route-10's views, with the figures of ``signoff.csv``); the hand-off views have ``views-1``
-(the base views of route-9's final database, read back).
+``so-5`` (routing, drc and lvs on route-9's database as the router wrote it), ``so-6`` (the whole run on
+route-10's views), ``so-7`` (the whole run after reco-2's first routing, failed on eight corner spacing markers)
+and ``so-8`` (the whole run after reco-2 as kept, SIGNOFF PASS, with the figures of ``signoff.csv``); the hand-off
+views have ``views-1`` (the base views of route-9's final database, read back) and ``views-2`` (the signed-off
+base views, read back, and the readback failing on damaged copies).

@@ -53,59 +53,47 @@ RTL at NUM_PIPES = 4; the self-checking testbench with 100% line and branch cove
 bars on every revision; the four-state reset run; the constraints of both modes; synthesis whose netlist passes
 the sign-off's RTL equivalence; the fixed outline; scan stitching with its shift simulation; the clock trees
 with balanced gated branches; the flow through global routing with timing repaired there in rounds; detailed
-routing without violations (route-9, route-10); hold at FF (so-6); the ECO revisions' specification, patches, model and tests (fn-5); the
-hand-off view scripts and their readback; the integration notes.
+routing without violations (route-10); the routed ECO with detailed routing of only the changed nets (reco-2);
+the sign-off of the base design, SIGNOFF PASS (so-8); the base hand-off views, built and read back, and the
+readback failing on damaged views (views-2); the ECO revisions' specification, patches, model and tests (fn-5);
+the integration notes.
 
 Open, each with its reason:
 
-- Sign-off of the base design: so-6, the whole run on route-10's views with `--record` (21.6 minutes with the
-  project's checks, 14 cores), gave SIGNOFF FAIL with 26 checks passing, among them routing, drc, lvs, clocks,
-  ir, power, equiv, gatesim, crossings, placement and grid. Hold now meets (+0.8 ps at FF) and setup keeps +49.7
-  ps. Electrical fails on 14 slews at FF, up to 325.9 ps against 320 ps, all loads of one 67-load placement
-  buffer net (net6987) whose wire resistance the placement estimate leaves out; SS and TT pass. Slack and
-  electrical also failed on six pending rows that nothing failed under any more (route-9's hold and its SS and
-  TT slews); those rows are removed, and `signoff/pending` holds only the two FF slew rows. The project's own
-  checks on the final database passed: Vt mix 10.5%, utilization 46.7%, pin sides, outline, scan shift through
-  every chain, four-state reset, clock report. The whole verdict with the new list has not been run; see
-  runs/so-6.rst for the run of the two failing checks with it.
-- Routed ECO: the 14 slews need that net split behind buffers, which the routed ECO stage does (one buffer for
-  each group of at most 20 nearby loads), but its detailed routing of a change has not converged on this
-  design. Three starts on route-9's database (run reco-1): the router's first pass visits the whole block (about
-  20 minutes on 12 threads, 35 GB) and left about 1,500 violations for 51 changed nets, then stopped with
-  DRT-1231 on an untouched scan enable pin 60 um from any change; its run again in the same session kept the
-  first run's wires, and the violations fell by 2% in the next 7 minutes. Giving guides to the nets around the
-  changed cells as well made it four times worse. The repair round is therefore off by default
-  (`ROUTE_ECO_ROUNDS`), and the stage extracts and times. Open: a retry in a session of its own, and routing
-  the changed nets with all other nets held as fixed special wires, so that the router does not work on the
-  whole block. A fix before routing was looked for: fanout does not single the net out (959 nets have more
-  than 24 loads), and the placement estimate gives its worst load 109 ps.
-- `make signoff` has not run whole from a clean checkout: so-6 took the flow's stages from route-10's folder by
-  their content. Its base part would take about 2.3 hours to GDS on this machine (route-10: 42 minutes to global
-  routing beside other work, 91 minutes in the detailed routing stage, 6 minutes after it), then the sign-off; the ECO
-  revisions' part cannot finish until their routing does.
-- ECO layouts: the ECO stage (flow/eco.tcl) has run ECO A and ECO B through incremental global routing only.
-  On a trial from route-9's final database, ECO A added 281 cells and moved 3 (upsized by repair), against 300,
-  reused 217 of the 386 gates of the old select in place and removed the other 169, and ECO B added 16; the
-  frozen check of eco_a passed on that trial, with the new flops, removed gates and moved cells as its written
-  exceptions, whose names hold only for this base database. Its detailed routing has not finished: the
-  router's first pass visits the whole block even for 988 nets (half of it in 28 minutes at 31 GB on 4 threads), so
-  it could not run beside the base sign-off. Extraction, the final views, equivalence and the sign-off of eco_a
-  and eco_b have not run. The select path's slack in eco_a was 133.1 ps on the global-routing estimate, close
-  to the 120 ps kept for it. The ECO stage now shares the routed ECO's detailed routing step, so reco-1's
-  findings hold for it too: with 988 changed nets its routing would take hours on the router as it is used now.
-- Hand-off views: `make views` built the base views from route-9's final database and read them back without an
-  error (run views-1, 20 minutes on 3 threads); they carry route-9's hold miss. Route-10's views have not been
-  built. The ECO revisions' views wait for their routed layouts.
+- `make signoff` has not run whole from a clean checkout. so-8 took the flow's stages up to detailed routing
+  from route-10's folder by their content (commit f639918's scripts, which the current commit keeps), and the
+  stages after it were made by the current scripts. A clean run would take about 2.3 hours to the base's GDS on
+  this machine (route-10: 42 minutes to global routing, 91 minutes of detailed routing, 6 minutes after it),
+  then the ECO stages and the three sign-offs; it did not fit in the working session that closed the base.
+- ECO layouts: eco_a and eco_b are not routed, extracted or signed off. The ECO stage of eco_a on the signed-off
+  base (run eco-1) added 271 instances in its logic patch, reused 217 of the 386 gates that the old select left
+  without loads, removed the other 169, and stitched its three new flops onto core_clk leaves and chains; its
+  equivalence spot check over 4,096 patterns passed. Its 988 changed nets did not route clean in the routing
+  step's four attempts: the router's checker markers against held wiring fell (201, 119, 80) while the keep-outs
+  that they became raised the router's own markers after five iterations (89, 143, 196). The stage was stopped
+  in its last attempt at the end of the session. ECO B waits on eco_a's final database. The ways on, in order:
+  held wiring in a form on which the router checks corner spacing, a band of held nets around the change
+  released together, or the whole block routed again along its guides (about 1.5 hours a revision). The frozen
+  check's exceptions in `signoff/vle_eco_a.toml` name gates of route-9's trial and must be brought to the new
+  base's names from the stage's summary.
+- Hand-off views of the ECO revisions: not built; they wait for the revisions' routed layouts.
+- Release 1.0 is not declared: the ECO revisions are not signed off, and the clean-checkout `make signoff` of
+  a release commit has not run.
+- Routed ECO method, known weaknesses: the router does not check corner spacing against the held nets' special
+  wiring, so the routing step runs the router's checker on the routed database after each attempt and turns its
+  markers into keep-outs for the next (reco-2). The checker's markers on a routed net alone are not counted,
+  since neither the router nor the sign-off reports them (5 such on one split net in reco-2). The checker runs
+  in 30 um windows and keeps a window's markers only away from its edges, where it reports false ones.
 - Mutant survivors: none of the 30 in the bench's draw survives on any revision; two of 20 control mutants do
   (fn-4).
 - Accuracy: the half vector is formed as 2 + 2 Lz and Nz + N.L, which cancel when a light is nearly behind the
   vertex as seen from the eye; the model found a back-face specular error of up to 26 unorm8 steps there.
 - Spot draws: with SPOT set the uniform program takes about 124 cycles per vertex at eight lights; the 99-cycle
   goal holds for point and directional lights.
-- CI took 29 to 33 minutes in its last runs here (31 minutes on commit 2328a8e, beside a detailed routing),
-  against the 20 it aims at. Most of it is the flow through routability- and timing-driven global
-  placement and chain stitching (`flow_stitch`), which a placement of 73,000 cells needs; the ECO lint and
-  testbench add about one minute.
+- CI took 19.3 minutes on commit 66b4235 (clean clone, empty HOME, beside the ECO stage of eco_a and the base
+  views), within the 20 it aims at; earlier runs here took 29 to 33 minutes beside a detailed routing. Most of it
+  is the flow through routability- and timing-driven global placement and chain stitching (`flow_stitch`), which
+  a placement of 73,000 cells needs.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -120,7 +108,7 @@ Z3; the committed pattern is used otherwise.
 |---|---|
 | `make test` | every check CI runs: model self-test, unit benches, the four-state reset run, the testbench, coverage and mutants through `signoff`, the ECO revisions' lint and testbench, the flow through chain stitching with the early sign-off, the floorplan and scan check and the design targets |
 | `make synth` ... `make final` | the flow, one stage a script, outputs in `build/flow` (stages in `flow/README.rst`) |
-| `make -j 2 signoff` | the base flow from a clean checkout to GDS, the ECO stages of eco_a and eco_b on it, and for each revision `signoff run signoff/vle_REVISION.toml --record` (7 cores) with the project's own checks (`tests/signoff_all.sh REVISION`); each revision's sign-off runs beside the next revision's ECO stage, and the target fails at the end if any revision failed. It has not yet run whole (Status). |
+| `make -j 2 signoff` | the base flow from a clean checkout to GDS, the ECO stages of eco_a and eco_b on it, and for each revision `signoff run signoff/vle_REVISION.toml --record` (7 cores) with the project's own checks (`tests/signoff_all.sh REVISION`); each revision's sign-off runs beside the next revision's ECO stage, and the target fails at the end if any revision failed. It has not yet run whole from a clean checkout (Status); the recipe of `make signoff_base` on the built flow gave so-8. |
 | `make eco_lint`, `make eco_bench` | the ECO revisions' patched sources, their lint and their testbench |
 | `make eco_final` | the ECO revisions' layouts: synthesis of the patched sources and the ECO stage on the previous revision's final database |
 | `make views`, `make views_bad_input` | hand-off views of each revision, read back, and the readback failing on damaged views |
