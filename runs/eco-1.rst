@@ -7,8 +7,8 @@ Run
 ``make build/rev/eco_b/flow/6_final.gds`` of the working tree after commit 66b4235 (the ECO stage, the routing
 step with the router's checker in windows and keep-outs, as committed with this record), which built the ECO
 stage of eco_a (``flow/eco.tcl``, 8 threads) on the base's final database of so-8, beside CI and the base views.
-The routing did not converge in its four attempts within the working session; the run was stopped in its last
-attempt, so that no eco_a database, extraction or sign-off came of it.
+The routing did not converge in its four attempts; the run was stopped in its last, uncapped attempt after 33
+router iterations at 221 markers, so that no eco_a database, extraction or sign-off came of it.
 
 Logic patch
 -----------
@@ -61,13 +61,24 @@ nets of moved and resized cells). Each attempt held about 76,000 nets as 1.85 mi
    * - 4 (the last, uncapped)
      - 1,043 (8 more)
      - 400
-     - not finished: stopped with the working session
+     - 1,931, 887, 634, 324, 311, 265, then between 193 and 355 for 27 more iterations, 221 after the 33rd;
+       stopped there
      - 
 
 The checker's markers fell (201, 119, 80), but the keep-outs crowd the router: its own markers after five
-iterations rose from 89 to 143 and 196. Each attempt took 10 to 13 minutes on 8 threads beside other work, the checker 3.5
+iterations rose from 89 to 143 and 196, and the uncapped last attempt, with 400 keep-outs, stayed near 200 for
+27 iterations. Each attempt took 10 to 13 minutes on 8 threads beside other work, the checker 3.5
 minutes more. On a change this large the method does not converge within a working session. What the next run
 needs, in order of preference: the held wiring given to the router in a form on which it checks corner spacing
 (the router's markers then stay its own), or the held nets beside the change released as a band around it
 rather than one by one, or, as the fallback whose time is known, every signal wire destroyed and the whole block
 routed again along its guides (route-10's detailed routing: 1 h 26 min on 12 threads).
+
+A probe after the run, not part of the flow (a variant of the routing session in a folder of its own, 4 threads,
+on reco-2's first pre-route database of the five split nets): the 3,290 held nets with a cell within 2 um of the
+split nets' guides stayed regular nets with their wires and without guides, the others special wiring. The router
+then left 151 markers after five iterations, none on a split net, all between nets at the edge of that band, and
+rewired 76 of the band's nets; the checker found 1 Corner Spacing marker between a split net and a held net,
+against 8 with every held net special. So the router does check corner spacing against regular nets, but a net
+that it may check against it may also rewire.
+

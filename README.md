@@ -70,8 +70,9 @@ Open, each with its reason:
   without loads, removed the other 169, and stitched its three new flops onto core_clk leaves and chains; its
   equivalence spot check over 4,096 patterns passed. Its 988 changed nets did not route clean in the routing
   step's four attempts: the router's checker markers against held wiring fell (201, 119, 80) while the keep-outs
-  that they became raised the router's own markers after five iterations (89, 143, 196). The stage was stopped
-  in its last attempt at the end of the session. ECO B waits on eco_a's final database. The ways on, in order:
+  that they became raised the router's own markers after five iterations (89, 143, 196), and the uncapped last
+  attempt stayed near 200 markers for 27 iterations, where it was stopped. A probe found that the router does
+  check corner spacing against nets that it takes as regular, but then may rewire them. ECO B waits on eco_a's final database. The ways on, in order:
   held wiring in a form on which the router checks corner spacing, a band of held nets around the change
   released together, or the whole block routed again along its guides (about 1.5 hours a revision). The frozen
   check's exceptions in `signoff/vle_eco_a.toml` name gates of route-9's trial and must be brought to the new
