@@ -82,3 +82,9 @@ rewired 76 of the band's nets; the checker found 1 Corner Spacing marker between
 against 8 with every held net special. So the router does check corner spacing against regular nets, but a net
 that it may check against it may also rewire.
 
+Two more probes of the same kind, each on the same input with every held net special: special boxes given a
+direction and width (as the router's own wires have) left the routing and the checker's 8 Corner Spacing markers
+as before; held nets typed as ground while they were held gave 7 such markers. The router therefore checks corner
+spacing against no special wiring, supply nets included; route-10's full routing met none against the supply
+grid, whose rails and straps have few line ends.
+
