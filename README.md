@@ -71,11 +71,12 @@ Open, each with its reason:
   equivalence spot check over 4,096 patterns passed. Its 988 changed nets did not route clean in the routing
   step's four attempts: the router's checker markers against held wiring fell (201, 119, 80) while the keep-outs
   that they became raised the router's own markers after five iterations (89, 143, 196), and the uncapped last
-  attempt stayed near 200 markers for 27 iterations, where it was stopped. A probe found that the router does
-  check corner spacing against nets that it takes as regular, but then may rewire them. ECO B waits on eco_a's final database. The ways on, in order:
-  held wiring in a form on which the router checks corner spacing, a band of held nets around the change
-  released together, or the whole block routed again along its guides (about 1.5 hours a revision). The frozen
-  check's exceptions in `signoff/vle_eco_a.toml` name gates of route-9's trial and must be brought to the new
+  attempt stayed near 200 markers for 27 iterations, where it was stopped. Probes found that the router checks
+  corner spacing against nets that it takes as regular, but then may rewire them, and against no special wiring
+  at all, supply nets included. ECO B waits on eco_a's final database. The ways on: the whole block routed again
+  along its guides (about 1.5 hours a revision, as route-10's detailed routing), or a band of held nets around
+  the change taken as regular nets and its rewiring bounded. The frozen check's exceptions in
+  `signoff/vle_eco_a.toml` name gates of route-9's trial and must be brought to the new
   base's names from the stage's summary.
 - Hand-off views of the ECO revisions: not built; they wait for the revisions' routed layouts.
 - Release 1.0 is not declared: the ECO revisions are not signed off, and the clean-checkout `make signoff` of
@@ -92,7 +93,8 @@ Open, each with its reason:
 - Spot draws: with SPOT set the uniform program takes about 124 cycles per vertex at eight lights; the 99-cycle
   goal holds for point and directional lights.
 - CI took 19.3 minutes on commit 66b4235 (clean clone, empty HOME, beside the ECO stage of eco_a and the base
-  views), within the 20 it aims at; earlier runs here took 29 to 33 minutes beside a detailed routing. Most of it
+  views), 21.1 on 2938475 (beside the ECO stage) and 19.8 on 6444589 (nothing heavy beside it), about the 20 it
+  aims at; earlier runs here took 29 to 33 minutes beside a detailed routing. Most of it
   is the flow through routability- and timing-driven global placement and chain stitching (`flow_stitch`), which
   a placement of 73,000 cells needs.
 
