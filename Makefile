@@ -20,9 +20,9 @@ model_tables:
 # Sign-off of every revision: the flow from a clean checkout to GDS for the base design, the ECO stages of eco_a
 # and eco_b on it, and for each revision the sign-off command with --record and the project's own checks
 # (tests/signoff_all.sh). Each revision's sign-off runs beside the next revision's ECO stage under make -j 2, on
-# 7 cores beside the ECO's 8 threads. Every sign-off runs; the target fails at the end if any failed.
+# 3 cores beside the ECO router's 12 threads. Every sign-off runs; the target fails at the end if any failed.
 SIGNOFF_REVISIONS := base eco_a eco_b
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 3
 export SIGNOFF_CORES
 .PHONY: signoff $(SIGNOFF_REVISIONS:%=signoff_%)
 signoff: $(SIGNOFF_REVISIONS:%=signoff_%)

@@ -65,8 +65,7 @@ ECO_START_eco_a := $(FLOW_OUT)/6_final.odb
 ECO_START_eco_b := $(ECO_ROOT)/eco_a/flow/6_final.odb
 ECO_PREVIOUS_eco_a := $(FLOW_OUT)/1_synth.v
 ECO_PREVIOUS_eco_b := $(ECO_ROOT)/eco_a/flow/1_synth.v
-ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl flow/eco_netlist.tcl flow/eco_route.tcl flow/eco_drt.tcl flow/eco_check.tcl \
-	flow/route_eco_extract.tcl
+ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl flow/eco_netlist.tcl flow/eco_reroute.tcl flow/route_eco_extract.tcl
 ECO_THREADS ?= 8
 export ECO_THREADS
 

@@ -1,5 +1,6 @@
 # Functional ECO of vle on the previous revision's final database: the logic that the patched synthesis adds or
-# changes goes into the routed layout beside its neighbors, and only the nets it touches are routed again
+# changes goes into the routed layout beside its neighbors, the nets it touches get new global routes, and the
+# block is routed again in detail along its guides
 set revision $::env(ECO_REVISION)
 set stage_input $::env(ECO_START)
 set new_netlist $::env(ECO_NETLIST)
@@ -7,12 +8,10 @@ set previous_netlist $::env(ECO_PREVIOUS_NETLIST)
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/checks.tcl
-source flow/eco_route.tcl
 
 # Thread count for runs beside other jobs
 if {[info exists ::env(ECO_THREADS)] && $::env(ECO_THREADS) ne ""} {
     set_thread_count $::env(ECO_THREADS)
-    set ::eco_drt_threads $::env(ECO_THREADS)
 }
 
 # The simulation below recurses once for each gate level of the deepest cone
@@ -577,16 +576,27 @@ foreach name $changed_nets {
 puts "ECO routing: [llength $changed_nets] nets changed"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# Detailed routing of the changed nets in a session of its own, with a retry on DRT-1231 (flow/eco_route.tcl).
-# That session also places fill, connects the supplies and writes the routed database; this one keeps the
-# database from before detailed routing, whose netlist is the same.
-set routing [eco_detailed_route $changed_nets eco]
-set violations [dict get $routing violations]
-set changed_nets [dict get $routing nets]
+# Detailed routing in a session of its own (flow/eco_reroute.tcl): every signal net is routed again along its
+# guides, the changed nets' from the incremental global routing above and the others' from the start. That
+# session also places fill, connects the supplies and writes the routed database; this one keeps the database
+# from before detailed routing, whose netlist is the same.
+write_db $out_dir/eco_preroute.odb
+file delete -force $out_dir/eco_routed.odb
+exec env ECO_REROUTE_INPUT=$out_dir/eco_preroute.odb ECO_REROUTE_OUTPUT=$out_dir/eco_routed.odb ECO_REROUTE_TAG=eco \
+    openroad -no_init -no_splash -exit flow/eco_reroute.tcl >& $report_dir/eco_reroute.log
+if {![file exists $out_dir/eco_routed.odb]} {
+    error "the ECO's detailed routing wrote no database, see $report_dir/eco_reroute.log"
+}
+set channel [open $report_dir/eco_drc.rpt r]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set channel [open $report_dir/eco_routing.txt r]
+set routing [string trim [read $channel]]
+close $channel
 
 # A database with router violations is kept under another name, so that make does not take it for a result
 set result_db [expr {$violations > 0 ? "$out_dir/5_2_eco_failed.odb" : "$out_dir/5_2_eco.odb"}]
-file rename -force [dict get $routing db] $result_db.new
+file rename -force $out_dir/eco_routed.odb $result_db.new
 
 # Extracted timing of the routed database, extracted in a session of its own: the whole block and the issue select
 # into the parameter RAMs' address and read enable
@@ -622,7 +632,7 @@ puts $channel "revision $revision from [file tail $stage_input] and [file tail $
 puts $channel "changed endpoints $changed_count, new registers [llength $new_registers], redefined net groups [llength $groups], pins moved [dict size $moves]"
 puts $channel "instances added $added, moved $moved, removed $removed, resized $resized (limit $eco_limit added or moved)"
 puts $channel "gates left without loads [llength $unloaded], of which [llength $reused] serve new gates and [llength $swept] are removed"
-puts $channel "nets routed again [llength [lsort -unique $changed_nets]] ([dict get $routing retried] after DRT-1231), router attempts [dict get $routing attempts], router violations $violations"
+puts $channel "nets changed [llength $changed_nets], every signal net routed again along its guides ($routing)"
 puts $channel [format "setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), extracted" $setup $hold]
 puts $channel [format "select path slack %.1f ps (SS, extracted)" $select_slack]
 puts $channel ""
