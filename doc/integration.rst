@@ -171,9 +171,12 @@ eco_a     ``build/rev/eco_a/flow/6_final.odb``    ``make eco_final``: synthesis 
 eco_b     ``build/rev/eco_b/flow/6_final.odb``    ``make eco_final``, as eco_a, on eco_a's final database
 ========  ======================================  ================================================================
 
-The ECO stage routes only the nets that a revision changes, in sessions of its own, with every other net held
-in place (``flow/eco_route.tcl``). ``make -j 2 signoff`` builds the three revisions in order and signs off each
-one beside the next one's ECO stage.
+The ECO stage leaves every cell that the revision does not add, remove or resize in its place, and the macros,
+pins, power grid and clock tree cells as they are. The nets that the revision changes get new global routes, and
+the router then lays every signal net again along its global routes (``flow/eco_reroute.tcl``), so that the
+revision's wiring differs from the previous revision's throughout the block, within the same global cells and
+layers. Routing only the changed nets beside the held wiring of all others did not converge for ECO A. ``make -j 2
+signoff`` builds the three revisions in order and signs off each one beside the next one's ECO stage.
 
 ``make views`` writes the hand-off views of every revision into ``build/views/REVISION``, and ``make views_base``,
 ``make views_eco_a`` or ``make views_eco_b`` those of one. The views are built, never committed.
