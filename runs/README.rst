@@ -313,6 +313,18 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 196 markers of the router and 80 of its checker after attempt 3
      - not counted
      - 253.3 x 126.6
+   * - eco-2
+     - eco_a's patched RTL on so-8's final database, ECO stage of commit fb0fdeb (every signal net routed again
+       along its guides), after a probe with the unchanged nets as regular wiring
+     - logic patch placed as eco-1; second router iteration at 80% (machine shut down); the probe stopped on
+       DRT-1231
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 29,334 after the first iteration
+     - not counted
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), and
