@@ -325,6 +325,17 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 29,334 after the first iteration
      - not counted
      - 253.3 x 126.6
+   * - so-9
+     - ``make -j 2 signoff`` of commit cf6f0fa from a clean checkout and an empty build folder
+     - base: final views and GDS, detailed routing without violations, routed ECO, SIGNOFF PASS; the ECO stage
+       of eco_a killed for memory beside the base's sign-off
+     - +49.8 (extracted)
+     - 0 (extracted)
+     - +0.8 (extracted)
+     - 0
+     - 0 after 8 iterations
+     - 76,704
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), and
@@ -333,6 +344,7 @@ layout, deck, function and logic checks on a global-route database) ``so-3`` (th
 route-6's views, both modes), ``so-4`` (the whole run on route-9's views, with the figures of ``signoff.csv``) and
 ``so-5`` (routing, drc and lvs on route-9's database as the router wrote it), ``so-6`` (the whole run on
 route-10's views), ``so-7`` (the whole run after reco-2's first routing, failed on eight corner spacing markers)
-and ``so-8`` (the whole run after reco-2 as kept, SIGNOFF PASS, with the figures of ``signoff.csv``); the hand-off
+``so-8`` (the whole run after reco-2 as kept, SIGNOFF PASS, with the figures of ``signoff.csv``) and ``so-9``
+(``make signoff`` from a clean checkout, the base design rebuilt and signed off with so-8's figures); the hand-off
 views have ``views-1`` (the base views of route-9's final database, read back) and ``views-2`` (the signed-off
 base views, read back, and the readback failing on damaged copies).
