@@ -98,9 +98,22 @@ $(ECO_ROOT)/$(1)/flow/5_2_eco.odb: $(ECO_START_$(1)) $(ECO_PREVIOUS_$(1)) $(ECO_
 	$$(call run_stage,eco,ECO_REVISION=$(1) ECO_START=$(ECO_START_$(1)) ECO_PREVIOUS_NETLIST=$(ECO_PREVIOUS_$(1)) \
 		ECO_NETLIST=$(ECO_ROOT)/$(1)/flow/1_synth.v $(OPENROAD) flow/eco.tcl)
 
+$(ECO_ROOT)/$(1)/flow/stamps/repair.sha: content_changed
+	$$(call eco_stamp,$(ROUTE_ECO_INPUTS))
+
+# The base flow's routed ECO on the stage's routed database, in a folder of its own (repair/) whose 5_route.odb
+# is that database: extracted timing, and where setup, hold or electrical limits are missed, a repair round
+# whose new and resized cells' nets are routed beside the held wiring of all others (flow/route_eco.tcl)
+$(ECO_ROOT)/$(1)/flow/repair/5_2_eco.odb: private override FLOW_OUT = $(ECO_ROOT)/$(1)/flow/repair
+$(ECO_ROOT)/$(1)/flow/repair/5_2_eco.odb: $(ECO_ROOT)/$(1)/flow/5_2_eco.odb $(ECO_ROOT)/$(1)/flow/stamps/repair.sha
+	@mkdir -p $(ECO_ROOT)/$(1)/flow/repair/reports
+	ln -sfn ../5_2_eco.odb $(ECO_ROOT)/$(1)/flow/repair/5_route.odb
+	$$(call run_stage,route_eco,$(OPENROAD) flow/route_eco.tcl)
+
 $(ECO_ROOT)/$(1)/flow/6_final.gds: private override FLOW_OUT = $(ECO_ROOT)/$(1)/flow
-$(ECO_ROOT)/$(1)/flow/6_final.gds: $(ECO_ROOT)/$(1)/flow/5_2_eco.odb $(ECO_ROOT)/$(1)/flow/stamps/final.sha
-	$$(call run_stage,final,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)
+$(ECO_ROOT)/$(1)/flow/6_final.gds: $(ECO_ROOT)/$(1)/flow/repair/5_2_eco.odb $(ECO_ROOT)/$(1)/flow/stamps/final.sha
+	$$(call run_stage,final,FINAL_INPUT=$(ECO_ROOT)/$(1)/flow/repair/5_2_eco.odb QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/final.tcl)
 	$$(call run_stage,gds,flow/gds.sh)
 
 $(ECO_ROOT)/$(1)/flow/6_final.odb $(ECO_ROOT)/$(1)/flow/6_final.def $(ECO_ROOT)/$(1)/flow/6_final.v: \

@@ -6,7 +6,7 @@ Usage: eco/frozen_except.py SUMMARY TOML
 SUMMARY is the stage's reports/eco_summary.txt, TOML the revision's sign-off configuration. The list between
 'except = [' and its closing ']' in the [frozen] table is replaced by the new registers (the clock tree gains
 them as sinks), the removed instances and the moved instances (placement), each group under a comment line.
-Names are written as the sign-off prints them, without the database's escapes. Fails when the summary lacks one
+Names are written as the sign-off prints them, without Tcl's braces or the database's escapes. Fails when the summary lacks one
 of the three lines or the table has no except list.
 """
 import re
@@ -17,7 +17,8 @@ def names(summary, label):
     match = re.search(r"^" + re.escape(label) + r": ?(.*)$", summary, re.M)
     if not match:
         sys.exit(f"summary has no '{label}' line")
-    return [name.replace("\\", "") for name in match.group(1).split()]
+    # Each line is a Tcl list: a name with brackets is braced or has its brackets escaped
+    return [name.strip("{}").replace("\\", "") for name in match.group(1).split()]
 
 
 def main():

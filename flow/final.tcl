@@ -1,5 +1,9 @@
 # Final views of vle: database, DEF and netlist, extracted timing at SS and FF, layout and congestion pictures
+# The routed ECO's database, or FINAL_INPUT: an ECO revision's is its routed ECO's in a folder of its own
 set stage_input $::env(FLOW_OUT)/5_2_eco.odb
+if {[info exists ::env(FINAL_INPUT)] && $::env(FINAL_INPUT) ne ""} {
+    set stage_input $::env(FINAL_INPUT)
+}
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/checks.tcl

@@ -119,9 +119,9 @@ reason = "No argument rounds past the largest FP24 value outside the special cas
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    # new flops
+    # new flops, sinks of existing clock leaves
     "u_seq.u_issue.last_issued[0]_reg", "u_seq.u_issue.last_issued[1]_reg", "u_seq.u_issue.last_issued[2]_reg",
-    # fixed-priority select gates that nothing reads after the patch
+    # gates that the patch left without loads, removed
     "_072430_", "_090812_", "_107451_", "_107453_", "_107454_", "_107455_", "_107466_", "_107467_", "_107468_",
     "_108536_", "_108537_", "_108538_", "_108539_", "_108541_", "_108543_", "_108544_", "_108545_", "_108546_",
     "_108547_", "_108551_", "_108552_", "_108553_", "_108554_", "_108559_", "_108560_", "_108561_", "_108567_",
@@ -141,7 +141,7 @@ except = [
     "_129321_", "_129322_", "_129323_", "_129324_", "_129325_", "_129334_", "_129335_", "_129336_", "_129340_",
     "_129347_", "_129376_", "_129377_", "_129378_", "_129382_", "_129383_", "_129384_", "_129385_", "_129386_",
     "_129387_", "_129388_", "place6196", "place6714", "place6715", "place7299", "place7300",
-    # upsized by timing repair and moved aside by legalization
+    # moved by legalization after timing repair made them wider
     "_090810_", "_128838_", "_129358_"
 ]
 reason = "ECO A adds the three flops that hold the last issued slot, and they join existing core_clk leaves and core_clk scan chains. The round-robin select leaves 386 gates of the fixed-priority select without loads. Of these, 217 are reused in place for new gates and the other 169 are removed, so that they load no live net. Timing repair upsized three old cells on the new select paths, and legalization moved them"
