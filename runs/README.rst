@@ -336,6 +336,18 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 0 after 8 iterations
      - 76,704
      - 253.3 x 126.6
+   * - eco-3
+     - eco_a's patched RTL on so-9's final database, ECO stage of commit fb0fdeb, then the routed ECO's repair
+       of commit ca68582 (two starts) and the final stage on the stage's routed database
+     - final views and GDS; every signal net routed again without a violation; repair's 14 nets not routed
+       clean in four attempts, stopped
+     - -68.1 (extracted)
+     - -113.5 (extracted)
+     - +1.7 (extracted)
+     - 0
+     - 0 after 8 iterations
+     - about 76,800
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), and
@@ -345,6 +357,7 @@ route-6's views, both modes), ``so-4`` (the whole run on route-9's views, with t
 ``so-5`` (routing, drc and lvs on route-9's database as the router wrote it), ``so-6`` (the whole run on
 route-10's views), ``so-7`` (the whole run after reco-2's first routing, failed on eight corner spacing markers)
 ``so-8`` (the whole run after reco-2 as kept, SIGNOFF PASS, with the figures of ``signoff.csv``) and ``so-9``
-(``make signoff`` from a clean checkout, the base design rebuilt and signed off with so-8's figures); the hand-off
-views have ``views-1`` (the base views of route-9's final database, read back) and ``views-2`` (the signed-off
-base views, read back, and the readback failing on damaged copies).
+(``make signoff`` from a clean checkout, the base design rebuilt and signed off with so-8's figures) and ``so-10``
+(the whole run of eco_a on eco-3's final database); the hand-off
+views have ``views-1`` (the base views of route-9's final database, read back) ``views-2`` (the signed-off
+base views, read back, and the readback failing on damaged copies) and ``views-3`` (the same, rebuilt by so-9).

@@ -56,4 +56,4 @@ stored access points, and started routing 7 minutes after the stage began.
      - 4,886 in 29.7
 
 The first iteration followed route-10's first iteration within 2% of its count and took 6 minutes less. The second
-was not finished. The next run of the stage is the ECO stage of ``make signoff`` (run so-9).
+was not finished. The next run of the stage, in the session after, is run eco-3.
