@@ -166,8 +166,9 @@ tree (specification, section Revisions). The chip can take any of them without c
 Revision  Final database                          Built by
 ========  ======================================  ================================================================
 base      ``build/flow/6_final.odb``              ``make final``, the flow from synthesis to GDS
-eco_a     ``build/rev/eco_a/flow/6_final.odb``    ``make eco_final``: synthesis of the patched sources, then the ECO
-                                                  stage ``flow/eco.tcl`` on base's final database
+eco_a     ``build/rev/eco_a/flow/6_final.odb``    ``make eco_final``: synthesis of the patched sources, the ECO
+                                                  stage ``flow/eco.tcl`` on base's final database, then the
+                                                  routed ECO ``flow/route_eco.tcl`` on its routed database
 eco_b     ``build/rev/eco_b/flow/6_final.odb``    ``make eco_final``, as eco_a, on eco_a's final database
 ========  ======================================  ================================================================
 
@@ -176,7 +177,8 @@ pins, power grid and clock tree cells as they are. The nets that the revision ch
 the router then lays every signal net again along its global routes (``flow/eco_reroute.tcl``), so that the
 revision's wiring differs from the previous revision's throughout the block, within the same global cells and
 layers. Routing only the changed nets beside the held wiring of all others did not converge for ECO A. ``make -j 2
-signoff`` builds the three revisions in order and signs off each one beside the next one's ECO stage.
+signoff`` builds the three revisions in order and signs off each one before the next one's ECO stage starts,
+since an ECO stage's router and a sign-off do not fit in the machine's 48 GB together (run so-9).
 
 ``make views`` writes the hand-off views of every revision into ``build/views/REVISION``, and ``make views_base``,
 ``make views_eco_a`` or ``make views_eco_b`` those of one. The views are built, never committed.
@@ -223,10 +225,13 @@ Sign-off status
 The base revision is signed off: the whole sign-off run so-8 gave SIGNOFF PASS with 28 checks passing and an
 empty pending list, on route-10's routed database after the routed ECO that split its one slow net (run reco-2):
 setup +49.8 ps at SS, hold +0.8 ps at FF, power 98.4 mW at TT, static drop 1.18% on the worse rail. Its hand-off
-views were built from that database and read back without an error (run views-2). The run took the flow's stages
-up to detailed routing from route-10's folder; a ``make signoff`` from a clean checkout has not run.
+views were built from that database and read back without an error (runs views-2 and views-3). ``make -j 2
+signoff`` from a clean checkout and an empty build folder then rebuilt the base design count for count and signed
+it off with the same figures (run so-9); the ECO revisions were not built in that make.
 
-The ECO revisions have passed the sign-off's testbench, coverage and mutant checks on their RTL (run fn-5). Their
-layouts are not signed off: the ECO stage of eco_a on the signed-off base placed its patch, but the detailed
-routing of its 988 changed nets did not converge in the working session (run eco-1), and ECO B waits on it. Their
-views have not been built.
+The ECO revisions have passed the sign-off's testbench, coverage and mutant checks on their RTL (run fn-5). eco_a's
+layout is not signed off: its ECO stage routed every signal net again without a violation, but extracted setup
+misses by up to 68.1 ps at SS on seven ``u_seq.current_step`` bits, behind a net of 17 loads at 408 ps of slew, and
+the routed ECO's repair did not route clean (run eco-3). Its whole sign-off failed on those setup and slew misses
+alone, with the frozen check, equivalence and the 300-instance goal passing (run so-10). eco_b is not built: its ECO stage waits on
+eco_a's final database. The ECO revisions' views have not been built.

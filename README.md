@@ -17,14 +17,15 @@ RTL of commit dd58beb (the RTL freeze), then the routed ECO and final stages of 
 split the one net whose slews failed so-6), unless a row names another run. Timing is at the slow corner (SS, 0.63
 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock gates, 5% derates, the locked
 uncertainty and propagated clocks. The base design is signed off: so-8 gave SIGNOFF PASS with an empty pending
-list. It was not a `make signoff` from a clean checkout (Status).
+list, and `make -j 2 signoff` of commit cf6f0fa from a clean checkout and an empty build folder rebuilt it count
+for count and signed it off again with the same figures (so-9). The ECO revisions are not signed off (Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 900 MHz at sign-off, both modes, every corner | +49.8 ps setup at SS (sign-off's timing of the routed design); shift mode +839 ps | so-8 |
 | hold | no negative slack at FF | +0.8 ps at FF (a register-file write), +6.4 ps at SS | so-8 |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
-| issue select slack kept for round robin | at least 120 ps | 220.5 ps at global routing | route-10 |
+| issue select slack kept for round robin | at least 120 ps | 220.5 ps at global routing; eco_a's round-robin select took about 212 ps of it and keeps 8.7 ps (extracted) | route-10, eco-3 |
 | throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 95 (`FIGURE vertex_cycles_8l`); 89 on the ECO revisions | fn-4, fn-5 |
 | color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50, 6 at 128 (a back-face case reaches 26, see Status) | model |
 | size | about 50,000 placed cells, 14 macros, corrected to the measured count | 76,704 placed cells after clock trees and repair, 14 macros; four pipes are the fewest that meet 99 cycles a vertex | so-8, synth-2 |
@@ -40,7 +41,7 @@ list. It was not a `make signoff` from a clean checkout (Status).
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions, on every revision | fn-3, fn-5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 on base, eco_a and eco_b | fn-4, fn-5 |
 | RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-8 |
-| sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty | so-8 |
+| sign-off | SIGNOFF PASS in both modes at every corner | base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; eco_a: SIGNOFF FAIL on setup (-68.1 ps at SS) and slew (57 pins over 320 ps), 27 checks passed, frozen and the 300-instance goal among them (284); eco_b: not built | so-8, so-9, so-10 |
 
 ## Status
 
@@ -54,47 +55,63 @@ bars on every revision; the four-state reset run; the constraints of both modes;
 the sign-off's RTL equivalence; the fixed outline; scan stitching with its shift simulation; the clock trees
 with balanced gated branches; the flow through global routing with timing repaired there in rounds; detailed
 routing without violations (route-10); the routed ECO with detailed routing of only the changed nets (reco-2);
-the sign-off of the base design, SIGNOFF PASS (so-8); the base hand-off views, built and read back, and the
-readback failing on damaged views (views-2); the ECO revisions' specification, patches, model and tests (fn-5);
-the integration notes.
+the sign-off of the base design, SIGNOFF PASS (so-8), and `make signoff` from a clean checkout rebuilding the base
+count for count and signing it off again (so-9); the base hand-off views, built and read back, and the readback
+failing on damaged views (views-2, views-3); the ECO revisions' specification, patches, model and tests (fn-5);
+the ECO stage of eco_a placing its patch and routing the block again without a violation (eco-3); the
+integration notes.
 
 Open, each with its reason:
 
-- `make signoff` has not run whole from a clean checkout. so-8 took the flow's stages up to detailed routing
-  from route-10's folder by their content (commit f639918's scripts, which the current commit keeps), and the
-  stages after it were made by the current scripts. A clean run would take about 2.3 hours to the base's GDS on
-  this machine (route-10: 42 minutes to global routing, 91 minutes of detailed routing, 6 minutes after it),
-  then the ECO stages and the three sign-offs; it did not fit in the working session that closed the base.
-- ECO layouts: eco_a and eco_b are not routed, extracted or signed off. The ECO stage of eco_a on the signed-off
-  base (run eco-1) added 271 instances in its logic patch, reused 217 of the 386 gates that the old select left
-  without loads, removed the other 169, and stitched its three new flops onto core_clk leaves and chains; its
-  equivalence spot check over 4,096 patterns passed. Its 988 changed nets did not route clean in the routing
-  step's four attempts: the router's checker markers against held wiring fell (201, 119, 80) while the keep-outs
-  that they became raised the router's own markers after five iterations (89, 143, 196), and the uncapped last
-  attempt stayed near 200 markers for 27 iterations, where it was stopped. Probes found that the router checks
-  corner spacing against nets that it takes as regular, but then may rewire them, and against no special wiring
-  at all, supply nets included. ECO B waits on eco_a's final database. The ways on: the whole block routed again
-  along its guides (about 1.5 hours a revision, as route-10's detailed routing), or a band of held nets around
-  the change taken as regular nets and its rewiring bounded. The frozen check's exceptions in
-  `signoff/vle_eco_a.toml` name gates of route-9's trial and must be brought to the new
-  base's names from the stage's summary.
-- Hand-off views of the ECO revisions: not built; they wait for the revisions' routed layouts.
-- Release 1.0 is not declared: the ECO revisions are not signed off, and the clean-checkout `make signoff` of
-  a release commit has not run.
+- `make signoff` has not run whole from a clean checkout. so-9 ran it from a clean checkout and an empty build
+  folder: the base flow took 2 hours to GDS and its sign-off 45 minutes, both SIGNOFF PASS, but the ECO stage of
+  eco_a beside that sign-off was killed for memory, so the ECO revisions were built after it (eco-3). Each ECO
+  stage now waits for the previous revision's sign-off; the whole run would take about 6.5 hours on this
+  machine (2 h base, 1.5 h each ECO stage, 45 minutes each sign-off).
+- eco_a's layout misses setup (eco-3, so-10). Its ECO stage placed the patch (281 instances added, 3 moved, 169
+  removed, within the 300 allowed) and routed every signal net again along its guides without a violation in
+  80.5 minutes, but extracted setup misses by up to 68.1 ps at SS on seven `u_seq.current_step` bits (113.5 ps
+  in all), behind a net of 17 loads that an AO21x1 drives at up to 408 ps of slew; 57 pins exceed the 320 ps slew
+  limit on that net and two others. The stage's timing repair had those paths at +13.9 ps on the placement
+  estimate, which leaves out the wire's resistance. The routed ECO's repair (the base's `route_eco.tcl`, now with
+  the upsizing of a slow net's driver) put the estimate at +6.5 ps with 6 new or resized cells, but their 14 nets
+  did not route clean beside the held wiring in four attempts (checker markers 7, 5, 2, then the router stuck at 3
+  to 11 markers), so `make eco_final` fails there. so-10 signed off the stage's own routed database, final
+  stage run by hand: SIGNOFF FAIL on slack and electrical alone, with frozen, equiv, routing, drc, lvs and the
+  ECO goal (284 of 300) passing. The ways on: size the ECO stage's new drivers for the wire before routing
+  (`repair_design` with the wire's resistance, or a drive bound for new cells with many loads), or route the
+  repair's nets with the block again along their guides, as the stage does.
+- Routing of the ECO revisions: the ECO stage routes every signal net again along its guides, since routing only
+  the changed nets beside held wiring did not converge for ECO A's 988 nets (eco-1) and holding the other nets as
+  regular wiring stopped on DRT-1231 (eco-2). The revision's wiring therefore differs from the previous one's
+  throughout the block, within the same global cells and layers, where the requirements ask for the changed nets
+  to be routed incrementally. The sign-off's frozen check keeps cells, places, pins and the clock tree's cells and
+  sinks, not wires.
+- eco_b is not built: its ECO stage (about 1.5 hours) reads eco_a's final database, and the session's time went to
+  the clean rebuild of the base and to eco_a. Its frozen exceptions in `signoff/vle_eco_b.toml` name only its three
+  new flops until its stage's summary gives the rest (`eco/frozen_except.py`).
+- Issue select margin: ECO A took about 212 ps of the select path's 220.5 ps at global routing, more than the
+  120 ps that the specification's margin kept for it; the path meets with 8.7 ps in eco_a (eco-3).
+- Hand-off views of the ECO revisions: not built; they wait for the revisions' final layouts.
+- Release 1.0 is not declared: the ECO revisions are not signed off, and `make signoff` has not run whole.
 - Routed ECO method, known weaknesses: the router does not check corner spacing against the held nets' special
   wiring, so the routing step runs the router's checker on the routed database after each attempt and turns its
   markers into keep-outs for the next (reco-2). The checker's markers on a routed net alone are not counted,
   since neither the router nor the sign-off reports them (5 such on one split net in reco-2). The checker runs
-  in 30 um windows and keeps a window's markers only away from its edges, where it reports false ones.
+  in 30 um windows and keeps a window's markers only away from its edges, where it reports false ones. The
+  keep-outs that its markers become narrow the router's room, and on eco_a's 14 nets the router's own markers
+  then stayed above zero (eco-3), as on eco-1's 988. The upsizing of a slow net's driver, added for eco_a, has
+  not run on the base: by the script's reading the base's one slow net splits and never reaches it, but the base's
+  routed ECO was not rerun under commit ca68582.
 - Mutant survivors: none of the 30 in the bench's draw survives on any revision; two of 20 control mutants do
   (fn-4).
 - Accuracy: the half vector is formed as 2 + 2 Lz and Nz + N.L, which cancel when a light is nearly behind the
   vertex as seen from the eye; the model found a back-face specular error of up to 26 unorm8 steps there.
 - Spot draws: with SPOT set the uniform program takes about 124 cycles per vertex at eight lights; the 99-cycle
   goal holds for point and directional lights.
-- CI took 19.3 minutes on commit 66b4235 (clean clone, empty HOME, beside the ECO stage of eco_a and the base
-  views), 21.1 on 2938475 (beside the ECO stage) and 19.8 on 6444589 (nothing heavy beside it), about the 20 it
-  aims at; earlier runs here took 29 to 33 minutes beside a detailed routing. Most of it
+- CI took 24.4 minutes on commit cf6f0fa (clean clone, empty HOME, beside the base flow) and 27.1 on ca68582
+  (beside the sign-off of eco_a); 19.3 on 66b4235 (beside the ECO stage of eco_a and the base views), 21.1 on
+  2938475 (beside the ECO stage) and 19.8 on 6444589 (nothing heavy beside it), about the 20 it aims at; earlier runs here took 29 to 33 minutes beside a detailed routing. Most of it
   is the flow through routability- and timing-driven global placement and chain stitching (`flow_stitch`), which
   a placement of 73,000 cells needs.
 
@@ -111,7 +128,7 @@ Z3; the committed pattern is used otherwise.
 |---|---|
 | `make test` | every check CI runs: model self-test, unit benches, the four-state reset run, the testbench, coverage and mutants through `signoff`, the ECO revisions' lint and testbench, the flow through chain stitching with the early sign-off, the floorplan and scan check and the design targets |
 | `make synth` ... `make final` | the flow, one stage a script, outputs in `build/flow` (stages in `flow/README.rst`) |
-| `make -j 2 signoff` | the base flow from a clean checkout to GDS, the ECO stages of eco_a and eco_b on it, and for each revision `signoff run signoff/vle_REVISION.toml --record` (7 cores) with the project's own checks (`tests/signoff_all.sh REVISION`); each revision's sign-off runs beside the next revision's ECO stage, and the target fails at the end if any revision failed. It has not yet run whole from a clean checkout (Status); the recipe of `make signoff_base` on the built flow gave so-8. |
+| `make -j 2 signoff` | the base flow from a clean checkout to GDS, the ECO stages of eco_a and eco_b on it, and for each revision `signoff run signoff/vle_REVISION.toml --record` (7 cores) with the project's own checks (`tests/signoff_all.sh REVISION`); the revisions' syntheses run beside the base flow, each ECO stage waits for the previous revision's sign-off (memory), and the target fails at the end if any revision failed. From a clean checkout it rebuilt and signed off the base (so-9); it has not run whole with the ECO revisions (Status). |
 | `make eco_lint`, `make eco_bench` | the ECO revisions' patched sources, their lint and their testbench |
 | `make eco_final` | the ECO revisions' layouts: synthesis of the patched sources and the ECO stage on the previous revision's final database |
 | `make views`, `make views_bad_input` | hand-off views of each revision, read back, and the readback failing on damaged views |
