@@ -102,13 +102,15 @@ $(ECO_ROOT)/$(1)/flow/stamps/repair.sha: content_changed
 	$$(call eco_stamp,$(ROUTE_ECO_INPUTS))
 
 # The base flow's routed ECO on the stage's routed database, in a folder of its own (repair/) whose 5_route.odb
-# is that database: extracted timing, and where setup, hold or electrical limits are missed, a repair round
-# whose new and resized cells' nets are routed beside the held wiring of all others (flow/route_eco.tcl)
+# is that database: extracted timing, and where setup, hold or electrical limits are missed, up to two repair
+# rounds of threshold-voltage swaps, which keep every wire, and of new and resized cells, whose nets are routed
+# beside the held wiring of all others, or with the whole block along its guides where that fails
+# (flow/route_eco.tcl)
 $(ECO_ROOT)/$(1)/flow/repair/5_2_eco.odb: private override FLOW_OUT = $(ECO_ROOT)/$(1)/flow/repair
 $(ECO_ROOT)/$(1)/flow/repair/5_2_eco.odb: $(ECO_ROOT)/$(1)/flow/5_2_eco.odb $(ECO_ROOT)/$(1)/flow/stamps/repair.sha
 	@mkdir -p $(ECO_ROOT)/$(1)/flow/repair/reports
 	ln -sfn ../5_2_eco.odb $(ECO_ROOT)/$(1)/flow/repair/5_route.odb
-	$$(call run_stage,route_eco,$(OPENROAD) flow/route_eco.tcl)
+	$$(call run_stage,route_eco,ROUTE_ECO_ROUNDS=2 $(OPENROAD) flow/route_eco.tcl)
 
 $(ECO_ROOT)/$(1)/flow/6_final.gds: private override FLOW_OUT = $(ECO_ROOT)/$(1)/flow
 $(ECO_ROOT)/$(1)/flow/6_final.gds: $(ECO_ROOT)/$(1)/flow/repair/5_2_eco.odb $(ECO_ROOT)/$(1)/flow/stamps/final.sha

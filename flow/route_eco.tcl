@@ -203,14 +203,93 @@ proc split_slow_nets {nets round} {
     return $count
 }
 
+# Threshold-voltage swaps keep a cell's footprint and pins (the kit's L, R and SL cells share one layout), so that
+# they need no new placement or wire and the extracted parasitics stay valid. The driver of a slow net with too
+# few loads to split goes to SL first; eco_a's ECO stage left two such nets (10 and 17 loads on R cells at up to
+# 400 ps, run eco-3), and its routed ECO's upsizing changed footprints, whose 14 nets then did not route clean
+# beside the held wiring in four attempts.
+proc same_footprint {old_master new_master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $old_master {} old_base
+    regsub {_ASAP7_75t_(L|R|SL)$} $new_master {} new_base
+    return [expr {$old_base eq $new_base}]
+}
+proc swap_to_slvt {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} {
+        return 0
+    }
+    if {[[ord::get_db] findMaster $fast] eq "NULL"} {
+        return 0
+    }
+    foreach pattern $::dont_use_repair {
+        if {[string match $pattern $fast]} {
+            return 0
+        }
+    }
+    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $fast
+    puts "routed ECO: [$inst getName] from $master to $fast"
+    return 1
+}
+proc swap_slow_drivers {nets} {
+    set count 0
+    foreach net $nets {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        # A net with more loads than a group holds is split instead, as before (route-9's nets of 67 and 68 loads)
+        if {$driver ne "" && $loads <= 20} {
+            incr count [swap_to_slvt $driver]
+        }
+    }
+    return $count
+}
+
+# Timing and electrical limits of the session as it stands, on the parasitics already read
+proc time_now {tag} {
+    set electrical_report $::report_dir/eco_electrical_$tag.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical_report
+    set channel [open $electrical_report r]
+    set electrical [regexp -all -line {\(VIOLATED\)\s*$} [read $channel]]
+    close $channel
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "routed ECO %s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, capacitance or fanout violations" \
+        $tag $setup $hold $electrical]
+    return [list $setup $hold $electrical]
+}
+
 proc eco_round {round setup hold electrical} {
     global hold_cells filler_cells report_dir
     set block [ord::get_db_block]
-    remove_fillers
     set before [masters]
     global_route -start_incremental
+
+    # Threshold-voltage swaps first, on the extracted parasitics: slow nets' drivers, then the setup paths to a
+    # margin of 20 ps (eco-3's misses lay on R cells). Only where setup is missed, so that a start that meets it
+    # (the base design) is left as it was.
+    set swapped 0
     if {$electrical > 0} {
-        split_slow_nets [electrical_nets $report_dir/eco_electrical_[expr {$round - 1}].txt] $round
+        incr swapped [swap_slow_drivers [electrical_nets $report_dir/eco_electrical_[expr {$round - 1}].txt]]
+    }
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffering -sequence vt_swap
+    }
+    set remaining_report $report_dir/eco_electrical_[expr {$round - 1}].txt
+    if {[masters] ne $before} {
+        lassign [time_now ${round}_vt] setup hold electrical
+        set remaining_report $report_dir/eco_electrical_${round}_vt.txt
+    }
+
+    # What the swaps left: slow nets split, or their drivers upsized, setup repaired by sizing and buffers, hold
+    # by buffers. These change footprints and nets, and need placement and wires.
+    if {$electrical > 0} {
+        split_slow_nets [electrical_nets $remaining_report] $round
     }
     if {$setup < 0} {
         repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
@@ -221,18 +300,56 @@ proc eco_round {round setup hold electrical} {
         set_dont_use $hold_cells
     }
 
-    # Only new and resized cells move: the rest are locked around legalization
+    # New cells and cells of another footprint; threshold-voltage swaps stay where they are with their wires
     set changed {}
-    set locked {}
+    set swapped_cells 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        } else {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $before $name]} {
             lappend changed $inst
+        } elseif {[dict get $before $name] ne $master} {
+            if {[same_footprint [dict get $before $name] $master]} {
+                incr swapped_cells
+            } else {
+                lappend changed $inst
+            }
+        }
+    }
+    if {![llength $changed]} {
+        global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+        set channel [open $report_dir/eco_routing_$round.txt w]
+        puts $channel "round $round: $swapped_cells threshold-voltage swaps, no new or resized cell, no net routed"
+        close $channel
+        puts "routed ECO: $swapped_cells threshold-voltage swaps, no net changed"
+        # Every signal net keeps its wire
+        set unwired 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+                    && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+                incr unwired
+            }
+        }
+        if {$unwired > 0} {
+            error "routed ECO: $unwired nets lost their wires in a round of threshold-voltage swaps"
+        }
+        check_antennas -report_file $report_dir/eco_antenna.rpt
+        write_db $::out_dir/5_2_eco_round$round.odb
+        set ::eco_round_routed 0
+        return $swapped_cells
+    }
+
+    # Only new and resized cells move: the rest are locked around legalization
+    remove_fillers
+    set locked {}
+    set changed_set [dict create]
+    foreach inst $changed {
+        dict set changed_set [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $changed_set [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     detailed_placement
@@ -257,17 +374,45 @@ proc eco_round {round setup hold electrical} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "routed ECO: [llength $changed] new or resized cells, [dict size $nets] nets changed"
+    puts "routed ECO: [llength $changed] new or resized cells, $swapped_cells threshold-voltage swaps,\
+        [dict size $nets] nets changed"
     global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-    set routing [eco_detailed_route [dict keys $nets] eco]
+    # The changed nets alone beside the held wiring; should that leave markers or stop, every signal net is
+    # routed again along its guides, as the ECO stage does (flow/eco_reroute.tcl), from the database as it was
+    # before the last attempt
+    set failed [catch {eco_detailed_route [dict keys $nets] eco} routing]
+    if {$failed} {
+        puts "routed ECO: detailed routing of the changed nets stopped: $routing"
+        set routing [dict create violations -1 retried 0 attempts 0 db ""]
+    }
+    set note ""
+    if {[dict get $routing violations] != 0} {
+        set output $::out_dir/eco_rerouted.odb
+        file delete -force $output
+        puts "routed ECO: the whole block is routed again along its guides"
+        exec env ECO_REROUTE_INPUT=$::out_dir/eco_preroute.odb ECO_REROUTE_OUTPUT=$output ECO_REROUTE_TAG=eco_reroute \
+            openroad -no_init -no_splash -exit flow/eco_reroute.tcl >& $report_dir/eco_reroute.log
+        if {![file exists $output]} {
+            error "the routed ECO's routing of the whole block wrote no database, see $report_dir/eco_reroute.log"
+        }
+        set violations [eco_violations $report_dir/eco_reroute_drc.rpt]
+        set channel [open $report_dir/eco_reroute_routing.txt r]
+        set note ", then the whole block along its guides ([string trim [read $channel]])"
+        close $channel
+        # The stage's marker report is the whole routing's
+        file copy -force $report_dir/eco_reroute_drc.rpt $report_dir/eco_drc.rpt
+        dict set routing violations $violations
+        dict set routing db $output
+    }
     set channel [open $report_dir/eco_routing_$round.txt w]
-    puts $channel "round $round: [llength $changed] new or resized cells, [dict size $nets] changed nets,\
-        [dict get $routing retried] nets retried after DRT-1231, [dict get $routing attempts] router attempts,\
-        [dict get $routing violations] router violations"
+    puts $channel "round $round: [llength $changed] new or resized cells, $swapped_cells threshold-voltage swaps,\
+        [dict size $nets] changed nets, [dict get $routing retried] nets retried after DRT-1231,\
+        [dict get $routing attempts] router attempts$note, [dict get $routing violations] router violations"
     close $channel
     file rename -force [dict get $routing db] $::out_dir/5_2_eco_round$round.odb
-    return [llength $changed]
+    set ::eco_round_routed 1
+    return [expr {[llength $changed] + $swapped_cells}]
 }
 
 # Repair rounds: at most ROUTE_ECO_ROUNDS, one unless set. A round's detailed routing works on the changed nets
@@ -291,7 +436,7 @@ while {($setup < 0 || $hold < 0 || $electrical > 0) && $round < $eco_rounds} {
 
 # The router's markers after the last round
 set violations 0
-if {$round > 0} {
+if {$round > 0 && $::eco_round_routed} {
     if {![file exists $report_dir/eco_drc.rpt]} {
         error "the routed ECO wrote no violation report"
     }
