@@ -264,6 +264,50 @@ proc time_now {tag} {
     return [list $setup $hold $electrical]
 }
 
+# Incremental global routing destroys the wire of every net that an edit touched when it ends, those of the
+# threshold-voltage swaps' nets too: eco-4's database lost the wires of the 26 nets on its 8 swapped cells, and
+# the sign-off's routing check found them open (run so-11). So every net that keeps its wiring has the wire
+# detached from it while the global routing ends, and attached again after; nets to be routed are left to it.
+proc end_global_route_keeping_wires {routed_nets} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $routed_nets [$net getName]]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $wire detach
+            lappend kept $net $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $::report_dir/eco_congestion.rpt
+    set replaced 0
+    foreach {net wire} $kept {
+        set written [$net getWire]
+        if {$written ne "NULL"} {
+            odb::dbWire_destroy $written
+            incr replaced
+        }
+        $wire attach $net
+    }
+    if {$replaced > 0} {
+        error "routed ECO: the global routing wrote wires on $replaced nets that keep their own"
+    }
+    # Every signal net outside the routed ones has its wire
+    set unwired {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $routed_nets [$net getName]]
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend unwired [$net getName]
+        }
+    }
+    if {[llength $unwired]} {
+        error "routed ECO: [llength $unwired] nets that keep their wiring have no wire: [lrange $unwired 0 9]"
+    }
+    puts "routed ECO: [expr {[llength $kept] / 2}] nets kept their wires through the global routing"
+}
+
 proc eco_round {round setup hold electrical} {
     global hold_cells filler_cells report_dir
     set block [ord::get_db_block]
@@ -317,22 +361,11 @@ proc eco_round {round setup hold electrical} {
         }
     }
     if {![llength $changed]} {
-        global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+        end_global_route_keeping_wires [dict create]
         set channel [open $report_dir/eco_routing_$round.txt w]
         puts $channel "round $round: $swapped_cells threshold-voltage swaps, no new or resized cell, no net routed"
         close $channel
         puts "routed ECO: $swapped_cells threshold-voltage swaps, no net changed"
-        # Every signal net keeps its wire
-        set unwired 0
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-                    && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-                incr unwired
-            }
-        }
-        if {$unwired > 0} {
-            error "routed ECO: $unwired nets lost their wires in a round of threshold-voltage swaps"
-        }
         check_antennas -report_file $report_dir/eco_antenna.rpt
         write_db $::out_dir/5_2_eco_round$round.odb
         set ::eco_round_routed 0
@@ -376,7 +409,7 @@ proc eco_round {round setup hold electrical} {
     }
     puts "routed ECO: [llength $changed] new or resized cells, $swapped_cells threshold-voltage swaps,\
         [dict size $nets] nets changed"
-    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+    end_global_route_keeping_wires $nets
 
     # The changed nets alone beside the held wiring; should that leave markers or stop, every signal net is
     # routed again along its guides, as the ECO stage does (flow/eco_reroute.tcl), from the database as it was

@@ -74,9 +74,12 @@ Extracted timing of the stage's routed database
 
 Setup misses at 7 endpoints by 113.5 ps in all, all of them ``u_seq.current_step`` bits (-68.1, -19.1, -18.5,
 -6.2, -2.7 ps for bits 4, 5, 6, 124 and 24). The worst path runs from ``u_seq.fetch_pc[3]_reg`` through the
-issue logic into ``eco_a_cell_406``, whose input sits on ``eco_a_cell_331_out``: 17 loads driven by an AO21x1,
-which the extracted wire leaves at up to 408 ps of slew. 57 pins exceed the 320 ps slew limit, on that net, on a
-net of 10 loads driven by an INVx1 and on the core reset synchronizer's output of 27 loads. The placement
+issue logic into ``eco_a_cell_406``, over R cells: an AND2x2 of 13 loads takes 199 ps, and eight R gates after it
+about 490 ps. 57 pins exceed the 320 ps slew limit on three nets: the core reset synchronizer's output of 27
+loads (``_000630_``, up to 408 ps, one of them ``eco_a_cell_406/B2``), a net of 10 loads driven by an INVx1 R
+(``_052681_``, up to 401 ps) and ``eco_a_cell_331_out``, 17 loads driven by an AO21x1 R (up to 336 ps). An
+earlier version of this record put the 408 ps on the 17-load net; the sign-off's slew report of so-10, read
+again in eco-4, puts it on the reset net. The placement
 estimate, which leaves out the wire's resistance, had those paths at +13.9 ps and above; route-9's two slow nets
 had the same cause.
 

@@ -18,17 +18,17 @@ vle,wire_length_um,636623
 vle_eco_a,bench_vertex_cycles_8l,89
 vle_eco_a,bench_workload_from_ns,15883
 vle_eco_a,bench_workload_to_ns,28373
-vle_eco_a,cell_area_um2,11518.9
+vle_eco_a,cell_area_um2,11519.1
 vle_eco_a,core_area_um2,32070.3
 vle_eco_a,die_area_um2,32895.5
-vle_eco_a,eco_instances,284
+vle_eco_a,eco_instances,286
 vle_eco_a,excepted_endpoints,828
 vle_eco_a,exceptions,23
-vle_eco_a,hold_slack_ns,0.001651
+vle_eco_a,hold_slack_ns,0.001652
 vle_eco_a,max_delays_ns,1.111
 vle_eco_a,period_ns,1.111
-vle_eco_a,power_mw,97.0917
-vle_eco_a,setup_slack_ns,-0.068072
+vle_eco_a,power_mw,97.0854
+vle_eco_a,setup_slack_ns,0.031484
 vle_eco_a,synth_cells,73497
 vle_eco_a,timed_endpoints,53954
-vle_eco_a,wire_length_um,646441
+vle_eco_a,wire_length_um,645378

@@ -22,7 +22,10 @@ Verdict
            fail setup/func/SS: -0.068072 ns (at least 0), u_seq.fetch_pc[3]_reg/QN to u_seq.current_step[4]_reg/D; 5 of 26808 endpoints miss, by 0.1146 ns in all
 
 The misses are those that the flow's own extraction found in eco-3 (setup -68.1 ps, 57 slew pins), and their
-cause is the one named there: a 17-load net on an AO21x1 whose wire the placement estimate left out. Every other
+cause is the one named there: R cells on the setup paths, and three slow nets whose wire the placement estimate
+left out. An earlier version of this record named a 17-load net on an AO21x1 as the 408 ps one; the slew report
+puts that figure on the 27-load reset synchronizer net (``place8711/A`` is one of its loads), and the AO21x1's
+net at up to 336 ps (run eco-4). Every other
 check passed, among them:
 
 - frozen (7 of 7): ports, pins, pin order, outline, the place of every cell but the 175 listed exceptions (3 new
