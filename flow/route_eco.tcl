@@ -264,35 +264,55 @@ proc time_now {tag} {
     return [list $setup $hold $electrical]
 }
 
-# Incremental global routing destroys the wire of every net that an edit touched when it ends, those of the
-# threshold-voltage swaps' nets too: eco-4's database lost the wires of the 26 nets on its 8 swapped cells, and
-# the sign-off's routing check found them open (run so-11). So every net that keeps its wiring has the wire
-# detached from it while the global routing ends, and attached again after; nets to be routed are left to it.
-proc end_global_route_keeping_wires {routed_nets} {
-    set block [ord::get_db_block]
-    set kept {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $routed_nets [$net getName]]} {
+# Incremental global routing destroys the wire of every net that an edit touched, during repair (when it brings
+# its routes up to date) and when it ends, those of the threshold-voltage swaps' nets too: eco-4's database lost
+# the wires of the 26 nets on its 8 swapped cells, and the sign-off's routing check found them open (run so-11).
+# So every signal net's wire is detached from it while the incremental global routing runs, and attached again
+# after it ends; the wires of the nets that are to be routed again are destroyed then. Returns a dict of net name
+# to wire.
+proc detach_wires {} {
+    set kept [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
             continue
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             $wire detach
-            lappend kept $net $wire
+            dict set kept [$net getName] $wire
         }
     }
+    return $kept
+}
+
+# Ends the incremental global routing and gives every net that keeps its wiring its wire back. routed_nets: dict
+# of the names of the nets to be routed again; kept: from detach_wires.
+proc end_global_route_keeping_wires {routed_nets kept} {
+    set block [ord::get_db_block]
     global_route -end_incremental -congestion_report_file $::report_dir/eco_congestion.rpt
     set replaced 0
-    foreach {net wire} $kept {
+    set restored 0
+    dict for {name wire} $kept {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            # A net that repair removed
+            odb::dbWire_destroy $wire
+            continue
+        }
         set written [$net getWire]
         if {$written ne "NULL"} {
             odb::dbWire_destroy $written
             incr replaced
         }
         $wire attach $net
+        if {[dict exists $routed_nets $name]} {
+            odb::dbWire_destroy $wire
+        } else {
+            incr restored
+        }
     }
     if {$replaced > 0} {
-        error "routed ECO: the global routing wrote wires on $replaced nets that keep their own"
+        error "routed ECO: the global routing wrote wires on $replaced nets"
     }
     # Every signal net outside the routed ones has its wire
     set unwired {}
@@ -305,7 +325,7 @@ proc end_global_route_keeping_wires {routed_nets} {
     if {[llength $unwired]} {
         error "routed ECO: [llength $unwired] nets that keep their wiring have no wire: [lrange $unwired 0 9]"
     }
-    puts "routed ECO: [expr {[llength $kept] / 2}] nets kept their wires through the global routing"
+    puts "routed ECO: $restored nets kept their wires through the incremental global routing"
 }
 
 proc eco_round {round setup hold electrical} {
@@ -313,6 +333,7 @@ proc eco_round {round setup hold electrical} {
     set block [ord::get_db_block]
     set before [masters]
     global_route -start_incremental
+    set kept_wires [detach_wires]
 
     # Threshold-voltage swaps first, on the extracted parasitics: slow nets' drivers, then the setup paths to a
     # margin of 20 ps (eco-3's misses lay on R cells). Only where setup is missed, so that a start that meets it
@@ -361,7 +382,7 @@ proc eco_round {round setup hold electrical} {
         }
     }
     if {![llength $changed]} {
-        end_global_route_keeping_wires [dict create]
+        end_global_route_keeping_wires [dict create] $kept_wires
         set channel [open $report_dir/eco_routing_$round.txt w]
         puts $channel "round $round: $swapped_cells threshold-voltage swaps, no new or resized cell, no net routed"
         close $channel
@@ -401,15 +422,9 @@ proc eco_round {round setup hold electrical} {
             }
         }
     }
-    foreach net [dict values $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
     puts "routed ECO: [llength $changed] new or resized cells, $swapped_cells threshold-voltage swaps,\
         [dict size $nets] nets changed"
-    end_global_route_keeping_wires $nets
+    end_global_route_keeping_wires $nets $kept_wires
 
     # The changed nets alone beside the held wiring; should that leave markers or stop, every signal net is
     # routed again along its guides, as the ECO stage does (flow/eco_reroute.tcl), from the database as it was
