@@ -66,6 +66,9 @@ ECO_START_eco_b := $(ECO_ROOT)/eco_a/flow/6_final.odb
 ECO_PREVIOUS_eco_a := $(FLOW_OUT)/1_synth.v
 ECO_PREVIOUS_eco_b := $(ECO_ROOT)/eco_a/flow/1_synth.v
 ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl flow/eco_netlist.tcl flow/eco_reroute.tcl flow/route_eco_extract.tcl
+# The revisions' routed ECO: the base's scripts but for its own top-level script
+ECO_REPAIR_INPUTS := $(FLOW_COMMON) flow/eco_repair.tcl flow/route_eco_extract.tcl flow/eco_route.tcl \
+	flow/eco_drt.tcl flow/eco_check.tcl flow/eco_reroute.tcl
 ECO_THREADS ?= 8
 export ECO_THREADS
 
@@ -99,18 +102,18 @@ $(ECO_ROOT)/$(1)/flow/5_2_eco.odb: $(ECO_START_$(1)) $(ECO_PREVIOUS_$(1)) $(ECO_
 		ECO_NETLIST=$(ECO_ROOT)/$(1)/flow/1_synth.v $(OPENROAD) flow/eco.tcl)
 
 $(ECO_ROOT)/$(1)/flow/stamps/repair.sha: content_changed
-	$$(call eco_stamp,$(ROUTE_ECO_INPUTS))
+	$$(call eco_stamp,$(ECO_REPAIR_INPUTS))
 
-# The base flow's routed ECO on the stage's routed database, in a folder of its own (repair/) whose 5_route.odb
+# The revision's routed ECO on the stage's routed database, in a folder of its own (repair/) whose 5_route.odb
 # is that database: extracted timing, and where setup, hold or electrical limits are missed, up to two repair
 # rounds of threshold-voltage swaps, which keep every wire, and of new and resized cells, whose nets are routed
 # beside the held wiring of all others, or with the whole block along its guides where that fails
-# (flow/route_eco.tcl)
+# (flow/eco_repair.tcl, grown from the base's flow/route_eco.tcl, which stays as the base was built with it)
 $(ECO_ROOT)/$(1)/flow/repair/5_2_eco.odb: private override FLOW_OUT = $(ECO_ROOT)/$(1)/flow/repair
 $(ECO_ROOT)/$(1)/flow/repair/5_2_eco.odb: $(ECO_ROOT)/$(1)/flow/5_2_eco.odb $(ECO_ROOT)/$(1)/flow/stamps/repair.sha
 	@mkdir -p $(ECO_ROOT)/$(1)/flow/repair/reports
 	ln -sfn ../5_2_eco.odb $(ECO_ROOT)/$(1)/flow/repair/5_route.odb
-	$$(call run_stage,route_eco,ROUTE_ECO_ROUNDS=2 $(OPENROAD) flow/route_eco.tcl)
+	$$(call run_stage,route_eco,ROUTE_ECO_ROUNDS=2 $(OPENROAD) flow/eco_repair.tcl)
 
 $(ECO_ROOT)/$(1)/flow/6_final.gds: private override FLOW_OUT = $(ECO_ROOT)/$(1)/flow
 $(ECO_ROOT)/$(1)/flow/6_final.gds: $(ECO_ROOT)/$(1)/flow/repair/5_2_eco.odb $(ECO_ROOT)/$(1)/flow/stamps/final.sha

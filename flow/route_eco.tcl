@@ -93,61 +93,6 @@ proc split_groups {loads max_loads} {
         [split_groups [lrange $sorted $half end] $max_loads]]
 }
 
-# The driver of a slow net with too few loads to split takes the smallest cell of its function and threshold
-# voltage with at least twice its drive (AO21x1 to AO21x2, INVx1 to INVx2). eco-3's reroute left such nets of 10
-# and 17 loads at up to 408 ps, driven by x1 cells.
-proc drive_strength {text} {
-    if {[string index $text 0] eq "p"} {
-        return [expr {double("0.[string range $text 1 end]")}]
-    }
-    return [expr {double($text)}]
-}
-proc upsize_driver {net load_count} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq ""} {
-        error "routed ECO: [$net getName] has no driver to upsize"
-    }
-    set master [[$driver getMaster] getName]
-    if {![regexp {^([A-Za-z0-9]+)x(p?[0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> function drive fast flavor]} {
-        error "routed ECO: [$net getName] is driven by $master, whose drive the routed ECO cannot read"
-    }
-    set strength [drive_strength $drive]
-    set best {}
-    set best_strength 0
-    foreach lib_cell [get_lib_cells */${function}x*_ASAP7_75t_$flavor] {
-        set name [get_name $lib_cell]
-        if {![regexp "^${function}x(p?\[0-9\]+)${fast}_ASAP7_75t_$flavor\$" $name -> other]} {
-            continue
-        }
-        set kept_out 0
-        foreach pattern $::dont_use_repair {
-            if {[string match $pattern $name]} {
-                set kept_out 1
-            }
-        }
-        set other_strength [drive_strength $other]
-        if {!$kept_out && $other_strength >= 2 * $strength && ($best eq "" || $other_strength < $best_strength)} {
-            set best $name
-            set best_strength $other_strength
-        }
-    }
-    set inst_name [string map {\\ {}} [$driver getName]]
-    if {$best eq ""} {
-        puts "routed ECO: [$net getName] has $load_count loads, too few to split, and its driver $inst_name\
-            ($master) has no stronger cell in repair"
-        return 0
-    }
-    replace_cell [get_cells $inst_name] $best
-    puts "routed ECO: [$net getName] has $load_count loads, too few to split: its driver $inst_name from $master\
-        to $best"
-    return 1
-}
-
 # A net whose extracted wire is too slow for its loads gets one buffer for each group of nearby loads, placed at
 # the group's centre and driven by the net's driver. route-9's 46 slew misses lay on two nets of 67 and 68 loads
 # over 23 by 21 and 49 by 40 um, whose drivers had 16 to 33 ps of slew while their far loads saw up to 397 ps: the
@@ -177,7 +122,7 @@ proc split_slow_nets {nets round} {
         }
         set groups [split_groups $loads 20]
         if {[llength $groups] < 2} {
-            upsize_driver $net [llength $loads]
+            puts "routed ECO: [$net getName] has [llength $loads] loads, too few to split"
             continue
         }
         set sta_net [get_nets [string map {\\ {}} [$net getName]]]
@@ -203,158 +148,14 @@ proc split_slow_nets {nets round} {
     return $count
 }
 
-# Threshold-voltage swaps keep a cell's footprint and pins (the kit's L, R and SL cells share one layout), so that
-# they need no new placement or wire and the extracted parasitics stay valid. The driver of a slow net with too
-# few loads to split goes to SL first; eco_a's ECO stage left two such nets (10 and 17 loads on R cells at up to
-# 400 ps, run eco-3), and its routed ECO's upsizing changed footprints, whose 14 nets then did not route clean
-# beside the held wiring in four attempts.
-proc same_footprint {old_master new_master} {
-    regsub {_ASAP7_75t_(L|R|SL)$} $old_master {} old_base
-    regsub {_ASAP7_75t_(L|R|SL)$} $new_master {} new_base
-    return [expr {$old_base eq $new_base}]
-}
-proc swap_to_slvt {inst} {
-    set master [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} {
-        return 0
-    }
-    if {[[ord::get_db] findMaster $fast] eq "NULL"} {
-        return 0
-    }
-    foreach pattern $::dont_use_repair {
-        if {[string match $pattern $fast]} {
-            return 0
-        }
-    }
-    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $fast
-    puts "routed ECO: [$inst getName] from $master to $fast"
-    return 1
-}
-proc swap_slow_drivers {nets} {
-    set count 0
-    foreach net $nets {
-        set loads 0
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[$iterm isInputSignal]} {
-                incr loads
-            }
-        }
-        # A net with more loads than a group holds is split instead, as before (route-9's nets of 67 and 68 loads)
-        if {$driver ne "" && $loads <= 20} {
-            incr count [swap_to_slvt $driver]
-        }
-    }
-    return $count
-}
-
-# Timing and electrical limits of the session as it stands, on the parasitics already read
-proc time_now {tag} {
-    set electrical_report $::report_dir/eco_electrical_$tag.txt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical_report
-    set channel [open $electrical_report r]
-    set electrical [regexp -all -line {\(VIOLATED\)\s*$} [read $channel]]
-    close $channel
-    set setup [worst_slack -max]
-    set hold [worst_slack -min]
-    puts [format "routed ECO %s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, capacitance or fanout violations" \
-        $tag $setup $hold $electrical]
-    return [list $setup $hold $electrical]
-}
-
-# Incremental global routing destroys the wire of every net that an edit touched, during repair (when it brings
-# its routes up to date) and when it ends, those of the threshold-voltage swaps' nets too: eco-4's database lost
-# the wires of the 26 nets on its 8 swapped cells, and the sign-off's routing check found them open (run so-11).
-# So every signal net's wire is detached from it while the incremental global routing runs, and attached again
-# after it ends; the wires of the nets that are to be routed again are destroyed then. Returns a dict of net name
-# to wire.
-proc detach_wires {} {
-    set kept [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            $wire detach
-            dict set kept [$net getName] $wire
-        }
-    }
-    return $kept
-}
-
-# Ends the incremental global routing and gives every net that keeps its wiring its wire back. routed_nets: dict
-# of the names of the nets to be routed again; kept: from detach_wires.
-proc end_global_route_keeping_wires {routed_nets kept} {
-    set block [ord::get_db_block]
-    global_route -end_incremental -congestion_report_file $::report_dir/eco_congestion.rpt
-    set replaced 0
-    set restored 0
-    dict for {name wire} $kept {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            # A net that repair removed
-            odb::dbWire_destroy $wire
-            continue
-        }
-        set written [$net getWire]
-        if {$written ne "NULL"} {
-            odb::dbWire_destroy $written
-            incr replaced
-        }
-        $wire attach $net
-        if {[dict exists $routed_nets $name]} {
-            odb::dbWire_destroy $wire
-        } else {
-            incr restored
-        }
-    }
-    if {$replaced > 0} {
-        error "routed ECO: the global routing wrote wires on $replaced nets"
-    }
-    # Every signal net outside the routed ones has its wire
-    set unwired {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $routed_nets [$net getName]]
-                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-            lappend unwired [$net getName]
-        }
-    }
-    if {[llength $unwired]} {
-        error "routed ECO: [llength $unwired] nets that keep their wiring have no wire: [lrange $unwired 0 9]"
-    }
-    puts "routed ECO: $restored nets kept their wires through the incremental global routing"
-}
-
 proc eco_round {round setup hold electrical} {
     global hold_cells filler_cells report_dir
     set block [ord::get_db_block]
+    remove_fillers
     set before [masters]
     global_route -start_incremental
-    set kept_wires [detach_wires]
-
-    # Threshold-voltage swaps first, on the extracted parasitics: slow nets' drivers, then the setup paths to a
-    # margin of 20 ps (eco-3's misses lay on R cells). Only where setup is missed, so that a start that meets it
-    # (the base design) is left as it was.
-    set swapped 0
     if {$electrical > 0} {
-        incr swapped [swap_slow_drivers [electrical_nets $report_dir/eco_electrical_[expr {$round - 1}].txt]]
-    }
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffering -sequence vt_swap
-    }
-    set remaining_report $report_dir/eco_electrical_[expr {$round - 1}].txt
-    if {[masters] ne $before} {
-        lassign [time_now ${round}_vt] setup hold electrical
-        set remaining_report $report_dir/eco_electrical_${round}_vt.txt
-    }
-
-    # What the swaps left: slow nets split, or their drivers upsized, setup repaired by sizing and buffers, hold
-    # by buffers. These change footprints and nets, and need placement and wires.
-    if {$electrical > 0} {
-        split_slow_nets [electrical_nets $remaining_report] $round
+        split_slow_nets [electrical_nets $report_dir/eco_electrical_[expr {$round - 1}].txt] $round
     }
     if {$setup < 0} {
         repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
@@ -365,45 +166,18 @@ proc eco_round {round setup hold electrical} {
         set_dont_use $hold_cells
     }
 
-    # New cells and cells of another footprint; threshold-voltage swaps stay where they are with their wires
+    # Only new and resized cells move: the rest are locked around legalization
     set changed {}
-    set swapped_cells 0
+    set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {![dict exists $before $name]} {
-            lappend changed $inst
-        } elseif {[dict get $before $name] ne $master} {
-            if {[same_footprint [dict get $before $name] $master]} {
-                incr swapped_cells
-            } else {
-                lappend changed $inst
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
             }
-        }
-    }
-    if {![llength $changed]} {
-        end_global_route_keeping_wires [dict create] $kept_wires
-        set channel [open $report_dir/eco_routing_$round.txt w]
-        puts $channel "round $round: $swapped_cells threshold-voltage swaps, no new or resized cell, no net routed"
-        close $channel
-        puts "routed ECO: $swapped_cells threshold-voltage swaps, no net changed"
-        check_antennas -report_file $report_dir/eco_antenna.rpt
-        write_db $::out_dir/5_2_eco_round$round.odb
-        set ::eco_round_routed 0
-        return $swapped_cells
-    }
-
-    # Only new and resized cells move: the rest are locked around legalization
-    remove_fillers
-    set locked {}
-    set changed_set [dict create]
-    foreach inst $changed {
-        dict set changed_set [$inst getName] 1
-    }
-    foreach inst [$block getInsts] {
-        if {![dict exists $changed_set [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        } else {
+            lappend changed $inst
         }
     }
     detailed_placement
@@ -422,45 +196,23 @@ proc eco_round {round setup hold electrical} {
             }
         }
     }
-    puts "routed ECO: [llength $changed] new or resized cells, $swapped_cells threshold-voltage swaps,\
-        [dict size $nets] nets changed"
-    end_global_route_keeping_wires $nets $kept_wires
-
-    # The changed nets alone beside the held wiring; should that leave markers or stop, every signal net is
-    # routed again along its guides, as the ECO stage does (flow/eco_reroute.tcl), from the database as it was
-    # before the last attempt
-    set failed [catch {eco_detailed_route [dict keys $nets] eco} routing]
-    if {$failed} {
-        puts "routed ECO: detailed routing of the changed nets stopped: $routing"
-        set routing [dict create violations -1 retried 0 attempts 0 db ""]
-    }
-    set note ""
-    if {[dict get $routing violations] != 0} {
-        set output $::out_dir/eco_rerouted.odb
-        file delete -force $output
-        puts "routed ECO: the whole block is routed again along its guides"
-        exec env ECO_REROUTE_INPUT=$::out_dir/eco_preroute.odb ECO_REROUTE_OUTPUT=$output ECO_REROUTE_TAG=eco_reroute \
-            openroad -no_init -no_splash -exit flow/eco_reroute.tcl >& $report_dir/eco_reroute.log
-        if {![file exists $output]} {
-            error "the routed ECO's routing of the whole block wrote no database, see $report_dir/eco_reroute.log"
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
-        set violations [eco_violations $report_dir/eco_reroute_drc.rpt]
-        set channel [open $report_dir/eco_reroute_routing.txt r]
-        set note ", then the whole block along its guides ([string trim [read $channel]])"
-        close $channel
-        # The stage's marker report is the whole routing's
-        file copy -force $report_dir/eco_reroute_drc.rpt $report_dir/eco_drc.rpt
-        dict set routing violations $violations
-        dict set routing db $output
     }
+    puts "routed ECO: [llength $changed] new or resized cells, [dict size $nets] nets changed"
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+    set routing [eco_detailed_route [dict keys $nets] eco]
     set channel [open $report_dir/eco_routing_$round.txt w]
-    puts $channel "round $round: [llength $changed] new or resized cells, $swapped_cells threshold-voltage swaps,\
-        [dict size $nets] changed nets, [dict get $routing retried] nets retried after DRT-1231,\
-        [dict get $routing attempts] router attempts$note, [dict get $routing violations] router violations"
+    puts $channel "round $round: [llength $changed] new or resized cells, [dict size $nets] changed nets,\
+        [dict get $routing retried] nets retried after DRT-1231, [dict get $routing attempts] router attempts,\
+        [dict get $routing violations] router violations"
     close $channel
     file rename -force [dict get $routing db] $::out_dir/5_2_eco_round$round.odb
-    set ::eco_round_routed 1
-    return [expr {[llength $changed] + $swapped_cells}]
+    return [llength $changed]
 }
 
 # Repair rounds: at most ROUTE_ECO_ROUNDS, one unless set. A round's detailed routing works on the changed nets
@@ -484,7 +236,7 @@ while {($setup < 0 || $hold < 0 || $electrical > 0) && $round < $eco_rounds} {
 
 # The router's markers after the last round
 set violations 0
-if {$round > 0 && $::eco_round_routed} {
+if {$round > 0} {
     if {![file exists $report_dir/eco_drc.rpt]} {
         error "the routed ECO wrote no violation report"
     }

@@ -1,0 +1,510 @@
+# Routed ECO of an ECO revision (eco/eco.mk): timing on extracted parasitics, and where setup, hold, slew,
+# capacitance or fanout is missed, threshold-voltage swaps, then repair, placement of the new and resized cells alone,
+# incremental global routing and detailed routing of the nets they touch. The base design keeps flow/route_eco.tcl, as
+# it was built and signed off with it.
+set stage_input $::env(FLOW_OUT)/5_route.odb
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/checks.tcl
+source flow/eco_route.tcl
+
+# Like detailed routing, the routed ECO runs alone and takes 12 of the machine's 15 cores, a fixed count
+set_thread_count 12
+
+set block [ord::get_db_block]
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+set filler_cells {}
+foreach flavor $vt_flavors {
+    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# Each database is extracted in a session of its own, which leaves the router's patches in this one. Extracted
+# here, route-9's database lost them and the sign-off's routing check found 21,989 M2 minimum-area markers and
+# its deck 17,255 V1 enclosures, where the router had reported none (so-4).
+proc extract_and_time {round database} {
+    global out_dir
+    set spef $out_dir/5_2_eco_$round.spef
+    exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit flow/route_eco_extract.tcl \
+        >@ stdout 2>@ stderr
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+
+    # Counted from the report: sta::max_fanout_violation_count crashed on this design (route-9)
+    set electrical_report $::report_dir/eco_electrical_$round.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical_report
+    set channel [open $electrical_report r]
+    set electrical [regexp -all -line {\(VIOLATED\)\s*$} [read $channel]]
+    close $channel
+    puts [format "routed ECO round %d: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, capacitance or fanout\
+        violations (extracted)" $round $setup $hold $electrical]
+    return [list $setup $hold $electrical]
+}
+
+# Each instance's master before repair, to find the new and resized cells after it
+proc masters {} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set found [$inst getName] [[$inst getMaster] getName]
+    }
+    return $found
+}
+
+# Nets with an extracted slew, capacitance or fanout violation, from a report of report_check_types -violators.
+# A slew row names a load pin, a capacitance or fanout row the driver; either names the net.
+proc electrical_nets {report} {
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $text] {
+        set found [get_pins -quiet $pin]
+        if {[llength $found] != 1} {
+            error "$report: pin $pin not found"
+        }
+        set net [[sta::sta_to_db_pin $found] getNet]
+        if {$net eq "NULL"} {
+            error "$report: pin $pin has no net"
+        }
+        dict set nets [$net getName] $net
+    }
+    return [dict values $nets]
+}
+
+# Loads split into groups of at most max_loads by halving across the longer side of their spread, so that each
+# group lies close together. Each entry is {sta_pin x y}.
+proc split_groups {loads max_loads} {
+    if {[llength $loads] <= $max_loads} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 1]
+        lappend ys [lindex $load 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index [lsort -index 0 $loads]]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+        [split_groups [lrange $sorted $half end] $max_loads]]
+}
+
+# The driver of a slow net with too few loads to split takes the smallest cell of its function and threshold
+# voltage with at least twice its drive (AO21x1 to AO21x2, INVx1 to INVx2). eco-3's reroute left such nets of 10
+# and 17 loads at up to 408 ps, driven by x1 cells.
+proc drive_strength {text} {
+    if {[string index $text 0] eq "p"} {
+        return [expr {double("0.[string range $text 1 end]")}]
+    }
+    return [expr {double($text)}]
+}
+proc upsize_driver {net load_count} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "routed ECO: [$net getName] has no driver to upsize"
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+)x(p?[0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> function drive fast flavor]} {
+        error "routed ECO: [$net getName] is driven by $master, whose drive the routed ECO cannot read"
+    }
+    set strength [drive_strength $drive]
+    set best {}
+    set best_strength 0
+    foreach lib_cell [get_lib_cells */${function}x*_ASAP7_75t_$flavor] {
+        set name [get_name $lib_cell]
+        if {![regexp "^${function}x(p?\[0-9\]+)${fast}_ASAP7_75t_$flavor\$" $name -> other]} {
+            continue
+        }
+        set kept_out 0
+        foreach pattern $::dont_use_repair {
+            if {[string match $pattern $name]} {
+                set kept_out 1
+            }
+        }
+        set other_strength [drive_strength $other]
+        if {!$kept_out && $other_strength >= 2 * $strength && ($best eq "" || $other_strength < $best_strength)} {
+            set best $name
+            set best_strength $other_strength
+        }
+    }
+    set inst_name [string map {\\ {}} [$driver getName]]
+    if {$best eq ""} {
+        puts "routed ECO: [$net getName] has $load_count loads, too few to split, and its driver $inst_name\
+            ($master) has no stronger cell in repair"
+        return 0
+    }
+    replace_cell [get_cells $inst_name] $best
+    puts "routed ECO: [$net getName] has $load_count loads, too few to split: its driver $inst_name from $master\
+        to $best"
+    return 1
+}
+
+# A net whose extracted wire is too slow for its loads gets one buffer for each group of nearby loads, placed at
+# the group's centre and driven by the net's driver. route-9's 46 slew misses lay on two nets of 67 and 68 loads
+# over 23 by 21 and 49 by 40 um, whose drivers had 16 to 33 ps of slew while their far loads saw up to 397 ps: the
+# wire's resistance, which the placement estimate that sized those nets leaves out. A buffer is a BUFx4f of the
+# driver's threshold voltage, and a group holds at most 20 loads.
+proc split_slow_nets {nets round} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net $nets {
+        set loads {}
+        set flavor R
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor
+                continue
+            }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} {
+                error "load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of [$net getName] has no place"
+            }
+            set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+            lappend loads [list $name $x $y]
+        }
+        set groups [split_groups $loads 20]
+        if {[llength $groups] < 2} {
+            upsize_driver $net [llength $loads]
+            continue
+        }
+        set sta_net [get_nets [string map {\\ {}} [$net getName]]]
+        foreach group $groups {
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load name x y
+                lappend pins [get_pins $name]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set units [$block getDbUnitsPerMicron]
+            set location [list [expr {double($sum_x) / [llength $group] / $units}] \
+                [expr {double($sum_y) / [llength $group] / $units}]]
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$flavor -net $sta_net -load_pins $pins -location $location \
+                -buffer_name eco${round}_split_$count -net_name eco${round}_split_net_$count
+            incr count
+        }
+        puts "routed ECO: [$net getName] split into [llength $groups] groups of its [llength $loads] loads"
+    }
+    return $count
+}
+
+# Threshold-voltage swaps keep a cell's footprint and pins (the kit's L, R and SL cells share one layout), so that
+# they need no new placement or wire and the extracted parasitics stay valid. The driver of a slow net with too
+# few loads to split goes to SL first; eco_a's ECO stage left two such nets (10 and 17 loads on R cells at up to
+# 400 ps, run eco-3), and its routed ECO's upsizing changed footprints, whose 14 nets then did not route clean
+# beside the held wiring in four attempts.
+proc same_footprint {old_master new_master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $old_master {} old_base
+    regsub {_ASAP7_75t_(L|R|SL)$} $new_master {} new_base
+    return [expr {$old_base eq $new_base}]
+}
+proc swap_to_slvt {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} {
+        return 0
+    }
+    if {[[ord::get_db] findMaster $fast] eq "NULL"} {
+        return 0
+    }
+    foreach pattern $::dont_use_repair {
+        if {[string match $pattern $fast]} {
+            return 0
+        }
+    }
+    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $fast
+    puts "routed ECO: [$inst getName] from $master to $fast"
+    return 1
+}
+proc swap_slow_drivers {nets} {
+    set count 0
+    foreach net $nets {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        # A net with more loads than a group holds is split instead, as before (route-9's nets of 67 and 68 loads)
+        if {$driver ne "" && $loads <= 20} {
+            incr count [swap_to_slvt $driver]
+        }
+    }
+    return $count
+}
+
+# Timing and electrical limits of the session as it stands, on the parasitics already read
+proc time_now {tag} {
+    set electrical_report $::report_dir/eco_electrical_$tag.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical_report
+    set channel [open $electrical_report r]
+    set electrical [regexp -all -line {\(VIOLATED\)\s*$} [read $channel]]
+    close $channel
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "routed ECO %s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, capacitance or fanout violations" \
+        $tag $setup $hold $electrical]
+    return [list $setup $hold $electrical]
+}
+
+# Incremental global routing destroys the wire of every net that an edit touched, during repair (when it brings
+# its routes up to date) and when it ends, those of the threshold-voltage swaps' nets too: eco-4's database lost
+# the wires of the 26 nets on its 8 swapped cells, and the sign-off's routing check found them open (run so-11).
+# So every signal net's wire is detached from it while the incremental global routing runs, and attached again
+# after it ends; the wires of the nets that are to be routed again are destroyed then. Returns a dict of net name
+# to wire.
+proc detach_wires {} {
+    set kept [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $wire detach
+            dict set kept [$net getName] $wire
+        }
+    }
+    return $kept
+}
+
+# Ends the incremental global routing and gives every net that keeps its wiring its wire back. routed_nets: dict
+# of the names of the nets to be routed again; kept: from detach_wires.
+proc end_global_route_keeping_wires {routed_nets kept} {
+    set block [ord::get_db_block]
+    global_route -end_incremental -congestion_report_file $::report_dir/eco_congestion.rpt
+    set replaced 0
+    set restored 0
+    dict for {name wire} $kept {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            # A net that repair removed
+            odb::dbWire_destroy $wire
+            continue
+        }
+        set written [$net getWire]
+        if {$written ne "NULL"} {
+            odb::dbWire_destroy $written
+            incr replaced
+        }
+        $wire attach $net
+        if {[dict exists $routed_nets $name]} {
+            odb::dbWire_destroy $wire
+        } else {
+            incr restored
+        }
+    }
+    if {$replaced > 0} {
+        error "routed ECO: the global routing wrote wires on $replaced nets"
+    }
+    # Every signal net outside the routed ones has its wire
+    set unwired {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $routed_nets [$net getName]]
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend unwired [$net getName]
+        }
+    }
+    if {[llength $unwired]} {
+        error "routed ECO: [llength $unwired] nets that keep their wiring have no wire: [lrange $unwired 0 9]"
+    }
+    puts "routed ECO: $restored nets kept their wires through the incremental global routing"
+}
+
+proc eco_round {round setup hold electrical} {
+    global hold_cells filler_cells report_dir
+    set block [ord::get_db_block]
+    set before [masters]
+    global_route -start_incremental
+    set kept_wires [detach_wires]
+
+    # Threshold-voltage swaps first, on the extracted parasitics: slow nets' drivers, then the setup paths to a
+    # margin of 20 ps (eco-3's misses lay on R cells). Only where setup is missed, so that a start that meets it
+    # (the base design) is left as it was.
+    set swapped 0
+    if {$electrical > 0} {
+        incr swapped [swap_slow_drivers [electrical_nets $report_dir/eco_electrical_[expr {$round - 1}].txt]]
+    }
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffering -sequence vt_swap
+    }
+    set remaining_report $report_dir/eco_electrical_[expr {$round - 1}].txt
+    if {[masters] ne $before} {
+        lassign [time_now ${round}_vt] setup hold electrical
+        set remaining_report $report_dir/eco_electrical_${round}_vt.txt
+    }
+
+    # What the swaps left: slow nets split, or their drivers upsized, setup repaired by sizing and buffers, hold
+    # by buffers. These change footprints and nets, and need placement and wires.
+    if {$electrical > 0} {
+        split_slow_nets [electrical_nets $remaining_report] $round
+    }
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+    }
+    if {$hold < 0} {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin 3 -setup_margin 0
+        set_dont_use $hold_cells
+    }
+
+    # New cells and cells of another footprint; threshold-voltage swaps stay where they are with their wires
+    set changed {}
+    set swapped_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $before $name]} {
+            lappend changed $inst
+        } elseif {[dict get $before $name] ne $master} {
+            if {[same_footprint [dict get $before $name] $master]} {
+                incr swapped_cells
+            } else {
+                lappend changed $inst
+            }
+        }
+    }
+    if {![llength $changed]} {
+        end_global_route_keeping_wires [dict create] $kept_wires
+        set channel [open $report_dir/eco_routing_$round.txt w]
+        puts $channel "round $round: $swapped_cells threshold-voltage swaps, no new or resized cell, no net routed"
+        close $channel
+        puts "routed ECO: $swapped_cells threshold-voltage swaps, no net changed"
+        check_antennas -report_file $report_dir/eco_antenna.rpt
+        write_db $::out_dir/5_2_eco_round$round.odb
+        set ::eco_round_routed 0
+        return $swapped_cells
+    }
+
+    # Only new and resized cells move: the rest are locked around legalization
+    remove_fillers
+    set locked {}
+    set changed_set [dict create]
+    foreach inst $changed {
+        dict set changed_set [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $changed_set [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # The wires of every signal net on a new or resized cell are routed again
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    puts "routed ECO: [llength $changed] new or resized cells, $swapped_cells threshold-voltage swaps,\
+        [dict size $nets] nets changed"
+    end_global_route_keeping_wires $nets $kept_wires
+
+    # The changed nets alone beside the held wiring; should that leave markers or stop, every signal net is
+    # routed again along its guides, as the ECO stage does (flow/eco_reroute.tcl), from the database as it was
+    # before the last attempt
+    set failed [catch {eco_detailed_route [dict keys $nets] eco} routing]
+    if {$failed} {
+        puts "routed ECO: detailed routing of the changed nets stopped: $routing"
+        set routing [dict create violations -1 retried 0 attempts 0 db ""]
+    }
+    set note ""
+    if {[dict get $routing violations] != 0} {
+        set output $::out_dir/eco_rerouted.odb
+        file delete -force $output
+        puts "routed ECO: the whole block is routed again along its guides"
+        exec env ECO_REROUTE_INPUT=$::out_dir/eco_preroute.odb ECO_REROUTE_OUTPUT=$output ECO_REROUTE_TAG=eco_reroute \
+            openroad -no_init -no_splash -exit flow/eco_reroute.tcl >& $report_dir/eco_reroute.log
+        if {![file exists $output]} {
+            error "the routed ECO's routing of the whole block wrote no database, see $report_dir/eco_reroute.log"
+        }
+        set violations [eco_violations $report_dir/eco_reroute_drc.rpt]
+        set channel [open $report_dir/eco_reroute_routing.txt r]
+        set note ", then the whole block along its guides ([string trim [read $channel]])"
+        close $channel
+        # The stage's marker report is the whole routing's
+        file copy -force $report_dir/eco_reroute_drc.rpt $report_dir/eco_drc.rpt
+        dict set routing violations $violations
+        dict set routing db $output
+    }
+    set channel [open $report_dir/eco_routing_$round.txt w]
+    puts $channel "round $round: [llength $changed] new or resized cells, $swapped_cells threshold-voltage swaps,\
+        [dict size $nets] changed nets, [dict get $routing retried] nets retried after DRT-1231,\
+        [dict get $routing attempts] router attempts$note, [dict get $routing violations] router violations"
+    close $channel
+    file rename -force [dict get $routing db] $::out_dir/5_2_eco_round$round.odb
+    set ::eco_round_routed 1
+    return [expr {[llength $changed] + $swapped_cells}]
+}
+
+# Repair rounds: at most ROUTE_ECO_ROUNDS, one unless set. A round's detailed routing works on the changed nets
+# alone in a session of its own (flow/eco_drt.tcl), which took under a minute for route-10's split (run reco-2).
+# A database whose detailed routing was capped (ROUTE_END_ITERATION in route.tcl) gets no round (ROUTE_ECO_ROUNDS
+# = 0), since the router's markers would stay.
+set eco_rounds 1
+if {[info exists ::env(ROUTE_ECO_ROUNDS)] && $::env(ROUTE_ECO_ROUNDS) ne ""} {
+    set eco_rounds $::env(ROUTE_ECO_ROUNDS)
+}
+lassign [extract_and_time 0 $stage_input] setup hold electrical
+set round 0
+while {($setup < 0 || $hold < 0 || $electrical > 0) && $round < $eco_rounds} {
+    incr round
+    if {[eco_round $round $setup $hold $electrical] == 0} {
+        puts "routed ECO round $round changed no cell"
+        break
+    }
+    lassign [extract_and_time $round $out_dir/5_2_eco_round$round.odb] setup hold electrical
+}
+
+# The router's markers after the last round
+set violations 0
+if {$round > 0 && $::eco_round_routed} {
+    if {![file exists $report_dir/eco_drc.rpt]} {
+        error "the routed ECO wrote no violation report"
+    }
+    set channel [open $report_dir/eco_drc.rpt r]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+set channel [open $report_dir/eco_summary.txt w]
+puts $channel [format "rounds %d, setup WNS %.1f ps, hold WNS %.1f ps, electrical violations %d (extracted),\
+    router violations %d" $round $setup $hold $electrical $violations]
+close $channel
+# The routed database of the last round is the stage's result; without a round the start is, with its antenna
+# check here (a round's routing session makes its own)
+if {$round > 0} {
+    file copy -force $out_dir/5_2_eco_round$round.odb $out_dir/5_2_eco.odb
+} else {
+    check_antennas -report_file $report_dir/eco_antenna.rpt
+    write_db $out_dir/5_2_eco.odb
+}
+if {$violations > 0} {
+    error "the routed ECO left $violations router violations, see $report_dir/eco_drc.rpt"
+}
