@@ -168,7 +168,7 @@ Revision  Final database                          Built by
 base      ``build/flow/6_final.odb``              ``make final``, the flow from synthesis to GDS
 eco_a     ``build/rev/eco_a/flow/6_final.odb``    ``make eco_final``: synthesis of the patched sources, the ECO
                                                   stage ``flow/eco.tcl`` on base's final database, then the
-                                                  routed ECO ``flow/route_eco.tcl`` on its routed database
+                                                  routed ECO ``flow/eco_repair.tcl`` on its routed database
 eco_b     ``build/rev/eco_b/flow/6_final.odb``    ``make eco_final``, as eco_a, on eco_a's final database
 ========  ======================================  ================================================================
 
