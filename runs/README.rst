@@ -348,7 +348,58 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - 0 after 8 iterations
      - about 76,800
      - 253.3 x 126.6
-
+   * - so-10
+     - ``tests/signoff_all.sh eco_a`` of commit ca68582 on eco-3's final database
+     - SIGNOFF FAIL on slack and electrical alone; frozen, equivalence and the ECO goal (284 of 300) passed
+     - -68.1 (extracted)
+     - -113.5 (extracted)
+     - +1.7 (extracted)
+     - 0
+     - 0
+     - about 76,800
+     - 253.3 x 126.6
+   * - eco-4
+     - the routed ECO's repair of commit 763536f (threshold-voltage swaps first) on eco-3's stage database
+     - final views and GDS; 8 swaps and one split net, 3 nets routed in two attempts; 26 nets of the swapped
+       cells left without wires (so-11)
+     - +31.5 (extracted, without those nets)
+     - 0
+     - +1.7 (extracted)
+     - 0
+     - 0 markers after attempt 2
+     - about 76,800
+     - 253.3 x 126.6
+   * - so-11
+     - ``tests/signoff_all.sh eco_a`` of commit 763536f on eco-4's final database
+     - SIGNOFF FAIL on routing, lvs and parasitics: the 26 open nets; 26 checks passed, frozen among them
+     - not standing
+     - not standing
+     - not standing
+     - 0
+     - 26 opens
+     - about 76,800
+     - 253.3 x 126.6
+   * - eco-5
+     - the routed ECO's repair of commit 7d3a6a0 (every held wire kept) on eco-3's stage database; logs lost
+       with the machine
+     - final views and GDS; 76,975 nets kept their wires, the changed nets routed in two attempts
+     - +21.5 (extracted)
+     - 0
+     - +1.7 (extracted)
+     - 0
+     - 0 markers after attempt 2
+     - about 76,800
+     - 253.3 x 126.6
+   * - so-12
+     - ``tests/signoff_all.sh eco_a`` of commit 7d3a6a0 on eco-5's final database
+     - cut off with the machine, verdict not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - about 76,800
+     - 253.3 x 126.6
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), and
 of the sign-off, ``so-1`` (the checks that need no routed layout), ``so-2`` (the final stage and the sign-off's
@@ -358,6 +409,7 @@ route-6's views, both modes), ``so-4`` (the whole run on route-9's views, with t
 route-10's views), ``so-7`` (the whole run after reco-2's first routing, failed on eight corner spacing markers)
 ``so-8`` (the whole run after reco-2 as kept, SIGNOFF PASS, with the figures of ``signoff.csv``) and ``so-9``
 (``make signoff`` from a clean checkout, the base design rebuilt and signed off with so-8's figures) and ``so-10``
-(the whole run of eco_a on eco-3's final database); the hand-off
+(the whole run of eco_a on eco-3's final database), ``so-11`` (the same on eco-4's), ``so-12`` (the same on eco-5's, cut off)
+and ``so-13`` and ``so-14`` (the base and eco_a rebuilt from a clean build folder and signed off); the hand-off
 views have ``views-1`` (the base views of route-9's final database, read back) ``views-2`` (the signed-off
 base views, read back, and the readback failing on damaged copies) and ``views-3`` (the same, rebuilt by so-9).

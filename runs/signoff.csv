@@ -24,11 +24,11 @@ vle_eco_a,die_area_um2,32895.5
 vle_eco_a,eco_instances,286
 vle_eco_a,excepted_endpoints,828
 vle_eco_a,exceptions,23
-vle_eco_a,hold_slack_ns,0.001652
+vle_eco_a,hold_slack_ns,0.001651
 vle_eco_a,max_delays_ns,1.111
 vle_eco_a,period_ns,1.111
-vle_eco_a,power_mw,97.0854
-vle_eco_a,setup_slack_ns,0.031484
+vle_eco_a,power_mw,97.0924
+vle_eco_a,setup_slack_ns,0.02153
 vle_eco_a,synth_cells,73497
 vle_eco_a,timed_endpoints,53954
-vle_eco_a,wire_length_um,645378
+vle_eco_a,wire_length_um,646489

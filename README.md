@@ -41,7 +41,7 @@ for count and signed it off again with the same figures (so-9). The ECO revision
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions, on every revision | fn-3, fn-5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 on base, eco_a and eco_b | fn-4, fn-5 |
 | RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-8 |
-| sign-off | SIGNOFF PASS in both modes at every corner | base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; eco_a: SIGNOFF FAIL on setup (-68.1 ps at SS) and slew (57 pins over 320 ps), 27 checks passed, frozen and the 300-instance goal among them (284); eco_b: not built | so-8, so-9, so-10 |
+| sign-off | SIGNOFF PASS in both modes at every corner | base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commit 22aadb1 (so-13); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14); eco_b: not built | so-8, so-9, so-13, so-14 |
 
 ## Status
 
@@ -68,27 +68,17 @@ Open, each with its reason:
   eco_a beside that sign-off was killed for memory, so the ECO revisions were built after it (eco-3). Each ECO
   stage now waits for the previous revision's sign-off; the whole run would take about 6.5 hours on this
   machine (2 h base, 1.5 h each ECO stage, 45 minutes each sign-off).
-- eco_a's layout misses setup (eco-3, so-10). Its ECO stage placed the patch (281 instances added, 3 moved, 169
-  removed, within the 300 allowed) and routed every signal net again along its guides without a violation in
-  80.5 minutes, but extracted setup misses by up to 68.1 ps at SS on seven `u_seq.current_step` bits (113.5 ps
-  in all), behind a net of 17 loads that an AO21x1 drives at up to 408 ps of slew; 57 pins exceed the 320 ps slew
-  limit on that net and two others. The stage's timing repair had those paths at +13.9 ps on the placement
-  estimate, which leaves out the wire's resistance. The routed ECO's repair (the base's `route_eco.tcl`, now with
-  the upsizing of a slow net's driver) put the estimate at +6.5 ps with 6 new or resized cells, but their 14 nets
-  did not route clean beside the held wiring in four attempts (checker markers 7, 5, 2, then the router stuck at 3
-  to 11 markers), so `make eco_final` fails there. so-10 signed off the stage's own routed database, final
-  stage run by hand: SIGNOFF FAIL on slack and electrical alone, with frozen, equiv, routing, drc, lvs and the
-  ECO goal (284 of 300) passing. The ways on: size the ECO stage's new drivers for the wire before routing
-  (`repair_design` with the wire's resistance, or a drive bound for new cells with many loads), or route the
-  repair's nets with the block again along their guides, as the stage does.
+- eco_a is signed off (so-14, SIGNOFF PASS on the database of eco-6, commit 22aadb1): the routed ECO
+  (`flow/eco_repair.tcl`) swapped 8 cells' threshold voltage and split one 27-load net, which took eco-3's
+  extracted setup miss of -68.1 ps to +21.5 ps. Its hand-off views are not built.
 - Routing of the ECO revisions: the ECO stage routes every signal net again along its guides, since routing only
   the changed nets beside held wiring did not converge for ECO A's 988 nets (eco-1) and holding the other nets as
   regular wiring stopped on DRT-1231 (eco-2). The revision's wiring therefore differs from the previous one's
   throughout the block, within the same global cells and layers, where the requirements ask for the changed nets
   to be routed incrementally. The sign-off's frozen check keeps cells, places, pins and the clock tree's cells and
   sinks, not wires.
-- eco_b is not built: its ECO stage (about 1.5 hours) reads eco_a's final database, and the session's time went to
-  the clean rebuild of the base and to eco_a. Its frozen exceptions in `signoff/vle_eco_b.toml` name only its three
+- eco_b is not built: its ECO stage (about 1.2 hours) reads eco_a's final database, and the session's time went to
+  rebuilding the base and eco_a on a new machine (so-13, eco-6). Its frozen exceptions in `signoff/vle_eco_b.toml` name only its three
   new flops until its stage's summary gives the rest (`eco/frozen_except.py`).
 - Issue select margin: ECO A took about 212 ps of the select path's 220.5 ps at global routing, more than the
   120 ps that the specification's margin kept for it; the path meets with 8.7 ps in eco_a (eco-3).
