@@ -83,16 +83,16 @@ Open, each with its reason:
 - Issue select margin: ECO A took about 212 ps of the select path's 220.5 ps at global routing, more than the
   120 ps that the specification's margin kept for it; the path meets with 8.7 ps in eco_a (eco-3).
 - Hand-off views of the ECO revisions: not built; they wait for the revisions' final layouts.
-- Release 1.0 is not declared: the ECO revisions are not signed off, and `make signoff` has not run whole.
+- Release 1.0 is not declared: eco_b is not built or signed off, and `make signoff` has not run whole.
 - Routed ECO method, known weaknesses: the router does not check corner spacing against the held nets' special
   wiring, so the routing step runs the router's checker on the routed database after each attempt and turns its
   markers into keep-outs for the next (reco-2). The checker's markers on a routed net alone are not counted,
   since neither the router nor the sign-off reports them (5 such on one split net in reco-2). The checker runs
   in 30 um windows and keeps a window's markers only away from its edges, where it reports false ones. The
   keep-outs that its markers become narrow the router's room, and on eco_a's 14 nets the router's own markers
-  then stayed above zero (eco-3), as on eco-1's 988. The upsizing of a slow net's driver, added for eco_a, has
-  not run on the base: by the script's reading the base's one slow net splits and never reaches it, but the base's
-  routed ECO was not rerun under commit ca68582.
+  then stayed above zero (eco-3), as on eco-1's 988. The threshold-voltage swaps, the upsizing of a slow net's
+  driver and the held wires are in the revisions' routed ECO (`flow/eco_repair.tcl`) alone; the base keeps the
+  routed ECO it was signed off with.
 - Mutant survivors: none of the 30 in the bench's draw survives on any revision; two of 20 control mutants do
   (fn-4).
 - Accuracy: the half vector is formed as 2 + 2 Lz and Nz + N.L, which cancel when a light is nearly behind the
