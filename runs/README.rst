@@ -4,7 +4,8 @@ Run table
 One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
 (FF), with placement parasitics and ideal clocks up to placement, propagated clocks from the clock tree on, and
 global-route parasitics where the row says so. Cells count standard
-cells without taps. Area is the core. The record of each run is the file of its name.
+cells without taps. Area is the core. The record of each run is the file of its name; eco-6 and so-14 are in
+so-13's.
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +399,38 @@ cells without taps. Area is the core. The record of each run is the file of its 
      - not read
      - 0
      - not read
+     - about 76,800
+     - 253.3 x 126.6
+   * - so-13
+     - ``make -j 2 build/rev/eco_b/flow/6_final.gds`` of commit 22aadb1 from an empty build folder on a new
+       machine, then ``tests/signoff_all.sh base``
+     - base rebuilt count for count as so-9, final views and GDS; SIGNOFF PASS, 28 passed
+     - +49.8 (extracted)
+     - 0 (extracted)
+     - +0.8 (extracted)
+     - 0
+     - 0 after 8 iterations
+     - 76,704
+     - 253.3 x 126.6
+   * - eco-6
+     - eco_a's ECO stage, routed ECO (``flow/eco_repair.tcl``) and final stage of commit 22aadb1 on so-13's final
+       database
+     - eco-3's stage figures (281 added, 3 moved), then eco-5's repair: 8 swaps, one split net, 76,975 wires kept
+     - +21.5 (extracted)
+     - 0
+     - +1.7 (extracted)
+     - 0
+     - 0 markers after attempt 2
+     - about 76,800
+     - 253.3 x 126.6
+   * - so-14
+     - ``tests/signoff_all.sh eco_a`` of commit 22aadb1 on eco-6's final database
+     - SIGNOFF PASS vle_eco_a, 29 passed, frozen (172 allowed changes), equivalence and the ECO goal among them
+     - +21.5 (extracted)
+     - 0
+     - +1.7 (extracted)
+     - 0
+     - 0
      - about 76,800
      - 253.3 x 126.6
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
