@@ -229,9 +229,10 @@ views were built from that database and read back without an error (runs views-2
 signoff`` from a clean checkout and an empty build folder then rebuilt the base design count for count and signed
 it off with the same figures (run so-9); the ECO revisions were not built in that make.
 
-The ECO revisions have passed the sign-off's testbench, coverage and mutant checks on their RTL (run fn-5). eco_a's
-layout is not signed off: its ECO stage routed every signal net again without a violation, but extracted setup
-misses by up to 68.1 ps at SS on seven ``u_seq.current_step`` bits, behind a net of 17 loads at 408 ps of slew, and
-the routed ECO's repair did not route clean (run eco-3). Its whole sign-off failed on those setup and slew misses
-alone, with the frozen check, equivalence and the 300-instance goal passing (run so-10). eco_b is not built: its ECO stage waits on
+The ECO revisions have passed the sign-off's testbench, coverage and mutant checks on their RTL (run fn-5). eco_a
+is signed off: on a new machine with an empty build folder, the base was rebuilt count for count at commit
+22aadb1 and signed off again (run so-13), eco_a's ECO stage, routed ECO and final stage ran on it (run eco-6), and
+its whole sign-off gave SIGNOFF PASS with 29 checks passing, the frozen check, equivalence and the 300-instance goal
+among them (run so-14): setup +21.5 ps at SS, hold +1.7 ps at FF, no electrical miss. The issue select path meets
+with 8.7 ps, less than the 120 ps that the specification kept for ECO A. eco_b is not built: its ECO stage waits on
 eco_a's final database. The ECO revisions' views have not been built.
