@@ -18,7 +18,9 @@ split the one net whose slews failed so-6), unless a row names another run. Timi
 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock gates, 5% derates, the locked
 uncertainty and propagated clocks. The base design is signed off: so-8 gave SIGNOFF PASS with an empty pending
 list, and `make -j 2 signoff` of commit cf6f0fa from a clean checkout and an empty build folder rebuilt it count
-for count and signed it off again with the same figures (so-9). The ECO revisions are not signed off (Status).
+for count and signed it off again with the same figures (so-9). It was rebuilt count for count again from an empty
+build folder in so-13 and rebuild-1, and its hand-off views, rebuilt from rebuild-1's database, read back with the
+figures of views-3 (views-4). Of the ECO revisions, eco_a is signed off (so-14) and eco_b is not built (Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -66,8 +68,9 @@ Open, each with its reason:
 - `make signoff` has not run whole from a clean checkout. so-9 ran it from a clean checkout and an empty build
   folder: the base flow took 2 hours to GDS and its sign-off 45 minutes, both SIGNOFF PASS, but the ECO stage of
   eco_a beside that sign-off was killed for memory, so the ECO revisions were built after it (eco-3). Each ECO
-  stage now waits for the previous revision's sign-off; the whole run would take about 6.5 hours on this
-  machine (2 h base, 1.5 h each ECO stage, 45 minutes each sign-off).
+  stage now waits for the previous revision's sign-off; the whole run would take about 6.5 hours on the machine
+  of so-9 (2 h base, 1.5 h each ECO stage, 45 minutes each sign-off), more than a working session leaves. On the
+  machine of rebuild-1, which ran every stage 1.5 to 2.2 times slower, the base alone took 3 h 28 min to GDS.
 - eco_a is signed off (so-14, SIGNOFF PASS on the database of eco-6, commit 22aadb1): the routed ECO
   (`flow/eco_repair.tcl`) swapped 8 cells' threshold voltage and split one 27-load net, which took eco-3's
   extracted setup miss of -68.1 ps to +21.5 ps. Its hand-off views are not built.
@@ -77,12 +80,14 @@ Open, each with its reason:
   throughout the block, within the same global cells and layers, where the requirements ask for the changed nets
   to be routed incrementally. The sign-off's frozen check keeps cells, places, pins and the clock tree's cells and
   sinks, not wires.
-- eco_b is not built: its ECO stage (about 1.2 hours) reads eco_a's final database, and the session's time went to
-  rebuilding the base and eco_a on a new machine (so-13, eco-6). Its frozen exceptions in `signoff/vle_eco_b.toml` name only its three
+- eco_b is not built: its ECO stage (about 1.2 hours on the machine of so-9) reads eco_a's final database, and
+  twice the session's time went to rebuilding the base and eco_a on a new machine with an empty build folder
+  (so-13 and eco-6; rebuild-1, where eco_a's ECO stage did not end within the session). Its frozen exceptions in `signoff/vle_eco_b.toml` name only its three
   new flops until its stage's summary gives the rest (`eco/frozen_except.py`).
 - Issue select margin: ECO A took about 212 ps of the select path's 220.5 ps at global routing, more than the
   120 ps that the specification's margin kept for it; the path meets with 8.7 ps in eco_a (eco-3).
-- Hand-off views of the ECO revisions: not built; they wait for the revisions' final layouts.
+- Hand-off views of the ECO revisions: not built; they wait for the revisions' final layouts. The base's views
+  were rebuilt and read back (views-4).
 - Release 1.0 is not declared: eco_b is not built or signed off, and `make signoff` has not run whole.
 - Routed ECO method, known weaknesses: the router does not check corner spacing against the held nets' special
   wiring, so the routing step runs the router's checker on the routed database after each attempt and turns its
@@ -99,7 +104,8 @@ Open, each with its reason:
   vertex as seen from the eye; the model found a back-face specular error of up to 26 unorm8 steps there.
 - Spot draws: with SPOT set the uniform program takes about 124 cycles per vertex at eight lights; the 99-cycle
   goal holds for point and directional lights.
-- CI took 24.4 minutes on commit cf6f0fa (clean clone, empty HOME, beside the base flow) and 27.1 on ca68582
+- CI took 34.1 minutes on commit 219106d (clean clone, empty HOME, beside the base flow's placement on the
+  machine of rebuild-1), 24.4 minutes on commit cf6f0fa (clean clone, empty HOME, beside the base flow) and 27.1 on ca68582
   (beside the sign-off of eco_a); 19.3 on 66b4235 (beside the ECO stage of eco_a and the base views), 21.1 on
   2938475 (beside the ECO stage) and 19.8 on 6444589 (nothing heavy beside it), about the 20 it aims at; earlier runs here took 29 to 33 minutes beside a detailed routing. Most of it
   is the flow through routability- and timing-driven global placement and chain stitching (`flow_stitch`), which
