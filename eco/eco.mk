@@ -59,16 +59,18 @@ eco_bench: eco_sources
 	done
 
 # Layout of each revision: synthesis of its patched RTL by the flow's own script, the ECO stage on the previous
-# revision's final database and netlist, then the final views as the base flow writes them. Each step depends on a
+# revision's final database and netlist (which routes eco_a's whole block again and eco_b's changed nets alone,
+# flow/eco.tcl), then the final views as the base flow writes them. Each step depends on a
 # stamp of its inputs' content, as in flow/flow.mk.
 ECO_START_eco_a := $(FLOW_OUT)/6_final.odb
 ECO_START_eco_b := $(ECO_ROOT)/eco_a/flow/6_final.odb
 ECO_PREVIOUS_eco_a := $(FLOW_OUT)/1_synth.v
 ECO_PREVIOUS_eco_b := $(ECO_ROOT)/eco_a/flow/1_synth.v
-ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl flow/eco_netlist.tcl flow/eco_reroute.tcl flow/route_eco_extract.tcl
+ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl flow/eco_netlist.tcl flow/eco_reroute.tcl flow/route_eco_extract.tcl \
+	flow/eco_route.tcl flow/eco_drt.tcl flow/eco_check.tcl flow/eco_wires.tcl
 # The revisions' routed ECO: the base's scripts but for its own top-level script
 ECO_REPAIR_INPUTS := $(FLOW_COMMON) flow/eco_repair.tcl flow/route_eco_extract.tcl flow/eco_route.tcl \
-	flow/eco_drt.tcl flow/eco_check.tcl flow/eco_reroute.tcl
+	flow/eco_drt.tcl flow/eco_check.tcl flow/eco_reroute.tcl flow/eco_wires.tcl
 ECO_THREADS ?= 8
 export ECO_THREADS
 

@@ -1,6 +1,7 @@
 # Functional ECO of vle on the previous revision's final database: the logic that the patched synthesis adds or
-# changes goes into the routed layout beside its neighbors, the nets it touches get new global routes, and the
-# block is routed again in detail along its guides
+# changes goes into the routed layout beside its neighbors, the nets it touches get new global routes, and they are
+# routed in detail, alone beside the held wiring of all other nets or with the whole block along its guides, as
+# the revision's routing mode below says
 set revision $::env(ECO_REVISION)
 set stage_input $::env(ECO_START)
 set new_netlist $::env(ECO_NETLIST)
@@ -8,6 +9,20 @@ set previous_netlist $::env(ECO_PREVIOUS_NETLIST)
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/checks.tcl
+source flow/eco_route.tcl
+source flow/eco_wires.tcl
+
+# How each revision's stage routes in detail. ECO A's 988 changed nets did not converge alone beside the held
+# wiring of all other nets (run eco-1), so eco_a routes every signal net again along its guides
+# (flow/eco_reroute.tcl), 62 minutes of routing on 12 threads and a 34 GB router (run eco-6). ECO B changes a few
+# nets, which are routed alone beside the held wiring of all others, as the revisions' routed ECO routes its nets
+# (flow/eco_route.tcl); should that stop or leave markers, every signal net is routed again along its guides, from
+# the database as it was before the last attempt.
+set routing_modes {eco_a whole eco_b changed}
+if {![dict exists $routing_modes $revision]} {
+    error "no routing mode for revision $revision"
+}
+set routing_mode [dict get $routing_modes $revision]
 
 # Thread count for runs beside other jobs
 if {[info exists ::env(ECO_THREADS)] && $::env(ECO_THREADS) ne ""} {
@@ -52,8 +67,13 @@ foreach inst [$block getInsts] {
 }
 set start_terminals [net_terminals]
 
-# Logic patch. Global routing follows every edit from here.
+# Logic patch. Global routing follows every edit from here. Where only the changed nets are routed, every signal
+# net's wire is detached while it does, since the incremental global routing destroys the wires of the nets that
+# an edit touches (flow/eco_wires.tcl).
 global_route -start_incremental
+if {$routing_mode eq "changed"} {
+    set kept_wires [detach_wires]
+}
 set inverter_cell INVx1_ASAP7_75t_$primary_vt
 source flow/eco_netlist.tcl
 
@@ -567,31 +587,58 @@ foreach name [concat $moved_names $resized_names] {
     }
 }
 set changed_nets [lsort -unique $changed_nets]
-foreach name $changed_nets {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+puts "ECO routing: [llength $changed_nets] nets changed, routing mode $routing_mode"
+
+# Detailed routing in sessions of their own. The whole block (flow/eco_reroute.tcl): every signal net is routed
+# again along its guides, the changed nets' from the incremental global routing and the others' from the start;
+# that session also places fill, connects the supplies and writes the routed database. The changed nets alone
+# (flow/eco_route.tcl and flow/eco_drt.tcl): every other net is held as it lies, and the router's checker runs on
+# the result. This session keeps the database from before detailed routing, whose netlist is the same.
+set reroute [expr {$routing_mode eq "whole"}]
+set routing_note ""
+if {$routing_mode eq "whole"} {
+    foreach name $changed_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+} else {
+    set routed_names [dict create]
+    foreach name $changed_nets {
+        dict set routed_names $name 1
+    }
+    end_global_route_keeping_wires $routed_names $kept_wires
+    set failed [catch {eco_detailed_route $changed_nets eco} changed_routing]
+    if {$failed} {
+        puts "ECO routing: detailed routing of the changed nets stopped: $changed_routing"
+        set routing_note "routing of the changed nets stopped ([lindex [split $changed_routing \n] 0]), then "
+        set reroute 1
+    } else {
+        set routing_note "[llength $changed_nets] changed nets and [dict get $changed_routing retried] retried ones\
+            routed alone beside the held wiring of all others in [dict get $changed_routing attempts] attempts,\
+            [dict get $changed_routing violations] markers"
+        if {[dict get $changed_routing violations] != 0} {
+            append routing_note ", then "
+            set reroute 1
+        }
     }
 }
-puts "ECO routing: [llength $changed_nets] nets changed"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# Detailed routing in a session of its own (flow/eco_reroute.tcl): every signal net is routed again along its
-# guides, the changed nets' from the incremental global routing above and the others' from the start. That
-# session also places fill, connects the supplies and writes the routed database; this one keeps the database
-# from before detailed routing, whose netlist is the same.
-write_db $out_dir/eco_preroute.odb
-file delete -force $out_dir/eco_routed.odb
-exec env ECO_REROUTE_INPUT=$out_dir/eco_preroute.odb ECO_REROUTE_OUTPUT=$out_dir/eco_routed.odb ECO_REROUTE_TAG=eco \
-    openroad -no_init -no_splash -exit flow/eco_reroute.tcl >& $report_dir/eco_reroute.log
-if {![file exists $out_dir/eco_routed.odb]} {
-    error "the ECO's detailed routing wrote no database, see $report_dir/eco_reroute.log"
+if {$reroute} {
+    write_db $out_dir/eco_preroute.odb
+    file delete -force $out_dir/eco_routed.odb
+    exec env ECO_REROUTE_INPUT=$out_dir/eco_preroute.odb ECO_REROUTE_OUTPUT=$out_dir/eco_routed.odb \
+        ECO_REROUTE_TAG=eco openroad -no_init -no_splash -exit flow/eco_reroute.tcl >& $report_dir/eco_reroute.log
+    if {![file exists $out_dir/eco_routed.odb]} {
+        error "the ECO's detailed routing wrote no database, see $report_dir/eco_reroute.log"
+    }
+    set channel [open $report_dir/eco_routing.txt r]
+    append routing_note "every signal net routed again along its guides ([string trim [read $channel]])"
+    close $channel
 }
 set channel [open $report_dir/eco_drc.rpt r]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-set channel [open $report_dir/eco_routing.txt r]
-set routing [string trim [read $channel]]
 close $channel
 
 # A database with router violations is kept under another name, so that make does not take it for a result
@@ -632,7 +679,7 @@ puts $channel "revision $revision from [file tail $stage_input] and [file tail $
 puts $channel "changed endpoints $changed_count, new registers [llength $new_registers], redefined net groups [llength $groups], pins moved [dict size $moves]"
 puts $channel "instances added $added, moved $moved, removed $removed, resized $resized (limit $eco_limit added or moved)"
 puts $channel "gates left without loads [llength $unloaded], of which [llength $reused] serve new gates and [llength $swept] are removed"
-puts $channel "nets changed [llength $changed_nets], every signal net routed again along its guides ($routing)"
+puts $channel "nets changed [llength $changed_nets], $routing_note"
 puts $channel [format "setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), extracted" $setup $hold]
 puts $channel [format "select path slack %.1f ps (SS, extracted)" $select_slack]
 puts $channel ""

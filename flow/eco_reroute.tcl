@@ -1,5 +1,6 @@
-# Detailed routing of a revision's ECO stage, in a session of its own (flow/eco.tcl starts it): every signal net
-# loses its wires and is routed again along its guides. The changed nets' guides come from the ECO stage's
+# Detailed routing of eco_a's ECO stage, and of eco_b's where routing its changed nets alone stops or leaves
+# markers, in a session of its own (flow/eco.tcl starts it): every signal net loses its wires and is routed again
+# along its guides. The changed nets' guides come from the ECO stage's
 # incremental global routing; every other net keeps the guides of the start's global routing, so that its route
 # stays in the same global cells and layers.
 #

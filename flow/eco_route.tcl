@@ -1,7 +1,7 @@
-# Detailed routing of a change on a routed database, used by the routed ECO of the base design (the ECO stage of
-# each revision routes every signal net again along its guides instead, flow/eco_reroute.tcl). The caller has
-# destroyed the wires of the nets it changed and run the incremental global routing, which left guides on every
-# net.
+# Detailed routing of a change on a routed database, used by the routed ECO of the base design and of the
+# revisions, and by eco_b's ECO stage (eco_a's routes every signal net again along its guides instead,
+# flow/eco_reroute.tcl). The caller has destroyed the wires of the nets it changed and run the incremental global
+# routing, which left guides on every net.
 #
 # The router takes every net that has guides, and in its first pass rips up and lays again whatever lies in each
 # of its windows, so on its own it works on the whole block (1,296,732 violations at 30% of its first pass on
