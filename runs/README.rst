@@ -433,6 +433,16 @@ so-13's.
      - 0
      - about 76,800
      - 253.3 x 126.6
+   * - rebuild-1
+     - ``make build/rev/eco_b/flow/6_final.gds`` of commit f15728e from an empty build folder on a slower machine
+     - base rebuilt count for count as so-9 in 3 h 28 min, final views and GDS; eco_a's ECO stage stopped with the machine in its routing, as eco-6 up to then
+     - +49.8 (extracted)
+     - 0 (extracted)
+     - +0.8 (extracted)
+     - 0
+     - 0 after 8 iterations
+     - 76,704
+     - 253.3 x 126.6
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), and
 of the sign-off, ``so-1`` (the checks that need no routed layout), ``so-2`` (the final stage and the sign-off's
@@ -445,4 +455,5 @@ route-10's views), ``so-7`` (the whole run after reco-2's first routing, failed 
 (the whole run of eco_a on eco-3's final database), ``so-11`` (the same on eco-4's), ``so-12`` (the same on eco-5's, cut off)
 and ``so-13`` and ``so-14`` (the base and eco_a rebuilt from a clean build folder and signed off); the hand-off
 views have ``views-1`` (the base views of route-9's final database, read back) ``views-2`` (the signed-off
-base views, read back, and the readback failing on damaged copies) and ``views-3`` (the same, rebuilt by so-9).
+base views, read back, and the readback failing on damaged copies), ``views-3`` (the same, rebuilt by so-9) and
+``views-4`` (the same, rebuilt by rebuild-1).

@@ -79,7 +79,10 @@ Open, each with its reason:
   regular wiring stopped on DRT-1231 (eco-2). The revision's wiring therefore differs from the previous one's
   throughout the block, within the same global cells and layers, where the requirements ask for the changed nets
   to be routed incrementally. The sign-off's frozen check keeps cells, places, pins and the clock tree's cells and
-  sinks, not wires.
+  sinks, not wires. The whole-block routing is also most of each ECO stage's time (62 minutes of routing on
+  12 threads and a 34 GB router for eco_a on the machine of so-9), and so what keeps `make signoff` from fitting a
+  session. Routing only the changed nets beside held wires, as the revisions' routed ECO now does for its few
+  nets with every other wire kept (eco-5, eco-6), has not been tried again on ECO A's 988 changed nets since eco-1.
 - eco_b is not built: its ECO stage (about 1.2 hours on the machine of so-9) reads eco_a's final database, and
   twice the session's time went to rebuilding the base and eco_a on a new machine with an empty build folder
   (so-13 and eco-6; rebuild-1, where eco_a's ECO stage did not end within the session). Its frozen exceptions in `signoff/vle_eco_b.toml` name only its three
