@@ -173,12 +173,14 @@ eco_b     ``build/rev/eco_b/flow/6_final.odb``    ``make eco_final``, as eco_a, 
 ========  ======================================  ================================================================
 
 The ECO stage leaves every cell that the revision does not add, remove or resize in its place, and the macros,
-pins, power grid and clock tree cells as they are. The nets that the revision changes get new global routes, and
-the router then lays every signal net again along its global routes (``flow/eco_reroute.tcl``), so that the
-revision's wiring differs from the previous revision's throughout the block, within the same global cells and
-layers. Routing only the changed nets beside the held wiring of all others did not converge for ECO A. ``make -j 2
-signoff`` builds the three revisions in order and signs off each one before the next one's ECO stage starts,
-since an ECO stage's router and a sign-off do not fit in the machine's 48 GB together (run so-9).
+pins, power grid and clock tree cells as they are. The nets that the revision changes get new global routes. For
+eco_a the router then lays every signal net again along its global routes (``flow/eco_reroute.tcl``), so that
+eco_a's wiring differs from the base's throughout the block, within the same global cells and layers: routing only
+ECO A's changed nets beside the held wiring of all others did not converge. For eco_b the router lays only the
+changed nets, beside the held wiring of all others (``flow/eco_route.tcl``), and the whole block again only if that
+stops or leaves markers; the stage's summary (``eco_summary.txt``) says which. ``make -j 2 signoff`` builds the
+three revisions in order and signs off each one before the next one's ECO stage starts, since an ECO stage's whole-
+block router and a sign-off do not fit in the machine's 48 GB together (run so-9).
 
 ``make views`` writes the hand-off views of every revision into ``build/views/REVISION``, and ``make views_base``,
 ``make views_eco_a`` or ``make views_eco_b`` those of one. The views are built, never committed.
