@@ -232,9 +232,13 @@ signoff`` from a clean checkout and an empty build folder then rebuilt the base 
 it off with the same figures (run so-9); the ECO revisions were not built in that make.
 
 The ECO revisions have passed the sign-off's testbench, coverage and mutant checks on their RTL (run fn-5). eco_a
-is signed off: on a new machine with an empty build folder, the base was rebuilt count for count at commit
-22aadb1 and signed off again (run so-13), eco_a's ECO stage, routed ECO and final stage ran on it (run eco-6), and
-its whole sign-off gave SIGNOFF PASS with 29 checks passing, the frozen check, equivalence and the 300-instance goal
-among them (run so-14): setup +21.5 ps at SS, hold +1.7 ps at FF, no electrical miss. The issue select path meets
-with 8.7 ps, less than the 120 ps that the specification kept for ECO A. eco_b is not built: its ECO stage waits on
-eco_a's final database. The ECO revisions' views have not been built.
+is signed off: on a new machine with an empty build folder, the base was rebuilt count for count at commit 22aadb1
+and signed off again (run so-13), eco_a's ECO stage, routed ECO and final stage ran on it (run eco-6), and its
+whole sign-off gave SIGNOFF PASS with 29 checks passing, the frozen check, equivalence and the 300-instance goal
+among them (run so-14): setup +21.5 ps at SS, hold +1.7 ps at FF, no electrical miss. Both were rebuilt count for
+count from an empty build folder once more and signed off again with the same figures (runs rebuild-2, so-15, eco-7
+and so-16), and eco_a's hand-off views were built from that database and read back (run views-5). The issue select
+path meets with 8.7 ps, less than the 120 ps that the specification kept for ECO A. eco_b is not signed off: its
+ECO stage placed its patch on eco_a's final database, and its changed nets, routed alone beside the held wiring of
+all others, did not converge in four attempts, so the stage went on to route the whole block (run eco-8); its final
+database, sign-off and views are not reached.

@@ -5,7 +5,7 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
 (FF), with placement parasitics and ideal clocks up to placement, propagated clocks from the clock tree on, and
 global-route parasitics where the row says so. Cells count standard
 cells without taps. Area is the core. The record of each run is the file of its name; eco-6 and so-14 are in
-so-13's.
+so-13's, and eco-7, eco-8, so-15 and so-16 in rebuild-2's.
 
 .. list-table::
    :header-rows: 1
@@ -443,6 +443,59 @@ so-13's.
      - 0 after 8 iterations
      - 76,704
      - 253.3 x 126.6
+   * - rebuild-2
+     - ``make build/rev/eco_b/flow/6_final.gds`` started at commit ae39006 from an empty build folder, the ECO
+       stages reading the scripts of commit facc0a5
+     - base rebuilt count for count as so-9 in 1 h 56 min, final views and GDS
+     - +49.8 (extracted)
+     - 0 (extracted)
+     - +0.8 (extracted)
+     - 0
+     - 0 after 8 iterations
+     - 76,704
+     - 253.3 x 126.6
+   * - eco-7
+     - eco_a's ECO stage (routing mode: whole block), routed ECO and final stage of commit facc0a5 on rebuild-2's
+       final database
+     - eco-6's figures count for count (281 added, 3 moved, 8 swaps, one split net); final picture as eco-6's
+     - +21.5 (extracted)
+     - 0
+     - +1.7 (extracted)
+     - 0
+     - 0 markers after attempt 2
+     - about 76,800
+     - 253.3 x 126.6
+   * - so-15
+     - ``tests/signoff_all.sh base`` of commit 0f993a8 on rebuild-2's final database
+     - SIGNOFF PASS vle, 28 passed
+     - +49.8 (extracted)
+     - 0
+     - +0.8 (extracted)
+     - 0
+     - 0
+     - 76,704
+     - 253.3 x 126.6
+   * - so-16
+     - ``tests/signoff_all.sh eco_a`` of commit 0f993a8 on eco-7's final database
+     - SIGNOFF PASS vle_eco_a, 29 passed, frozen (172 allowed changes), equivalence and the ECO goal among them
+     - +21.5 (extracted)
+     - 0
+     - +1.7 (extracted)
+     - 0
+     - 0
+     - about 76,800
+     - 253.3 x 126.6
+   * - eco-8
+     - eco_b's ECO stage (routing mode: changed nets alone) of commit facc0a5 on eco-7's final database
+     - patch placed (15 added, 3 new flops); its 50 changed nets left 23, 12, 11 and 9 markers in four attempts,
+       so the whole block was routed again; ECO8_END
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 9 after attempt 4
+     - about 76,800
+     - 253.3 x 126.6
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), and
 of the sign-off, ``so-1`` (the checks that need no routed layout), ``so-2`` (the final stage and the sign-off's
@@ -452,8 +505,9 @@ route-6's views, both modes), ``so-4`` (the whole run on route-9's views, with t
 route-10's views), ``so-7`` (the whole run after reco-2's first routing, failed on eight corner spacing markers)
 ``so-8`` (the whole run after reco-2 as kept, SIGNOFF PASS, with the figures of ``signoff.csv``) and ``so-9``
 (``make signoff`` from a clean checkout, the base design rebuilt and signed off with so-8's figures) and ``so-10``
-(the whole run of eco_a on eco-3's final database), ``so-11`` (the same on eco-4's), ``so-12`` (the same on eco-5's, cut off)
-and ``so-13`` and ``so-14`` (the base and eco_a rebuilt from a clean build folder and signed off); the hand-off
+(the whole run of eco_a on eco-3's final database), ``so-11`` (the same on eco-4's), ``so-12`` (the same on eco-5's, cut off),
+``so-13`` and ``so-14`` (the base and eco_a rebuilt from a clean build folder and signed off) and ``so-15`` and
+``so-16`` (the same again, in rebuild-2's record); the hand-off
 views have ``views-1`` (the base views of route-9's final database, read back) ``views-2`` (the signed-off
-base views, read back, and the readback failing on damaged copies), ``views-3`` (the same, rebuilt by so-9) and
-``views-4`` (the same, rebuilt by rebuild-1).
+base views, read back, and the readback failing on damaged copies), ``views-3`` (the same, rebuilt by so-9),
+``views-4`` (the same, rebuilt by rebuild-1) and ``views-5`` (eco_a's views of eco-7's database, read back).

@@ -19,8 +19,9 @@ V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock ga
 uncertainty and propagated clocks. The base design is signed off: so-8 gave SIGNOFF PASS with an empty pending
 list, and `make -j 2 signoff` of commit cf6f0fa from a clean checkout and an empty build folder rebuilt it count
 for count and signed it off again with the same figures (so-9). It was rebuilt count for count again from an empty
-build folder in so-13 and rebuild-1, and its hand-off views, rebuilt from rebuild-1's database, read back with the
-figures of views-3 (views-4). Of the ECO revisions, eco_a is signed off (so-14) and eco_b is not built (Status).
+build folder in so-13, rebuild-1 and rebuild-2, and signed off again in so-13 and so-15; its hand-off views,
+rebuilt from rebuild-1's database, read back with the figures of views-3 (views-4). Of the ECO revisions, eco_a is
+signed off (so-14, and again on its rebuild eco-7 in so-16) and eco_b is not signed off (Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,7 +44,7 @@ figures of views-3 (views-4). Of the ECO revisions, eco_a is signed off (so-14) 
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions, on every revision | fn-3, fn-5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 on base, eco_a and eco_b | fn-4, fn-5 |
 | RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-8 |
-| sign-off | SIGNOFF PASS in both modes at every corner | base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commit 22aadb1 (so-13); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14); eco_b: not built | so-8, so-9, so-13, so-14 |
+| sign-off | SIGNOFF PASS in both modes at every corner | base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commits 22aadb1 (so-13) and 0f993a8 (so-15); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14, and so-16 at commit 0f993a8); eco_b: not signed off | so-8, so-9, so-13, so-14, so-15, so-16 |
 
 ## Status
 
@@ -60,8 +61,9 @@ routing without violations (route-10); the routed ECO with detailed routing of o
 the sign-off of the base design, SIGNOFF PASS (so-8), and `make signoff` from a clean checkout rebuilding the base
 count for count and signing it off again (so-9); the base hand-off views, built and read back, and the readback
 failing on damaged views (views-2, views-3); the ECO revisions' specification, patches, model and tests (fn-5);
-the ECO stage of eco_a placing its patch and routing the block again without a violation (eco-3); the
-integration notes.
+the ECO stage of eco_a placing its patch and routing the block again without a violation (eco-3), and eco_a's
+sign-off, SIGNOFF PASS (so-14, and so-16 on its rebuild eco-7), with its hand-off views built and read back
+(views-5); the integration notes.
 
 Open, each with its reason:
 
@@ -70,10 +72,15 @@ Open, each with its reason:
   eco_a beside that sign-off was killed for memory, so the ECO revisions were built after it (eco-3). Each ECO
   stage now waits for the previous revision's sign-off; the whole run would take about 6.5 hours on the machine
   of so-9 (2 h base, 1.5 h each ECO stage, 45 minutes each sign-off), more than a working session leaves. On the
-  machine of rebuild-1, which ran every stage 1.5 to 2.2 times slower, the base alone took 3 h 28 min to GDS.
-- eco_a is signed off (so-14, SIGNOFF PASS on the database of eco-6, commit 22aadb1): the routed ECO
-  (`flow/eco_repair.tcl`) swapped 8 cells' threshold voltage and split one 27-load net, which took eco-3's
-  extracted setup miss of -68.1 ps to +21.5 ps. Its hand-off views are not built.
+  machine of rebuild-1, which ran every stage 1.5 to 2.2 times slower, the base alone took 3 h 28 min to GDS. In
+  rebuild-2 the same pieces, run by hand in the order that `make signoff` gives, took 1 h 56 min for the base, 26
+  minutes for its sign-off (so-15), 1 h 36 min for eco_a's ECO stage, routed ECO and final stage (eco-7), 27
+  minutes for its sign-off (so-16), and eco_b's ECO stage, which had to route the whole block after all, did not
+  end before the session's work had to land.
+- eco_a is signed off (so-14, SIGNOFF PASS on the database of eco-6, commit 22aadb1, and so-16 on its rebuild
+  eco-7 at commit 0f993a8, count for count the same): the routed ECO (`flow/eco_repair.tcl`) swapped 8 cells'
+  threshold voltage and split one 27-load net, which took eco-3's extracted setup miss of -68.1 ps to +21.5 ps.
+  Its hand-off views were built and read back (views-5).
 - Routing of the ECO revisions: the ECO stage routes every signal net again along its guides, since routing only
   the changed nets beside held wiring did not converge for ECO A's 988 nets (eco-1) and holding the other nets as
   regular wiring stopped on DRT-1231 (eco-2). The revision's wiring therefore differs from the previous one's
@@ -81,16 +88,23 @@ Open, each with its reason:
   to be routed incrementally. The sign-off's frozen check keeps cells, places, pins and the clock tree's cells and
   sinks, not wires. The whole-block routing is also most of each ECO stage's time (62 minutes of routing on
   12 threads and a 34 GB router for eco_a on the machine of so-9), and so what keeps `make signoff` from fitting a
-  session. Routing only the changed nets beside held wires, as the revisions' routed ECO now does for its few
-  nets with every other wire kept (eco-5, eco-6), has not been tried again on ECO A's 988 changed nets since eco-1.
-- eco_b is not built: its ECO stage (about 1.2 hours on the machine of so-9) reads eco_a's final database, and
-  twice the session's time went to rebuilding the base and eco_a on a new machine with an empty build folder
-  (so-13 and eco-6; rebuild-1, where eco_a's ECO stage did not end within the session). Its frozen exceptions in `signoff/vle_eco_b.toml` name only its three
-  new flops until its stage's summary gives the rest (`eco/frozen_except.py`).
+  session. eco_b's ECO stage therefore routes its changed nets alone beside the held wiring of all others, as the
+  revisions' routed ECO does (commit facc0a5). On ECO B's 50 changed nets (eco-8) that did not converge: four
+  attempts in 49 minutes left 23, 12, 11 and 9 markers, the last ones between routed nets and the keep-outs made
+  from the router's checker markers, or corner-spacing misses against held wiring that the router does not see, so
+  the stage went on to route the whole block, as eco_a's does. The method's weakness below is thus what keeps the
+  revisions' wiring from being incremental; ECO A's 988 nets have not been tried again since eco-1.
+- eco_b is not signed off: its ECO stage reads eco_a's final database, and three times the session's time went to
+  rebuilding the base and eco_a on a new machine with an empty build folder (so-13 and eco-6; rebuild-1, where
+  eco_a's ECO stage did not end within the session; rebuild-2 and eco-7). In rebuild-2 eco_b's ECO stage placed
+  its patch (15 instances added, 3 new flops on existing leaves and chains) and, after the changed nets' routing
+  failed to converge, was routing the whole block when the session's work landed (eco-8). Its frozen exceptions
+  in `signoff/vle_eco_b.toml` name only its three new flops until its stage's summary gives the rest
+  (`eco/frozen_except.py`).
 - Issue select margin: ECO A took about 212 ps of the select path's 220.5 ps at global routing, more than the
   120 ps that the specification's margin kept for it; the path meets with 8.7 ps in eco_a (eco-3).
-- Hand-off views of the ECO revisions: not built; they wait for the revisions' final layouts. The base's views
-  were rebuilt and read back (views-4).
+- Hand-off views of eco_b: not built; they wait for its final layout. The base's views were rebuilt and read back
+  (views-4), and eco_a's built and read back (views-5).
 - Release 1.0 is not declared: eco_b is not built or signed off, and `make signoff` has not run whole.
 - Routed ECO method, known weaknesses: the router does not check corner spacing against the held nets' special
   wiring, so the routing step runs the router's checker on the routed database after each attempt and turns its
@@ -107,7 +121,8 @@ Open, each with its reason:
   vertex as seen from the eye; the model found a back-face specular error of up to 26 unorm8 steps there.
 - Spot draws: with SPOT set the uniform program takes about 124 cycles per vertex at eight lights; the 99-cycle
   goal holds for point and directional lights.
-- CI took 34.1 minutes on commit 219106d (clean clone, empty HOME, beside the base flow's placement on the
+- CI took 23.1 minutes on commit facc0a5 (clean clone, empty HOME, beside the base flow's placement on the
+  machine of rebuild-2), 34.1 minutes on commit 219106d (clean clone, empty HOME, beside the base flow's placement on the
   machine of rebuild-1), 24.4 minutes on commit cf6f0fa (clean clone, empty HOME, beside the base flow) and 27.1 on ca68582
   (beside the sign-off of eco_a); 19.3 on 66b4235 (beside the ECO stage of eco_a and the base views), 21.1 on
   2938475 (beside the ECO stage) and 19.8 on 6444589 (nothing heavy beside it), about the 20 it aims at; earlier runs here took 29 to 33 minutes beside a detailed routing. Most of it
