@@ -488,7 +488,7 @@ so-13's, and eco-7, eco-8, so-15 and so-16 in rebuild-2's.
    * - eco-8
      - eco_b's ECO stage (routing mode: changed nets alone) of commit facc0a5 on eco-7's final database
      - patch placed (15 added, 3 new flops); its 50 changed nets left 23, 12, 11 and 9 markers in four attempts,
-       so the whole block was routed again; ECO8_END
+       so the whole block was routed again; that routing did not end within the session
      - not timed
      - not timed
      - not timed

@@ -98,4 +98,6 @@ near the change, and its checker found corner-spacing misses against held wiring
 The stage therefore routed the whole block along its guides (``flow/eco_reroute.tcl``) from 01:34, as eco_a's
 stage does.
 
-ECO_B_TAIL
+The whole-block routing was still running when the session's work had to land, so eco-8 has no routed database,
+extracted timing, select-path slack or layout picture, and eco_b's routed ECO, final stage, sign-off and views were
+not reached. Its frozen exceptions in ``signoff/vle_eco_b.toml`` were therefore not renewed from its summary.
