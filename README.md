@@ -81,8 +81,8 @@ Open, each with its reason:
   eco-7 at commit 0f993a8, count for count the same): the routed ECO (`flow/eco_repair.tcl`) swapped 8 cells'
   threshold voltage and split one 27-load net, which took eco-3's extracted setup miss of -68.1 ps to +21.5 ps.
   Its hand-off views were built and read back (views-5).
-- Routing of the ECO revisions: the ECO stage routes every signal net again along its guides, since routing only
-  the changed nets beside held wiring did not converge for ECO A's 988 nets (eco-1) and holding the other nets as
+- Routing of the ECO revisions: eco_a's ECO stage routes every signal net again along its guides, since routing
+  only the changed nets beside held wiring did not converge for ECO A's 988 nets (eco-1) and holding the other nets as
   regular wiring stopped on DRT-1231 (eco-2). The revision's wiring therefore differs from the previous one's
   throughout the block, within the same global cells and layers, where the requirements ask for the changed nets
   to be routed incrementally. The sign-off's frozen check keeps cells, places, pins and the clock tree's cells and
@@ -105,16 +105,17 @@ Open, each with its reason:
   120 ps that the specification's margin kept for it; the path meets with 8.7 ps in eco_a (eco-3).
 - Hand-off views of eco_b: not built; they wait for its final layout. The base's views were rebuilt and read back
   (views-4), and eco_a's built and read back (views-5).
-- Release 1.0 is not declared: eco_b is not built or signed off, and `make signoff` has not run whole.
+- Release 1.0 is not declared: eco_b is not signed off and its views are not built, and `make signoff` has not run
+  whole.
 - Routed ECO method, known weaknesses: the router does not check corner spacing against the held nets' special
   wiring, so the routing step runs the router's checker on the routed database after each attempt and turns its
   markers into keep-outs for the next (reco-2). The checker's markers on a routed net alone are not counted,
   since neither the router nor the sign-off reports them (5 such on one split net in reco-2). The checker runs
   in 30 um windows and keeps a window's markers only away from its edges, where it reports false ones. The
   keep-outs that its markers become narrow the router's room, and on eco_a's 14 nets the router's own markers
-  then stayed above zero (eco-3), as on eco-1's 988. The threshold-voltage swaps, the upsizing of a slow net's
-  driver and the held wires are in the revisions' routed ECO (`flow/eco_repair.tcl`) alone; the base keeps the
-  routed ECO it was signed off with.
+  then stayed above zero (eco-3), as on eco-1's 988 and eco-8's 50. The threshold-voltage swaps, the upsizing of a
+  slow net's driver and the held wires are in the revisions' routed ECO (`flow/eco_repair.tcl`), the held wires
+  also in eco_b's ECO stage; the base keeps the routed ECO it was signed off with.
 - Mutant survivors: none of the 30 in the bench's draw survives on any revision; two of 20 control mutants do
   (fn-4).
 - Accuracy: the half vector is formed as 2 + 2 Lz and Nz + N.L, which cancel when a light is nearly behind the
