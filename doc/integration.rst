@@ -240,5 +240,6 @@ count from an empty build folder once more and signed off again with the same fi
 and so-16), and eco_a's hand-off views were built from that database and read back (run views-5). The issue select
 path meets with 8.7 ps, less than the 120 ps that the specification kept for ECO A. eco_b is not signed off: its
 ECO stage placed its patch on eco_a's final database, and its changed nets, routed alone beside the held wiring of
-all others, did not converge in four attempts, so the stage went on to route the whole block (run eco-8); its final
+all others, did not converge in four attempts, so the stage went on to route the whole block without a router violation, setup +20.4 ps and hold +1.6 ps, leaving 7
+electrical misses to its routed ECO (run eco-8), which had not ended; its final
 database, sign-off and views are not reached.

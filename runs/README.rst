@@ -488,12 +488,12 @@ so-13's, and eco-7, eco-8, so-15 and so-16 in rebuild-2's.
    * - eco-8
      - eco_b's ECO stage (routing mode: changed nets alone) of commit facc0a5 on eco-7's final database
      - patch placed (15 added, 3 new flops); its 50 changed nets left 23, 12, 11 and 9 markers in four attempts,
-       so the whole block was routed again; that routing did not end within the session
-     - not timed
-     - not timed
-     - not timed
+       so the whole block was routed again (72.2 min); 7 electrical misses left to the routed ECO, not reached
+     - +20.4 (extracted)
      - 0
-     - 9 after attempt 4
+     - +1.6 (extracted)
+     - 0
+     - 0 after 8 iterations of the whole block
      - about 76,800
      - 253.3 x 126.6
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the

@@ -98,6 +98,11 @@ near the change, and its checker found corner-spacing misses against held wiring
 The stage therefore routed the whole block along its guides (``flow/eco_reroute.tcl``) from 01:34, as eco_a's
 stage does.
 
-The whole-block routing was still running when the session's work had to land, so eco-8 has no routed database,
-extracted timing, select-path slack or layout picture, and eco_b's routed ECO, final stage, sign-off and views were
-not reached. Its frozen exceptions in ``signoff/vle_eco_b.toml`` were therefore not renewed from its summary.
+The whole-block routing (72.2 minutes on 12 threads; violations after each iteration 29,167, 4,860, 3,650, 76, 6,
+4, 4, 0) routed 76,993 nets without a violation, and the stage ended at 02:50 after 7,841 s: 15 instances added,
+0 moved, 0 removed, 0 resized; setup +20.4 ps at SS, hold +1.6 ps at FF, select path +33.3 ps (extracted,
+``eco_summary.txt``), with 7 slew, capacitance or fanout violations (``eco_electrical.txt``).
+``eco/frozen_except.py`` then wrote eco_b's frozen exceptions from the summary: the same three new flops, no
+removed or moved cell. The routed ECO of eco_b started on the stage's database (round 0: the same figures) and
+was still in its repair round when the session's work had to land, so eco_b's final database, layout picture,
+sign-off and views were not reached.

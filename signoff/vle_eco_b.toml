@@ -118,7 +118,10 @@ reason = "No argument rounds past the largest FP24 value outside the special cas
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_core_ctl.saturated_reg", "u_core_ctl.snapshot[34]_reg", "u_ahb.status_saturated_reg"]
+except = [
+    # new flops, sinks of existing clock leaves
+    "u_core_ctl.snapshot[34]_reg", "u_core_ctl.saturated_reg", "u_ahb.status_saturated_reg"
+]
 reason = "ECO B adds the SATURATED flag, its bit of the status snapshot and the fabric's copy of it. The first two join existing core_clk leaves and the third an hclk leaf, each on a scan chain of its own clock"
 
 # the specification's ECO limit: at most 300 instances added or moved

@@ -75,8 +75,8 @@ Open, each with its reason:
   machine of rebuild-1, which ran every stage 1.5 to 2.2 times slower, the base alone took 3 h 28 min to GDS. In
   rebuild-2 the same pieces, run by hand in the order that `make signoff` gives, took 1 h 56 min for the base, 26
   minutes for its sign-off (so-15), 1 h 36 min for eco_a's ECO stage, routed ECO and final stage (eco-7), 27
-  minutes for its sign-off (so-16), and eco_b's ECO stage, which had to route the whole block after all, did not
-  end before the session's work had to land.
+  minutes for its sign-off (so-16), and 2 h 11 min for eco_b's ECO stage, which had to route the whole block
+  after all (eco-8); its routed ECO did not end before the session's work had to land.
 - eco_a is signed off (so-14, SIGNOFF PASS on the database of eco-6, commit 22aadb1, and so-16 on its rebuild
   eco-7 at commit 0f993a8, count for count the same): the routed ECO (`flow/eco_repair.tcl`) swapped 8 cells'
   threshold voltage and split one 27-load net, which took eco-3's extracted setup miss of -68.1 ps to +21.5 ps.
@@ -98,9 +98,10 @@ Open, each with its reason:
   rebuilding the base and eco_a on a new machine with an empty build folder (so-13 and eco-6; rebuild-1, where
   eco_a's ECO stage did not end within the session; rebuild-2 and eco-7). In rebuild-2 eco_b's ECO stage placed
   its patch (15 instances added, 3 new flops on existing leaves and chains) and, after the changed nets' routing
-  failed to converge, was routing the whole block when the session's work landed (eco-8). Its frozen exceptions
-  in `signoff/vle_eco_b.toml` name only its three new flops until its stage's summary gives the rest
-  (`eco/frozen_except.py`).
+  failed to converge, routed the whole block without a violation: setup +20.4 ps, hold +1.6 ps, select path
+  +33.3 ps, 7 slew, capacitance or fanout misses (extracted, eco-8, stage 2 h 11 min). Its routed ECO, which repairs
+  those, had not ended when the session's work landed. Its frozen exceptions in `signoff/vle_eco_b.toml` were
+  written from eco-8's summary (`eco/frozen_except.py`): its three new flops, nothing removed or moved.
 - Issue select margin: ECO A took about 212 ps of the select path's 220.5 ps at global routing, more than the
   120 ps that the specification's margin kept for it; the path meets with 8.7 ps in eco_a (eco-3).
 - Hand-off views of eco_b: not built; they wait for its final layout. The base's views were rebuilt and read back
