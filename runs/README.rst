@@ -5,7 +5,7 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
 (FF), with placement parasitics and ideal clocks up to placement, propagated clocks from the clock tree on, and
 global-route parasitics where the row says so. Cells count standard
 cells without taps. Area is the core. The record of each run is the file of its name; eco-6 and so-14 are in
-so-13's, and eco-7, eco-8, so-15 and so-16 in rebuild-2's.
+so-13's, eco-7, eco-8, so-15 and so-16 in rebuild-2's, and so-17 in eco-9's.
 
 .. list-table::
    :header-rows: 1
@@ -496,6 +496,29 @@ so-13's, and eco-7, eco-8, so-15 and so-16 in rebuild-2's.
      - 0 after 8 iterations of the whole block
      - about 76,800
      - 253.3 x 126.6
+   * - eco-9
+     - eco_b's routed ECO and final stage of commit 912e067 on eco-8's database
+     - 7 electrical misses repaired by splitting one 68-load net (4 buffers); 6 nets routed alone in 4 attempts,
+       0 markers; final picture ``img/eco-9.png``
+     - +20.4 (extracted)
+     - 0
+     - +1.6 (extracted)
+     - 0
+     - 0 markers after attempt 4
+     - about 76,800
+     - 253.3 x 126.6
+   * - so-17
+     - ``make signoff`` of commit 912e067 with every flow and ECO stage up to date in the build folder
+     - SIGNOFF PASS vle (28 passed), vle_eco_a (29) and vle_eco_b (29: frozen, equivalence and 19 ECO instances
+       of at most 300 among them); project checks passed on all three
+     - +49.8, +21.5, +20.4 (extracted)
+     - 0
+     - +0.8, +1.7, +1.6 (extracted)
+     - 0
+     - 0
+     - 76,704 to about 76,800
+     - 253.3 x 126.6
+
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), and
 of the sign-off, ``so-1`` (the checks that need no routed layout), ``so-2`` (the final stage and the sign-off's
@@ -507,7 +530,9 @@ route-10's views), ``so-7`` (the whole run after reco-2's first routing, failed 
 (``make signoff`` from a clean checkout, the base design rebuilt and signed off with so-8's figures) and ``so-10``
 (the whole run of eco_a on eco-3's final database), ``so-11`` (the same on eco-4's), ``so-12`` (the same on eco-5's, cut off),
 ``so-13`` and ``so-14`` (the base and eco_a rebuilt from a clean build folder and signed off) and ``so-15`` and
-``so-16`` (the same again, in rebuild-2's record); the hand-off
+``so-16`` (the same again, in rebuild-2's record) and ``so-17`` (``make signoff`` over the three built revisions,
+in eco-9's record); the hand-off
 views have ``views-1`` (the base views of route-9's final database, read back) ``views-2`` (the signed-off
 base views, read back, and the readback failing on damaged copies), ``views-3`` (the same, rebuilt by so-9),
-``views-4`` (the same, rebuilt by rebuild-1) and ``views-5`` (eco_a's views of eco-7's database, read back).
+``views-4`` (the same, rebuilt by rebuild-1), ``views-5`` (eco_a's views of eco-7's database, read back) and
+``views-6`` (eco_b's views of eco-9's database, read back).
