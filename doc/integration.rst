@@ -178,7 +178,9 @@ eco_a the router then lays every signal net again along its global routes (``flo
 eco_a's wiring differs from the base's throughout the block, within the same global cells and layers: routing only
 ECO A's changed nets beside the held wiring of all others did not converge. For eco_b the router lays only the
 changed nets, beside the held wiring of all others (``flow/eco_route.tcl``), and the whole block again only if that
-stops or leaves markers; the stage's summary (``eco_summary.txt``) says which. ``make -j 2 signoff`` builds the
+stops or leaves markers; the stage's summary (``eco_summary.txt``) says which. In run eco-8, which release 1.0's
+eco_b comes from, it left markers and the whole block was routed again, so eco_b's wiring also differs from eco_a's
+throughout the block. ``make -j 2 signoff`` builds the
 three revisions in order and signs off each one before the next one's ECO stage starts, since an ECO stage's whole-
 block router and a sign-off do not fit in the machine's 48 GB together (run so-9).
 
@@ -238,8 +240,17 @@ whole sign-off gave SIGNOFF PASS with 29 checks passing, the frozen check, equiv
 among them (run so-14): setup +21.5 ps at SS, hold +1.7 ps at FF, no electrical miss. Both were rebuilt count for
 count from an empty build folder once more and signed off again with the same figures (runs rebuild-2, so-15, eco-7
 and so-16), and eco_a's hand-off views were built from that database and read back (run views-5). The issue select
-path meets with 8.7 ps, less than the 120 ps that the specification kept for ECO A. eco_b is not signed off: its
-ECO stage placed its patch on eco_a's final database, and its changed nets, routed alone beside the held wiring of
-all others, did not converge in four attempts, so the stage went on to route the whole block without a router violation, setup +20.4 ps and hold +1.6 ps, leaving 7
-electrical misses to its routed ECO (run eco-8), which had not ended; its final
-database, sign-off and views are not reached.
+path meets with 8.7 ps, less than the 120 ps that the specification kept for ECO A. eco_b is signed off: its ECO
+stage placed its patch on eco_a's final database, and its changed nets, routed alone beside the held wiring of all
+others, did not converge in four attempts, so the stage went on to route the whole block without a router
+violation, setup +20.4 ps and hold +1.6 ps, leaving 7 electrical misses (run eco-8); its routed ECO split the one
+net behind them and routed the change alone, and the final stage gave setup +20.4 ps at SS and hold +1.6 ps at FF
+with no electrical miss (run eco-9). Its sign-off gave SIGNOFF PASS with 29 checks passing, frozen, equivalence
+and the 300-instance goal among them (19 instances added, none moved), and its hand-off views were built and read
+back (run views-6).
+
+Release 1.0 is the design, flow, constraints and sign-off configuration of commit 912e067. ``make signoff`` of that
+commit, with every stage already built in the build folder for the content of its inputs, signed off the three
+revisions in order, SIGNOFF PASS each (run so-17). ``make signoff`` has not rebuilt the three revisions from an
+empty build folder within one session: on the machine of run rebuild-2 its pieces took about 7 h 40 min in all,
+most of it whole-block detailed routing (README, Status).

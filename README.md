@@ -20,8 +20,10 @@ uncertainty and propagated clocks. The base design is signed off: so-8 gave SIGN
 list, and `make -j 2 signoff` of commit cf6f0fa from a clean checkout and an empty build folder rebuilt it count
 for count and signed it off again with the same figures (so-9). It was rebuilt count for count again from an empty
 build folder in so-13, rebuild-1 and rebuild-2, and signed off again in so-13 and so-15; its hand-off views,
-rebuilt from rebuild-1's database, read back with the figures of views-3 (views-4). Of the ECO revisions, eco_a is
-signed off (so-14, and again on its rebuild eco-7 in so-16) and eco_b is not signed off (Status).
+rebuilt from rebuild-1's database, read back with the figures of views-3 (views-4). Both ECO revisions are signed
+off: eco_a (so-14, and again on its rebuild eco-7 in so-16) and eco_b (eco-8's ECO stage and eco-9's routed ECO),
+and `make signoff` of commit 912e067 signed off all three revisions in so-17 (SIGNOFF PASS each). That is release
+1.0 (Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,9 +46,28 @@ signed off (so-14, and again on its rebuild eco-7 in so-16) and eco_b is not sig
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions, on every revision | fn-3, fn-5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 on base, eco_a and eco_b | fn-4, fn-5 |
 | RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-8 |
-| sign-off | SIGNOFF PASS in both modes at every corner | base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commits 22aadb1 (so-13) and 0f993a8 (so-15); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14, and so-16 at commit 0f993a8); eco_b: not signed off | so-8, so-9, so-13, so-14, so-15, so-16 |
+| sign-off | SIGNOFF PASS in both modes at every corner | base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commits 22aadb1 (so-13) and 0f993a8 (so-15); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14, and so-16 at commit 0f993a8); eco_b: SIGNOFF PASS, 29 checks passed, frozen, equivalence and the goal among them (19 instances added, none moved), setup +20.4 ps, hold +1.6 ps; all three again under `make signoff` of commit 912e067 (so-17) | so-8, so-9, so-13, so-14, so-15, so-16, so-17 |
 
 ## Status
+
+Release 1.0: the design, flow, constraints and sign-off configuration of commit 912e067, with the run records and
+documents of the commits after it, which change nothing that a build or the sign-off reads. `make signoff` of
+commit 912e067 (run so-17, record `runs/eco-9.rst`) gave:
+
+| revision | verdict | setup (SS) | hold (FF) | ECO instances | layout run |
+|---|---|---|---|---|---|
+| base | SIGNOFF PASS, 28 checks passed, pending list empty | +49.8 ps | +0.8 ps | - | rebuild-2 |
+| eco_a | SIGNOFF PASS, 29 checks passed, pending list empty | +21.5 ps | +1.7 ps | 286 of 300 (added or moved) | eco-7 |
+| eco_b | SIGNOFF PASS, 29 checks passed, pending list empty | +20.4 ps | +1.6 ps | 19 of 300 | eco-8, eco-9 |
+
+Each revision's project checks passed too (scan shift through every chain of the final netlist, four-state reset,
+design metrics, clock report). In that run every flow and ECO stage was already built in the build folder for the
+content of commit 912e067's inputs, so `make signoff` ran the three sign-offs; the layouts come from rebuild-2 (base,
+from an empty build folder), eco-7 (eco_a) and eco-8 with eco-9 (eco_b), all with the flow of that commit's inputs.
+The hand-off views were built and read back: the base's from rebuild-1's database (views-4), which rebuild-2
+repeated count for count, eco_a's from eco-7's (views-5) and eco_b's from eco-9's (views-6). What is open is
+listed below; the main item is that `make signoff` has not rebuilt all three revisions from an empty build folder
+within one session.
 
 RTL freeze: the RTL is frozen at commit dd58beb. The first pass through scan, clock trees and routing called for
 no RTL change; every later RTL change cites the report, review finding or failing test behind it. The ECO
@@ -63,60 +84,49 @@ count for count and signing it off again (so-9); the base hand-off views, built 
 failing on damaged views (views-2, views-3); the ECO revisions' specification, patches, model and tests (fn-5);
 the ECO stage of eco_a placing its patch and routing the block again without a violation (eco-3), and eco_a's
 sign-off, SIGNOFF PASS (so-14, and so-16 on its rebuild eco-7), with its hand-off views built and read back
-(views-5); the integration notes.
+(views-5); eco_b's ECO stage (eco-8) and routed ECO (eco-9), its sign-off, SIGNOFF PASS (so-17), and its hand-off
+views built and read back (views-6); `make signoff` over the three built revisions (so-17); the integration notes.
 
 Open, each with its reason:
 
-- `make signoff` has not run whole from a clean checkout. so-9 ran it from a clean checkout and an empty build
-  folder: the base flow took 2 hours to GDS and its sign-off 45 minutes, both SIGNOFF PASS, but the ECO stage of
-  eco_a beside that sign-off was killed for memory, so the ECO revisions were built after it (eco-3). Each ECO
-  stage now waits for the previous revision's sign-off; the whole run would take about 6.5 hours on the machine
-  of so-9 (2 h base, 1.5 h each ECO stage, 45 minutes each sign-off), more than a working session leaves. On the
-  machine of rebuild-1, which ran every stage 1.5 to 2.2 times slower, the base alone took 3 h 28 min to GDS. In
-  rebuild-2 the same pieces, run by hand in the order that `make signoff` gives, took 1 h 56 min for the base, 26
-  minutes for its sign-off (so-15), 1 h 36 min for eco_a's ECO stage, routed ECO and final stage (eco-7), 27
-  minutes for its sign-off (so-16), and 2 h 11 min for eco_b's ECO stage, which had to route the whole block
-  after all (eco-8); its routed ECO did not end before the session's work had to land.
-- eco_a is signed off (so-14, SIGNOFF PASS on the database of eco-6, commit 22aadb1, and so-16 on its rebuild
-  eco-7 at commit 0f993a8, count for count the same): the routed ECO (`flow/eco_repair.tcl`) swapped 8 cells'
-  threshold voltage and split one 27-load net, which took eco-3's extracted setup miss of -68.1 ps to +21.5 ps.
-  Its hand-off views were built and read back (views-5).
+- `make signoff` has not rebuilt the three revisions from an empty build folder within one session. so-9 ran it
+  from a clean checkout and an empty build folder: the base flow took 2 hours to GDS and its sign-off 45 minutes,
+  both SIGNOFF PASS, but the ECO stage of eco_a beside that sign-off was killed for memory, so the ECO revisions
+  were built after it (eco-3). Each ECO stage now waits for the previous revision's sign-off. On the machine of
+  rebuild-2 the pieces, run in the order that `make signoff` gives, took 1 h 56 min for the base (rebuild-2), 25
+  to 26 minutes for its sign-off (so-15, so-17), 1 h 36 min for eco_a's ECO stage, routed ECO and final stage
+  (eco-7), 27 to 28 minutes for its sign-off (so-16, so-17), 2 h 11 min for eco_b's ECO stage (eco-8), 31 minutes
+  for its routed ECO and final stage (eco-9) and 28 minutes for its sign-off (so-17): about 7 h 40 min in all,
+  more than a session leaves before its work must land. so-17 ran `make signoff` over the built revisions instead.
+  Most of that time is whole-block detailed routing (66 minutes for the base, 71 and 72 for the two ECO stages)
+  and eco_b's four failed attempts at routing its changed nets alone (49 minutes), below.
 - Routing of the ECO revisions: eco_a's ECO stage routes every signal net again along its guides, since routing
-  only the changed nets beside held wiring did not converge for ECO A's 988 nets (eco-1) and holding the other nets as
-  regular wiring stopped on DRT-1231 (eco-2). The revision's wiring therefore differs from the previous one's
-  throughout the block, within the same global cells and layers, where the requirements ask for the changed nets
-  to be routed incrementally. The sign-off's frozen check keeps cells, places, pins and the clock tree's cells and
-  sinks, not wires. The whole-block routing is also most of each ECO stage's time (62 minutes of routing on
-  12 threads and a 34 GB router for eco_a on the machine of so-9), and so what keeps `make signoff` from fitting a
-  session. eco_b's ECO stage therefore routes its changed nets alone beside the held wiring of all others, as the
-  revisions' routed ECO does (commit facc0a5). On ECO B's 50 changed nets (eco-8) that did not converge: four
-  attempts in 49 minutes left 23, 12, 11 and 9 markers, the last ones between routed nets and the keep-outs made
-  from the router's checker markers, or corner-spacing misses against held wiring that the router does not see, so
-  the stage went on to route the whole block, as eco_a's does. The method's weakness below is thus what keeps the
-  revisions' wiring from being incremental; ECO A's 988 nets have not been tried again since eco-1.
-- eco_b is not signed off: its ECO stage reads eco_a's final database, and three times the session's time went to
-  rebuilding the base and eco_a on a new machine with an empty build folder (so-13 and eco-6; rebuild-1, where
-  eco_a's ECO stage did not end within the session; rebuild-2 and eco-7). In rebuild-2 eco_b's ECO stage placed
-  its patch (15 instances added, 3 new flops on existing leaves and chains) and, after the changed nets' routing
-  failed to converge, routed the whole block without a violation: setup +20.4 ps, hold +1.6 ps, select path
-  +33.3 ps, 7 slew, capacitance or fanout misses (extracted, eco-8, stage 2 h 11 min). Its routed ECO, which repairs
-  those, had not ended when the session's work landed. Its frozen exceptions in `signoff/vle_eco_b.toml` were
-  written from eco-8's summary (`eco/frozen_except.py`): its three new flops, nothing removed or moved.
+  only the changed nets beside held wiring did not converge for ECO A's 988 nets (eco-1) and holding the other nets
+  as regular wiring stopped on DRT-1231 (eco-2). eco_b's ECO stage routes its changed nets alone beside the held
+  wiring of all others, as the revisions' routed ECO does (commit facc0a5), and the whole block only if that
+  leaves markers. On ECO B's 50 changed nets (eco-8) it did: four attempts in 49 minutes left 23, 12, 11 and 9
+  markers, so that stage routed the whole block too. The revisions' wiring therefore differs from the previous
+  revision's throughout the block, within the same global cells and layers, where the requirements ask for the
+  changed nets to be routed incrementally. The sign-off's frozen check keeps cells, places, pins and the clock
+  tree's cells and sinks, not wires. The routed ECOs' own changes (3 nets in eco-7, 6 in eco-9) were routed alone
+  and converged, in 2 and 4 attempts.
 - Issue select margin: ECO A took about 212 ps of the select path's 220.5 ps at global routing, more than the
   120 ps that the specification's margin kept for it; the path meets with 8.7 ps in eco_a (eco-3).
-- Hand-off views of eco_b: not built; they wait for its final layout. The base's views were rebuilt and read back
-  (views-4), and eco_a's built and read back (views-5).
-- Release 1.0 is not declared: eco_b is not signed off and its views are not built, and `make signoff` has not run
-  whole.
 - Routed ECO method, known weaknesses: the router does not check corner spacing against the held nets' special
   wiring, so the routing step runs the router's checker on the routed database after each attempt and turns its
-  markers into keep-outs for the next (reco-2). The checker's markers on a routed net alone are not counted,
-  since neither the router nor the sign-off reports them (5 such on one split net in reco-2). The checker runs
-  in 30 um windows and keeps a window's markers only away from its edges, where it reports false ones. The
-  keep-outs that its markers become narrow the router's room, and on eco_a's 14 nets the router's own markers
-  then stayed above zero (eco-3), as on eco-1's 988 and eco-8's 50. The threshold-voltage swaps, the upsizing of a
-  slow net's driver and the held wires are in the revisions' routed ECO (`flow/eco_repair.tcl`), the held wires
-  also in eco_b's ECO stage; the base keeps the routed ECO it was signed off with.
+  markers into keep-outs for the next (reco-2). A keep-out the size of the marker moves the routed wire only as far
+  as it must: in eco-9 the same routed net's line-end met the line-end of the next held wire along the same row
+  twice (attempts 2 and 3) before attempt 4 was clean. The checker's markers on a routed net alone are not counted,
+  since neither the router nor the sign-off reports them (5 such on one split net in reco-2). The checker runs in
+  30 um windows and keeps a window's markers only away from its edges, where it reports false ones; it still
+  reports markers that the sign-off's routing check does not: over the 10 windows of ECO B's changed nets on
+  eco_a's final database, which that check passed in so-16 and so-17, it reported 321 markers, one of them between
+  two nets (an end-of-line keep-out with a box of zero height) (run route-probe). Such a marker in an
+  attempt becomes a keep-out that the router did not need. The keep-outs narrow the router's room, and on eco_a's
+  14 nets the router's own markers then stayed above zero (eco-3), as on eco-1's 988 and eco-8's 50. The
+  threshold-voltage swaps, the upsizing of a slow net's driver and the held wires are in the revisions' routed ECO
+  (`flow/eco_repair.tcl`), the held wires also in eco_b's ECO stage; the base keeps the routed ECO it was signed
+  off with.
 - Mutant survivors: none of the 30 in the bench's draw survives on any revision; two of 20 control mutants do
   (fn-4).
 - Accuracy: the half vector is formed as 2 + 2 Lz and Nz + N.L, which cancel when a light is nearly behind the
@@ -144,7 +154,7 @@ Z3; the committed pattern is used otherwise.
 |---|---|
 | `make test` | every check CI runs: model self-test, unit benches, the four-state reset run, the testbench, coverage and mutants through `signoff`, the ECO revisions' lint and testbench, the flow through chain stitching with the early sign-off, the floorplan and scan check and the design targets |
 | `make synth` ... `make final` | the flow, one stage a script, outputs in `build/flow` (stages in `flow/README.rst`) |
-| `make -j 2 signoff` | the base flow from a clean checkout to GDS, the ECO stages of eco_a and eco_b on it, and for each revision `signoff run signoff/vle_REVISION.toml --record` (7 cores) with the project's own checks (`tests/signoff_all.sh REVISION`); the revisions' syntheses run beside the base flow, each ECO stage waits for the previous revision's sign-off (memory), and the target fails at the end if any revision failed. From a clean checkout it rebuilt and signed off the base (so-9); it has not run whole with the ECO revisions (Status). |
+| `make -j 2 signoff` | the base flow from a clean checkout to GDS, the ECO stages of eco_a and eco_b on it, and for each revision `signoff run signoff/vle_REVISION.toml --record` (7 cores) with the project's own checks (`tests/signoff_all.sh REVISION`); the revisions' syntheses run beside the base flow, each ECO stage waits for the previous revision's sign-off (memory), and the target fails at the end if any revision failed. From a clean checkout it rebuilt and signed off the base (so-9), and with every stage built it signed off all three revisions (so-17); it has not rebuilt all three from an empty build folder in one session (Status). |
 | `make eco_lint`, `make eco_bench` | the ECO revisions' patched sources, their lint and their testbench |
 | `make eco_final` | the ECO revisions' layouts: synthesis of the patched sources and the ECO stage on the previous revision's final database |
 | `make views`, `make views_bad_input` | hand-off views of each revision, read back, and the readback failing on damaged views |
