@@ -133,7 +133,8 @@ Open, each with its reason:
   vertex as seen from the eye; the model found a back-face specular error of up to 26 unorm8 steps there.
 - Spot draws: with SPOT set the uniform program takes about 124 cycles per vertex at eight lights; the 99-cycle
   goal holds for point and directional lights.
-- CI took 27.4 minutes on commit 0f993a8 (clean clone, empty HOME, beside eco_b's ECO stage on the machine of
+- CI took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
+  minutes on commit 0f993a8 (clean clone, empty HOME, beside eco_b's ECO stage on the machine of
   rebuild-2), 23.1 minutes on commit facc0a5 (beside the base flow's placement), 34.1 minutes on commit 219106d (clean clone, empty HOME, beside the base flow's placement on the
   machine of rebuild-1), 24.4 minutes on commit cf6f0fa (clean clone, empty HOME, beside the base flow) and 27.1 on ca68582
   (beside the sign-off of eco_a); 19.3 on 66b4235 (beside the ECO stage of eco_a and the base views), 21.1 on
