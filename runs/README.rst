@@ -536,4 +536,4 @@ views have ``views-1`` (the base views of route-9's final database, read back) `
 base views, read back, and the readback failing on damaged copies), ``views-3`` (the same, rebuilt by so-9),
 ``views-4`` (the same, rebuilt by rebuild-1), ``views-5`` (eco_a's views of eco-7's database, read back) and
 ``views-6`` (eco_b's views of eco-9's database, read back); and ``route-probe`` the routing step's checker on a
-signed-off database.
+signed-off database and a trial of the changed-net routing without keep-outs.

@@ -1,5 +1,5 @@
-route-probe: the routing step's checker on a signed-off database
-================================================================
+route-probe: the routing step's checker on a signed-off database, and a trial without keep-outs
+===============================================================================================
 
 Run
 ---
@@ -31,3 +31,30 @@ sign-off does not: 321 over these ten windows, one of them between two nets, wit
 attempt a marker of that kind, between a routed and a held net, is counted and becomes a keep-out that the router
 did not need. The eco-8 attempts' markers were not compared with the sign-off's, since their databases were not
 kept; it is not known how many of them were of this kind.
+
+Trial: held nets near the markers routed with the change, in place of keep-outs
+-------------------------------------------------------------------------------
+
+A second trial, also outside the repository, on eco_b's final database (eco-9): the wires of eco_b's 50 changed
+nets (eco-8) were destroyed, their guides kept, and a copy of ``flow/eco_route.tcl`` of commit 912e067 routed them
+on 4 threads with one change: after each attempt, no keep-outs; instead every held signal net named by a marker of
+the router or of its checker, and every held signal net with a wire on the marker's layer within 0.3 um of a
+marker, lost its wires and was routed with the change in the next attempt (at most six attempts, the first five
+capped at five router iterations).
+
+=======  ======  ==================  ==================================  ================================
+attempt  nets    router's markers    checker's markers (routed to held)  held nets released for the next
+=======  ======  ==================  ==================================  ================================
+1        50      0                   8, all Corner Spacing               51
+2        101     0                   15                                  122
+3        223     0                   25, all Corner Spacing              139
+4        362     stopped             -                                   -
+=======  ======  ==================  ==================================  ================================
+
+Each attempt took 11 to 21 minutes with the checker (4 threads, beside CI). The router cleared its own markers in
+every attempt, and the checker found more corner-spacing misses between the routed and the held nets each time,
+since every released net brings new line-ends next to held wiring; the trial was stopped in attempt 4. Releasing
+neighbors therefore diverges, as reco-2's single release did, and the routing step keeps its keep-outs. The cause
+lies in the router, which leaves corner spacing against the held nets' special wiring unchecked (its own markers
+are zero while the checker, reading the same wires as regular wiring, finds them); a method that lets the router
+see the held nets as regular wiring without routing them again is what would remove it.

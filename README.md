@@ -122,7 +122,10 @@ Open, each with its reason:
   reports markers that the sign-off's routing check does not: over the 10 windows of ECO B's changed nets on
   eco_a's final database, which that check passed in so-16 and so-17, it reported 321 markers, one of them between
   two nets (an end-of-line keep-out with a box of zero height) (run route-probe). Such a marker in an
-  attempt becomes a keep-out that the router did not need. The keep-outs narrow the router's room, and on eco_a's
+  attempt becomes a keep-out that the router did not need. Routing the held nets near each marker with the change,
+  in place of keep-outs, diverged on ECO B's 50 nets: the router left no marker of its own in any attempt, while
+  its checker found 8, 15 and 25 corner-spacing misses against held wiring as the routed set grew from 50 to 223
+  nets (route-probe). The keep-outs narrow the router's room, and on eco_a's
   14 nets the router's own markers then stayed above zero (eco-3), as on eco-1's 988 and eco-8's 50. The
   threshold-voltage swaps, the upsizing of a slow net's driver and the held wires are in the revisions' routed ECO
   (`flow/eco_repair.tcl`), the held wires also in eco_b's ECO stage; the base keeps the routed ECO it was signed
