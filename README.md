@@ -50,8 +50,8 @@ and `make signoff` of commit 912e067 signed off all three revisions in so-17 (SI
 
 ## Status
 
-Release 1.0: the design, flow, constraints and sign-off configuration of commit 912e067, with the run records and
-documents of the commits after it, which change nothing that a build or the sign-off reads. `make signoff` of
+Release 1.0: the design, flow, constraints and sign-off configuration of commit 912e067; the commits after it add
+run records (eco_b's rows of `runs/signoff.csv` among them) and documents only. `make signoff` of
 commit 912e067 (run so-17, record `runs/eco-9.rst`) gave:
 
 | revision | verdict | setup (SS) | hold (FF) | ECO instances | layout run |
