@@ -249,6 +249,19 @@ with no electrical miss (run eco-9). Its sign-off gave SIGNOFF PASS with 29 chec
 and the 300-instance goal among them (19 instances added, none moved), and its hand-off views were built and read
 back (run views-6).
 
+Each revision's figures as signed off in run so-17 (setup at SS, hold at FF, power at TT over the workload's
+steady window, static drop on the worse rail at that power):
+
+========  =======  =====  =====  =====  ============  =============
+Revision  Setup    Hold   Power  Drop   Placed cells  Cell area
+========  =======  =====  =====  =====  ============  =============
+base      +49.8    +0.8   98.4   1.18%  76,704        11,504.4 um2
+eco_a     +21.5    +1.7   97.1   1.18%  76,818        11,519.1 um2
+eco_b     +20.4    +1.6   97.1   1.18%  76,837        11,521.8 um2
+========  =======  =====  =====  =====  ============  =============
+
+Slack is in ps and power in mW; the drop is 8.3 mV of the 0.7 V supply on VSS in all three.
+
 Release 1.0 is the design, flow, constraints and sign-off configuration of commit 912e067. ``make signoff`` of that
 commit, with every stage already built in the build folder for the content of its inputs, signed off the three
 revisions in order, SIGNOFF PASS each (run so-17). ``make signoff`` has not rebuilt the three revisions from an
