@@ -98,6 +98,8 @@ Open, each with its reason:
   (eco-7), 27 to 28 minutes for its sign-off (so-16, so-17), 2 h 11 min for eco_b's ECO stage (eco-8), 31 minutes
   for its routed ECO and final stage (eco-9) and 28 minutes for its sign-off (so-17): about 7 h 40 min in all,
   more than a session leaves before its work must land. so-17 ran `make signoff` over the built revisions instead.
+  so-18 ran `make -j 2 signoff` of release 1.0 from an empty build folder: the base came out count for count as
+  rebuild-2 in 2 h 09 min and passed its sign-off in 24 minutes, and the machine was shut down in eco_a's ECO stage.
   Most of that time is whole-block detailed routing (66 minutes for the base, 71 and 72 for the two ECO stages)
   and eco_b's four failed attempts at routing its changed nets alone (49 minutes), below.
 - Routing of the ECO revisions: eco_a's ECO stage routes every signal net again along its guides, since routing
@@ -158,7 +160,7 @@ Z3; the committed pattern is used otherwise.
 |---|---|
 | `make test` | every check CI runs: model self-test, unit benches, the four-state reset run, the testbench, coverage and mutants through `signoff`, the ECO revisions' lint and testbench, the flow through chain stitching with the early sign-off, the floorplan and scan check and the design targets |
 | `make synth` ... `make final` | the flow, one stage a script, outputs in `build/flow` (stages in `flow/README.rst`) |
-| `make -j 2 signoff` | the base flow from a clean checkout to GDS, the ECO stages of eco_a and eco_b on it, and for each revision `signoff run signoff/vle_REVISION.toml --record` (7 cores) with the project's own checks (`tests/signoff_all.sh REVISION`); the revisions' syntheses run beside the base flow, each ECO stage waits for the previous revision's sign-off (memory), and the target fails at the end if any revision failed. From a clean checkout it rebuilt and signed off the base (so-9), and with every stage built it signed off all three revisions (so-17); it has not rebuilt all three from an empty build folder in one session (Status). |
+| `make -j 2 signoff` | the base flow from a clean checkout to GDS, the ECO stages of eco_a and eco_b on it, and for each revision `signoff run signoff/vle_REVISION.toml --record` (7 cores) with the project's own checks (`tests/signoff_all.sh REVISION`); the revisions' syntheses run beside the base flow, each ECO stage waits for the previous revision's sign-off (memory), and the target fails at the end if any revision failed. From a clean checkout it rebuilt and signed off the base (so-9, and at release 1.0 in so-18), and with every stage built it signed off all three revisions (so-17); it has not rebuilt all three from an empty build folder in one session (Status). |
 | `make eco_lint`, `make eco_bench` | the ECO revisions' patched sources, their lint and their testbench |
 | `make eco_final` | the ECO revisions' layouts: synthesis of the patched sources and the ECO stage on the previous revision's final database |
 | `make views`, `make views_bad_input` | hand-off views of each revision, read back, and the readback failing on damaged views |
