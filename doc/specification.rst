@@ -458,6 +458,28 @@ A vertex alone in the engine issues every step at its least distance, so its lat
 and the point program it takes 5 + 369 + 9 + 6 = 389 cycles from the link transfer to the color word's transfer,
 with ``col_out_ready`` held high. The workload run checks that figure on eight single vertices, one in each slot.
 
+Every light count and either program has such an exact latency. The sequencer model gives each program's cycles
+from the bank 0 write to the last issue of a vertex alone (T below, at four pipes), and the latency at the ports
+is 5 + T + 9 + 6 cycles, stalls of the color link not counted.
+
+======  ===========  ===========  =============  =============
+Lights  Point T      Point ports  Uniform T      Uniform ports
+======  ===========  ===========  =============  =============
+0       18           38           18             38
+1       122          142          96             116
+2       158          178          141            161
+3       194          214          186            206
+4       230          250          231            251
+5       266          286          276            296
+6       302          322          321            341
+7       338          358          366            386
+8       369          389          408            428
+======  ===========  ===========  =============  =============
+
+The testbench checks this latency on every vertex that is alone in the engine from its link transfer to its color
+word, in every run. The lightmix run sends two draws one vertex at a time, one with four spot lights and one with
+two point lights, so that vertices of both programs with fewer than eight lights meet every slot alone.
+
 Round robin from the last issued slot, which eco_a brings (section Issue select), lets a ready slot wait at most
 7 cycles, one issue of each other slot. A vertex with eight lights then takes at most its own program at the least
 distances, 7 cycles for each of its steps and the done delay, which is 369 + 7 × 93 + 9 = 1,029 cycles from its

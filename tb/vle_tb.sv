@@ -48,6 +48,12 @@ module vle_tb;
     // 5 cycles from the link to bank 0, 369 of program, 9 to done and 6 to the color link
     localparam int ISOLATED_LATENCY_POINT_8L = 5 + 369 + 9 + 6;
 
+    // Cycles from the bank 0 write to the last issue of a vertex alone in the engine, by program and number of
+    // enabled lights, from the specification, section Throughput and latency. Its latency at the ports adds 5, 9
+    // and 6 cycles as above.
+    localparam int ALONE_PROGRAM_POINT [9] = '{18, 122, 158, 194, 230, 266, 302, 338, 369};
+    localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 96, 141, 186, 231, 276, 321, 366, 408};
+
     // ports
     logic         core_clk;
     logic         core_rst_n;
@@ -525,6 +531,7 @@ module vle_tb;
     int          release_limit;
     int          delivered;
     int          inflight_limit;
+    int          one_at_a_time_until;
     int          isolated_latency;
     longint      stall_cycles;
     bit          draw_open;
@@ -538,6 +545,7 @@ module vle_tb;
         int           vertex;
         longint       accept_cycle;
         longint       stall_mark;
+        bit           alone_at_accept;
     } expect_t;
 
     expect_t expect_queue [$];
@@ -548,7 +556,21 @@ module vle_tb;
     int     worst_latency_index;
     longint worst_latency_of [STATE_MAX];
 
+    // Vertices alone in the engine from their link transfer to their color word, whose latency was checked, by
+    // program (index: the SPOT bit, 0 for the point program), and those among them with fewer than eight lights
+    int alone_checked [2];
+    int alone_checked_short [2];
+
+    // exact latency at the ports of a vertex alone in the engine lit with a state
+    function automatic int alone_latency(input int state);
+        int lights;
+        lights = $countones(state_mask[state]);
+        return 5 + (state_model[state][1] ? ALONE_PROGRAM_UNIFORM[lights] : ALONE_PROGRAM_POINT[lights]) + 9 + 6;
+    endfunction
+
     initial begin
+        alone_checked = '{0, 0};
+        alone_checked_short = '{0, 0};
         model_version = 0;
         model_armed = 1'b0;
         model_armed_k = '0;
@@ -559,6 +581,7 @@ module vle_tb;
         release_limit = 0;
         delivered = 0;
         inflight_limit = UNLIMITED;
+        one_at_a_time_until = 0;
         isolated_latency = 0;
         stall_cycles = 0;
         draw_open = 1'b0;
@@ -627,6 +650,7 @@ module vle_tb;
         item.vertex = vertex;
         item.accept_cycle = core_cycle;
         item.stall_mark = stall_cycles;
+        item.alone_at_accept = (expect_queue.size() == 0);
         expect_queue.push_back(item);
     endtask
 
@@ -693,7 +717,8 @@ module vle_tb;
                 vertex_accepted(offered - 1);
             end
             if (!vtx_in_valid || vtx_in_ready) begin
-                if (offered < release_limit && offered - delivered < inflight_limit &&
+                if (offered < release_limit &&
+                    offered - delivered < ((offered < one_at_a_time_until) ? 1 : inflight_limit) &&
                     $urandom_range(99) >= gap_percent) begin
                     vtx_in_valid <= 1'b1;
                     vtx_in_data <= vertex_word(offered);
@@ -738,6 +763,21 @@ module vle_tb;
                     if (isolated_latency != 0 && latency != isolated_latency) begin
                         fail($sformatf("vertex %0d alone took %0d cycles, expected exactly %0d", item.index, latency,
                                        isolated_latency));
+                    end
+                    // Alone from its link transfer to its color word: no vertex was in flight when it came, and none
+                    // came after it
+                    if (item.alone_at_accept && expect_queue.size() == 0) begin
+                        int spot;
+                        spot = int'(state_model[item.state][1]);
+                        alone_checked[spot]++;
+                        if ($countones(state_mask[item.state]) < 8) begin
+                            alone_checked_short[spot]++;
+                        end
+                        if (latency != alone_latency(item.state)) begin
+                            fail($sformatf("vertex %0d alone (%s, %0d lights, %s) took %0d cycles, expected %0d",
+                                           item.index, state_label(item.state), $countones(state_mask[item.state]),
+                                           spot == 1 ? "uniform" : "point", latency, alone_latency(item.state)));
+                        end
                     end
                     if (latency > worst_latency_of[item.state]) begin
                         worst_latency_of[item.state] = latency;
@@ -1194,6 +1234,10 @@ module vle_tb;
             wait_armed(old_version);
             draw_open = (length < 0);
             release_limit = draw_open ? UNLIMITED : k + length;
+            // A draw started with one vertex in flight at most keeps that limit after the next draw starts
+            if (inflight_limit == 1 && !draw_open) begin
+                one_at_a_time_until = release_limit;
+            end
         endtask
 
         static task automatic wait_armed(input int old_version);
@@ -1341,6 +1385,8 @@ module vle_tb;
             end
             bus_read_check(ADDRESS_LEVELS, 32'h0, 32'hFFFF_FFFF);
             $display("host: %0d setup writes, %0d left out as already present", setup_writes, setup_skips);
+            $display("alone: %0d point program vertices checked (%0d under eight lights), %0d uniform (%0d)",
+                     alone_checked[0], alone_checked_short[0], alone_checked[1], alone_checked_short[1]);
         endtask
 
         // eight point lights, sustained
@@ -1422,6 +1468,13 @@ module vle_tb;
                 end
             end
             run_end();
+
+            // The draws sent one at a time give at least eight vertices alone with fewer than eight lights for
+            // each program
+            if (alone_checked_short[0] < 8 || alone_checked_short[1] < 8) begin
+                fail($sformatf("lightmix: alone under eight lights %0d point, %0d uniform, expected 8 or more",
+                               alone_checked_short[0], alone_checked_short[1]));
+            end
         endtask
 
         // refused writes while a swap is pending; the values would break the draws if they landed
