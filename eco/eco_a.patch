@@ -94,7 +94,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
  
      // A vertex alone in the engine with eight point lights, from the specification, section Throughput and latency:
      // 5 cycles from the link to bank 0, 369 of program, 9 to done and 6 to the color link
-@@ -550,7 +554,8 @@
+@@ -552,7 +556,8 @@
  
      expect_t expect_queue [$];
  
@@ -104,7 +104,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      longint output_cycle_of [65536];
      longint worst_latency;
      int     worst_latency_index;
-@@ -652,9 +657,29 @@
+@@ -654,9 +659,29 @@
          item.stall_mark = stall_cycles;
          item.alone_at_accept = (expect_queue.size() == 0);
          expect_queue.push_back(item);
@@ -134,7 +134,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      // Link ports around a core reset
      // ------------------------------------------------------------------
  
-@@ -1441,10 +1466,10 @@
+@@ -1443,10 +1468,10 @@
          endtask
  
          static task automatic run_lightmix();
@@ -147,7 +147,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
              gap_percent = 10;
              stall_percent = 10;
              foreach (names[i]) begin
-@@ -1454,13 +1479,14 @@
+@@ -1456,13 +1481,14 @@
              start_up();
  
              // Three vertices more than the case wraps round, so the vertices meet other slots from draw to draw.
@@ -164,7 +164,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
                  draw(2 * number, length, 0);
                  if (state_present[2 * number + 1]) begin
                      inflight_limit = (names[i] == "lightmix_point_2") ? 1 : UNLIMITED;
-@@ -1944,7 +1970,84 @@
+@@ -1957,7 +1983,84 @@
              run_end();
          endtask
  
@@ -250,7 +250,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
          static task automatic run_starvation();
              int number;
              int bound;
-@@ -1952,11 +2055,27 @@
+@@ -1965,11 +2068,27 @@
                  bound = LATENCY_BOUND;
              end
              load_case("starvation", number);

@@ -137,8 +137,10 @@ module vle_tb;
         .hresetn   (hresetn),
         .hsel      (ahb_hsel),
         .htrans    (ahb_htrans),
+        .hwrite    (ahb_hwrite),
         .hreadyout (ahb_hreadyout),
         .hresp     (ahb_hresp),
+        .hrdata    (ahb_hrdata),
         .errors    (bus_rule_errors)
     );
 
@@ -1681,6 +1683,17 @@ module vle_tb;
             draw_open = 1'b1;
             release_limit = UNLIMITED;
             core_reset_release();
+
+            // The pin was low long enough, so the core's indication falls at the fifth core edge after the pin
+            // rises, and the channel reopens at F, the third hclk edge after that. A command write sampled at F
+            // gets one wait state (interface, section Core reset).
+            repeat (4) @(posedge core_clk);
+            repeat (2) @(posedge hclk);
+            bus_queue.delete();
+            bus_queue.push_back(transfer(ADDRESS_FLAGS, 1'b1, 32'h0, EXPECT_OKAY));
+            bus_queue[0].expect_waits = 1;
+            bus_run();
+
             wait_writable();
             status_read(status);
             if ((status & (STATUS_VERSION | STATUS_ARMED | STATUS_LOST)) != 0) begin
