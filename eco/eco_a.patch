@@ -164,7 +164,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
                  draw(2 * number, length, 0);
                  if (state_present[2 * number + 1]) begin
                      inflight_limit = (names[i] == "lightmix_point_2") ? 1 : UNLIMITED;
-@@ -1957,7 +1983,84 @@
+@@ -1961,7 +1987,84 @@
              run_end();
          endtask
  
@@ -250,7 +250,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
          static task automatic run_starvation();
              int number;
              int bound;
-@@ -1965,11 +2068,27 @@
+@@ -1969,11 +2072,27 @@
                  bound = LATENCY_BOUND;
              end
              load_case("starvation", number);

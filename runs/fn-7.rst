@@ -68,7 +68,9 @@ Still surviving
 Results
 -------
 
-With the two checks, on commit 8acb4e4's design, each run with its own output folder:
+Each run on the design of commit 8acb4e4 (the RTL of release 1.0), with its own output folder. "First bench" is
+that of commit 0024d44 (the read data hold and the reopening wait state); "final bench" adds the FLAGS write while
+a swap is armed (below, A third draw).
 
 .. list-table::
    :header-rows: 1
@@ -81,35 +83,50 @@ With the two checks, on commit 8acb4e4's design, each run with its own output fo
      - 26 of 30
      - 18 of 20
      - 6, 22, 23, 24, 97, 108
-   * - base, ``--seed 2``, this bench
+   * - base, ``--seed 2``, first bench
      - 27 of 30
      - 19 of 20
      - 22, 23, 24, 108
-   * - base, the check's own draw, this bench
-     - 30 of 30
+   * - base, ``--seed 2``, final bench
+     - 27 of 30
      - 19 of 20
-     - 96 (fn-6)
-   * - eco_a, the check's own draw (``make eco_function``)
-     - 30 of 30
-     - 20 of 20
-     - none
-   * - eco_b, the check's own draw (``make eco_function``)
-     - 30 of 30
-     - 19 of 20
-     - the fetch valid reset of fn-6
-   * - base, ``--seed 3``, this bench
+     - 22, 23, 24, 108
+   * - base, ``--seed 3``, first bench
      - 27 of 30
      - 16 of 20
      - 2, 4, 23, 99, 102, 104, 107
+   * - base, ``--seed 3``, final bench
+     - 27 of 30
+     - 17 of 20
+     - 2, 4, 23, 99, 102, 104
+   * - base, the check's own draw, first and final bench
+     - 30 of 30
+     - 19 of 20
+     - 96 (fn-6)
+   * - eco_a, the check's own draw (``make eco_function``), first bench
+     - 30 of 30
+     - 20 of 20 (the fetch valid reset proved equivalent)
+     - none
+   * - eco_a, the same, final bench
+     - 30 of 30
+     - 19 of 20
+     - the fetch valid reset (95 in its draw), whose proof did not decide it this time
+   * - eco_b, the check's own draw (``make eco_function``), first and final bench
+     - 30 of 30
+     - 19 of 20
+     - the fetch valid reset of fn-6
 
-Coverage stayed at 100% of lines and branches on the three revisions (1,601, 1,612 and 1,621 lines). The eleven
-base runs pass, with the bench's FIGURE lines as before. The ECO patches change only in their bench sections
-again; applied to the new sources they give the revisions' RTL byte for byte as before.
+The check's proof of a mutant is bounded in time, and the runs here shared the machine with the flow, so the
+fetch valid reset of eco_a was proved equivalent in one run (fn-6, and the first bench here) and left undecided in
+another. With the final bench coverage stayed at 100% of lines and branches on the three revisions (1,601, 1,612
+and 1,621 lines), and the eleven base runs pass with the bench's FIGURE lines as before. The ECO patches change
+only in their bench sections again; applied to the new sources they give the revisions' RTL byte for byte as
+before.
 
 A third draw
 ------------
 
-``--seed 3`` with this bench, on the same commit's design, drew another 50:
+``--seed 3`` with the first bench drew another 50:
 
 ::
 
@@ -123,16 +140,29 @@ A third draw
    survivor 104 (control): rtl/vle_seq.sv:341: u_seq.alloc_pointer[1] inverted in 'alloc_pointer + 3'd1', in the logic of u_seq.alloc_pointer (Yosys's $add, pin A, bit 1 of 3)
    survivor 107 (control): rtl/vle_core_ctl.sv:218: u_core_ctl.execute_swap stuck at 1 as the condition of 'if (swap_late) begin', in the logic of u_core_ctl.swap_index_next
 
-Both bars held. None of these seven has a test yet:
+Both bars held. One of the seven now has a test.
+
+Survivor 107 keeps the SWAP index loading from the held command's data in every cycle in which that data lies
+ahead of the count, so an unversioned command written while a swap is armed moves K. The interface (section
+Register map) says that register bits not listed are ignored on writes. The swap run now sends, right after its
+first SWAP and while that swap is armed, a FLAGS write with no flag bit set and bits 15:3 of a vertex index 8 ahead
+of K, and the draw must still change state at K. The mutant then lit eight vertices with the old state::
+
+   ERROR [core cycle 13910, hclk cycle 6182] color mismatch: vertex 215 (case vertex 0, state swap B)
+
+The other six:
 
 - 2 and 23 change the trailing-zero count of an FMA pipe's addend, which sets its sticky bit; like fn-4's survivor
   0, such a fault changes a result only on a rounding tie.
-- 4 moves the rounding offset of the conversion to 8-bit color codes by up to two units of the fixed-point fraction, so
-  a code changes only for a color within two units of a step.
+- 4 moves the rounding offset of the conversion to 8-bit color codes by up to two units of the fixed-point
+  fraction, so a code changes only for a color within two units of a step.
 - 104 makes the allocation pointer step through slots 0, 3, 2, 1, 4, 7, 6, 5 while loads and retirements keep their
   order, so a vertex waits for a slot that retires later; colors stay right, and the workload run printed
   ``FIGURE vertex_cycles_8l 96`` against 95. The bench holds that figure to the goal of at most 99, so it passes.
-- 99 and 102, in the fabric side of the status snapshot and of the core reset handshake, and 107, in the core's
-  SWAP index register, were not analysed.
+- 99 loads the fabric's status registers from the snapshot's data lines in every cycle except the capture, so
+  STATUS shows a new snapshot a few hclk cycles before the capture that the interface times it by, and the same
+  values after it. Only a read timed to the snapshot's own edges would show it, which the bench cannot see from
+  the ports. 102 lets the fabric acknowledge a core reset while it still acknowledges a snapshot; what that changes
+  at the ports was not worked out.
 
 No draw of the ECO revisions other than the check's own was made.

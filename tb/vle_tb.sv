@@ -1527,6 +1527,10 @@ module vle_tb;
             bus_run();
             model_armed = 1'b1;
             model_armed_k = 16'(release_limit);
+
+            // A FLAGS write while the swap is armed, with no flag bit set and bits 15:3 those of a vertex index
+            // ahead of K: bits not listed are ignored on writes (interface, section Register map), so the swap keeps K
+            bus_write(ADDRESS_FLAGS, 32'((release_limit + 8) & 32'h0000_FFF8), EXPECT_OKAY);
             pending_writes();
             wait_armed(old_version);
             pending_writes();
