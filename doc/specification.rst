@@ -480,6 +480,13 @@ The testbench checks this latency on every vertex that is alone in the engine fr
 word, in every run. The lightmix run sends two draws one vertex at a time, one with four spot lights and one with
 two point lights, so that vertices of both programs with fewer than eight lights meet every slot alone.
 
+In base, whose select grants the lowest-numbered ready slot (section Issue select), a vertex that comes into an
+empty engine keeps this latency while the vertices that come after it, up to its color word, sit in slots of
+higher numbers: those slots never take an issue cycle in which it is ready, and they retire after it. The bench
+checks that case as well, with pairs of single vertices across a draw boundary between the two programs, the
+second loaded while the first runs its main program. With round robin (eco_a and eco_b) only a vertex alone is
+held to it.
+
 Round robin from the last issued slot, which eco_a brings (section Issue select), lets a ready slot wait at most
 7 cycles, one issue of each other slot. A vertex with eight lights then takes at most its own program at the least
 distances, 7 cycles for each of its steps and the done delay, which is 369 + 7 × 93 + 9 = 1,029 cycles from its

@@ -94,7 +94,20 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
  
      // A vertex alone in the engine with eight point lights, from the specification, section Throughput and latency:
      // 5 cycles from the link to bank 0, 369 of program, 9 to done and 6 to the color link
-@@ -552,7 +556,8 @@
+@@ -54,9 +58,9 @@
+     localparam int ALONE_PROGRAM_POINT [9] = '{18, 122, 158, 194, 230, 266, 302, 338, 369};
+     localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 96, 141, 186, 231, 276, 321, 366, 408};
+ 
+-    // Fixed-priority issue, slot 0 first (specification, section Issue select): a vertex that came into an empty
+-    // engine keeps its exact latency while the vertices after it sit in slots of higher numbers
+-    localparam bit FIXED_PRIORITY = 1'b1;
++    // Round-robin issue (specification, section Issue select): any other ready slot can take a cycle from a vertex,
++    // so only a vertex alone keeps its exact latency
++    localparam bit FIXED_PRIORITY = 1'b0;
+ 
+     // ports
+     logic         core_clk;
+@@ -557,7 +561,8 @@
  
      expect_t expect_queue [$];
  
@@ -104,9 +117,9 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      longint output_cycle_of [65536];
      longint worst_latency;
      int     worst_latency_index;
-@@ -654,9 +659,29 @@
-         item.stall_mark = stall_cycles;
+@@ -665,9 +670,29 @@
          item.alone_at_accept = (expect_queue.size() == 0);
+         item.slot = (accepted - 1) % 8;
          expect_queue.push_back(item);
 +        accept_cycle_of[index % 65536] = core_cycle;
      endtask
@@ -134,7 +147,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      // Link ports around a core reset
      // ------------------------------------------------------------------
  
-@@ -1443,10 +1468,10 @@
+@@ -1461,10 +1486,10 @@
          endtask
  
          static task automatic run_lightmix();
@@ -147,7 +160,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
              gap_percent = 10;
              stall_percent = 10;
              foreach (names[i]) begin
-@@ -1456,13 +1481,14 @@
+@@ -1474,13 +1499,14 @@
              start_up();
  
              // Three vertices more than the case wraps round, so the vertices meet other slots from draw to draw.
@@ -164,7 +177,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
                  draw(2 * number, length, 0);
                  if (state_present[2 * number + 1]) begin
                      inflight_limit = (names[i] == "lightmix_point_2") ? 1 : UNLIMITED;
-@@ -1961,7 +1987,84 @@
+@@ -2036,7 +2062,84 @@
              run_end();
          endtask
  
@@ -250,7 +263,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
          static task automatic run_starvation();
              int number;
              int bound;
-@@ -1969,11 +2072,27 @@
+@@ -2044,11 +2147,27 @@
                  bound = LATENCY_BOUND;
              end
              load_case("starvation", number);

@@ -16,7 +16,7 @@ commit 8acb4e4 (the bench of fn-6, its own output folder) drew another 50, as a 
    survivor 97 (control): rtl/vle_ahb.sv:318: u_ahb.ahb_hreadyout stuck at 0 in '!ahb_hreadyout', in the logic of u_ahb.ahb_hrdata
    survivor 108 (control): rtl/vle_seq.sv:412: u_seq.g_slot[4].load stuck at 1 as the condition of 'end else if (load) begin', in the logic of u_seq.slot_family
 
-Both bars still held, the first with one mutant to spare. Two of the six now have tests; the other four are listed
+Both bars still held, the first with one mutant to spare. Three of the six now have tests; the other three are listed
 below with what was found about them.
 
 Survivor 97: read data outside a read's load edge
@@ -44,6 +44,26 @@ expected 0``), which shows that the write is sampled at F, and the mutant fails 
 
    ERROR [core cycle 12179, hclk cycle 5412] bus: write 0x1010 size 2 data 0x00000000 took 0 wait states, expected 1
 
+Survivor 108: a slot's program family across a draw boundary
+-------------------------------------------------------------
+
+With the fault, slot 4's program family is loaded in every cycle, so it follows the version of the vertex being
+converted. A slot 4 vertex then misses its break for the tail, and runs the predicated steps of the lights that it
+does not have, when a vertex of a draw with the other program is loaded while it runs: its colors stay right and
+it is late. A late SWAP while a vertex runs alone does not show it (tried on this draw), since no vertex of the
+new version is converted. The specification (section Throughput and latency) now states that in base a vertex
+that comes into an empty engine keeps its exact latency while the vertices after it sit in slots of higher
+numbers, and the lightmix run ends with 24 pairs of single vertices across a draw boundary between the two
+programs: V, then 20 cycles after its link transfer W, the first vertex of the other draw, which is loaded while V
+runs its main program. A filler vertex before every third pair moves V through every slot with both programs. In
+base V's latency is checked whenever W's slot is above V's (lightmix: 11 point and 10 uniform program vertices),
+and the run fails with fewer than 8 of each; in eco_a and eco_b, whose round robin lets W take V's cycles, the
+ECO patch turns that case off. On the ``--seed 2`` draw the mutant then failed::
+
+   ERROR [core cycle 44898, hclk cycle 19953] vertex 516 alone (lightmix_point_2 B, 2 lights,   point) took 389 cycles, expected 178
+
+(the message calls the vertex alone also in this case). 389 cycles is the point program's eight-light latency.
+
 Still surviving
 ---------------
 
@@ -57,20 +77,14 @@ Still surviving
   step, as the datapath survivors of fn-4 did. No vertex for either has been searched for; the way fn-4 found
   them (a model of the fault in ``model/fault_search.py`` and the case generator keeping only vertices that show
   it) would serve.
-- 108, slot 4's program family loaded in every cycle. The slot's family then follows the version of the vertex
-  being converted, so a slot 4 vertex misses its break for the tail, and runs the predicated steps of the lights it
-  does not have, when a vertex of a draw with the other program is loaded while it runs. Its colors stay right and
-  it is late. The bench's exact latency covers vertices alone; a late SWAP while a vertex runs does not show the
-  fault (tried, on this draw), since no vertex of the new version is converted, and a versioned write to the old
-  version waits until it drains. A vertex with others in flight is held only to the latency bound, far above the
-  lost cycles. An exact timing of a slot's vertex with vertices of lower priority beside it (base) would show it.
 
 Results
 -------
 
 Each run on the design of commit 8acb4e4 (the RTL of release 1.0), with its own output folder. "First bench" is
-that of commit 0024d44 (the read data hold and the reopening wait state); "final bench" adds the FLAGS write while
-a swap is armed (below, A third draw).
+that of commit 0024d44 (the read data hold and the reopening wait state); commit 35b57ec adds the FLAGS write while
+a swap is armed (below, A third draw), and the final bench the pairs across a draw boundary. The ``--seed 3`` draw
+was not run again with the final bench.
 
 .. list-table::
    :header-rows: 1
@@ -87,31 +101,35 @@ a swap is armed (below, A third draw).
      - 27 of 30
      - 19 of 20
      - 22, 23, 24, 108
-   * - base, ``--seed 2``, final bench
+   * - base, ``--seed 2``, bench of commit 35b57ec
      - 27 of 30
      - 19 of 20
      - 22, 23, 24, 108
+   * - base, ``--seed 2``, final bench
+     - 27 of 30
+     - 20 of 20
+     - 22, 23, 24
    * - base, ``--seed 3``, first bench
      - 27 of 30
      - 16 of 20
      - 2, 4, 23, 99, 102, 104, 107
-   * - base, ``--seed 3``, final bench
+   * - base, ``--seed 3``, bench of commit 35b57ec
      - 27 of 30
      - 17 of 20
      - 2, 4, 23, 99, 102, 104
-   * - base, the check's own draw, first and final bench
+   * - base, the check's own draw, every bench here
      - 30 of 30
      - 19 of 20
      - 96 (fn-6)
-   * - eco_a, the check's own draw (``make eco_function``), first bench
+   * - eco_a, the check's own draw (``make eco_function``), first and final bench
      - 30 of 30
      - 20 of 20 (the fetch valid reset proved equivalent)
      - none
-   * - eco_a, the same, final bench
+   * - eco_a, the same, bench of commit 35b57ec
      - 30 of 30
      - 19 of 20
-     - the fetch valid reset (95 in its draw), whose proof did not decide it this time
-   * - eco_b, the check's own draw (``make eco_function``), first and final bench
+     - the fetch valid reset (95 in its draw), whose proof did not decide it that time
+   * - eco_b, the check's own draw (``make eco_function``), every bench here
      - 30 of 30
      - 19 of 20
      - the fetch valid reset of fn-6

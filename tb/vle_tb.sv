@@ -54,6 +54,10 @@ module vle_tb;
     localparam int ALONE_PROGRAM_POINT [9] = '{18, 122, 158, 194, 230, 266, 302, 338, 369};
     localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 96, 141, 186, 231, 276, 321, 366, 408};
 
+    // Fixed-priority issue, slot 0 first (specification, section Issue select): a vertex that came into an empty
+    // engine keeps its exact latency while the vertices after it sit in slots of higher numbers
+    localparam bit FIXED_PRIORITY = 1'b1;
+
     // ports
     logic         core_clk;
     logic         core_rst_n;
@@ -548,6 +552,7 @@ module vle_tb;
         longint       accept_cycle;
         longint       stall_mark;
         bit           alone_at_accept;
+        int           slot;
     } expect_t;
 
     expect_t expect_queue [$];
@@ -563,6 +568,10 @@ module vle_tb;
     int alone_checked [2];
     int alone_checked_short [2];
 
+    // Vertices that came into an empty engine and were followed, before their color word, only by vertices in
+    // slots of higher numbers, with fixed priority, whose latency was checked, by program as above
+    int first_checked [2];
+
     // exact latency at the ports of a vertex alone in the engine lit with a state
     function automatic int alone_latency(input int state);
         int lights;
@@ -573,6 +582,7 @@ module vle_tb;
     initial begin
         alone_checked = '{0, 0};
         alone_checked_short = '{0, 0};
+        first_checked = '{0, 0};
         model_version = 0;
         model_armed = 1'b0;
         model_armed_k = '0;
@@ -653,6 +663,7 @@ module vle_tb;
         item.accept_cycle = core_cycle;
         item.stall_mark = stall_cycles;
         item.alone_at_accept = (expect_queue.size() == 0);
+        item.slot = (accepted - 1) % 8;
         expect_queue.push_back(item);
     endtask
 
@@ -768,12 +779,17 @@ module vle_tb;
                     end
                     // Alone from its link transfer to its color word: no vertex was in flight when it came, and none
                     // came after it
-                    if (item.alone_at_accept && expect_queue.size() == 0) begin
+                    if (item.alone_at_accept && (expect_queue.size() == 0 ||
+                        (FIXED_PRIORITY && expect_queue.size() <= 7 - item.slot))) begin
                         int spot;
                         spot = int'(state_model[item.state][1]);
-                        alone_checked[spot]++;
-                        if ($countones(state_mask[item.state]) < 8) begin
-                            alone_checked_short[spot]++;
+                        if (expect_queue.size() == 0) begin
+                            alone_checked[spot]++;
+                            if ($countones(state_mask[item.state]) < 8) begin
+                                alone_checked_short[spot]++;
+                            end
+                        end else begin
+                            first_checked[spot]++;
                         end
                         if (latency != alone_latency(item.state)) begin
                             fail($sformatf("vertex %0d alone (%s, %0d lights, %s) took %0d cycles, expected %0d",
@@ -1389,6 +1405,8 @@ module vle_tb;
             $display("host: %0d setup writes, %0d left out as already present", setup_writes, setup_skips);
             $display("alone: %0d point program vertices checked (%0d under eight lights), %0d uniform (%0d)",
                      alone_checked[0], alone_checked_short[0], alone_checked[1], alone_checked_short[1]);
+            $display("first with later ones in higher slots: %0d point program vertices checked, %0d uniform",
+                     first_checked[0], first_checked[1]);
         endtask
 
         // eight point lights, sustained
@@ -1469,6 +1487,7 @@ module vle_tb;
                     draw(2 * number + 1, length, 0);
                 end
             end
+            program_boundaries();
             run_end();
 
             // The draws sent one at a time give at least eight vertices alone with fewer than eight lights for
@@ -1476,6 +1495,62 @@ module vle_tb;
             if (alone_checked_short[0] < 8 || alone_checked_short[1] < 8) begin
                 fail($sformatf("lightmix: alone under eight lights %0d point, %0d uniform, expected 8 or more",
                                alone_checked_short[0], alone_checked_short[1]));
+            end
+            if (FIXED_PRIORITY && (first_checked[0] < 8 || first_checked[1] < 8)) begin
+                fail($sformatf("lightmix: first with later ones %0d point, %0d uniform, expected 8 or more",
+                               first_checked[0], first_checked[1]));
+            end
+        endtask
+
+        // Pairs of single vertices across a draw boundary between the two programs: V, of the current draw (two
+        // point lights or four spot lights), and 20 cycles after its link transfer W, the first vertex of a draw of
+        // the other program, whose SWAP is armed at it. W is converted and loaded while V runs its main program, and
+        // takes the next slot. V must keep its own program's break and, under fixed priority with W in a slot of a
+        // higher number, its exact latency. A filler vertex alone before every third pair moves V through every
+        // slot with both programs.
+        static task automatic program_boundaries();
+            int number;
+            int point_state;
+            int spot_state;
+            int current;
+            int other;
+            int k;
+            bit taken;
+            load_case("lightmix_point_2", number);
+            point_state = 2 * number + 1;
+            load_case("lightmix_spot_4", number);
+            spot_state = 2 * number;
+            stream_drain(40000);
+            inflight_limit = UNLIMITED;
+            draw(point_state, 1, 0);
+            stream_drain(4000);
+            current = point_state;
+            other = spot_state;
+            for (int pair = 0; pair < 24; pair++) begin
+                if (pair % 3 == 2) begin
+                    release_limit = offered + 1;
+                    stream_drain(4000);
+                end
+                draw_prepare(other);
+                k = offered + 1;
+                segment_start.push_back(k);
+                segment_case.push_back(other / 2);
+                swap_write(k, EXPECT_OKAY, taken);
+                if (!taken) begin
+                    finish_run();
+                end
+                model_armed = 1'b1;
+                model_armed_k = 16'(k);
+                wait_armed(model_version);
+                release_limit = k;
+                while (accepted < release_limit) begin
+                    @(posedge core_clk);
+                end
+                repeat (20) @(posedge core_clk);
+                release_limit = k + 1;
+                stream_drain(4000);
+                current = other;
+                other = (current == point_state) ? spot_state : point_state;
             end
         endtask
 

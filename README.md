@@ -44,7 +44,7 @@ and `make signoff` of commit 912e067 signed off all three revisions in so-17 (SI
 | power | from the workload run | 98.4 mW at TT over the sustained stream's window, macros at the locked figures | so-8 |
 | static IR drop | 3% per rail | 1.18% (8.3 mV) on the worse rail, supply at every M7 strap | so-8 |
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions, on every revision | fn-3, fn-5 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 on every revision; 19 of 20 control mutants on every revision (18 of 20 before fn-6; eco_a 20 of 20 where the check's proof decided the fetch valid reset); review draws on base: 27 of 30 and 19 of 20 (`--seed 2`), 27 of 30 and 17 of 20 (`--seed 3`) | fn-4 to fn-7 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 on every revision; 19 of 20 control mutants on every revision (18 of 20 before fn-6; eco_a 20 of 20 where the check's proof decided the fetch valid reset); review draws on base: 27 of 30 and 20 of 20 (`--seed 2`), 27 of 30 and 17 of 20 (`--seed 3`, bench of 35b57ec) | fn-4 to fn-7 |
 | RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-8 |
 | sign-off | SIGNOFF PASS in both modes at every corner | base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commits 22aadb1 (so-13) and 0f993a8 (so-15); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14, and so-16 at commit 0f993a8); eco_b: SIGNOFF PASS, 29 checks passed, frozen, equivalence and the goal among them (19 instances added, none moved), setup +20.4 ps, hold +1.6 ps; all three again under `make signoff` of commit 912e067 (so-17) | so-8, so-9, so-13, so-14, so-15, so-16, so-17 |
 
@@ -52,8 +52,8 @@ and `make signoff` of commit 912e067 signed off all three revisions in so-17 (SI
 
 Release 1.0: the design, flow, constraints and sign-off configuration of commit 912e067; the commits after it add
 run records (eco_b's rows of `runs/signoff.csv` among them), documents, and in fn-6 and fn-7 a stronger testbench (the
-exact latency of every vertex alone, the read data hold, the channel's reopening wait state and a FLAGS write while a
-swap is armed, in `tb/` and the
+exact latency of every vertex alone, the read data hold, the channel's reopening wait state, a FLAGS write while a
+swap is armed and pairs of vertices across a draw boundary, in `tb/`, the specification's latency section and the
 bench sections of the ECO patches), which leaves the RTL, the
 revisions' patched RTL and every layout as they were. `make signoff` of commit 912e067 (run so-17, record
 `runs/eco-9.rst`) gave:
@@ -87,7 +87,8 @@ the sign-off of the base design, SIGNOFF PASS (so-8), and `make signoff` from a 
 count for count and signing it off again (so-9); the base hand-off views, built and read back, and the readback
 failing on damaged views (views-2, views-3); the ECO revisions' specification, patches, model and tests (fn-5);
 the bench's exact latency of every vertex alone, which catches the slot 0 family survivor (fn-6); the
-read data hold, the reopening wait state and the SWAP index kept through a FLAGS write in the bench (fn-7);
+read data hold, the reopening wait state, the SWAP index kept through a FLAGS write and the pairs across a draw
+boundary in the bench (fn-7);
 the ECO stage of eco_a placing its patch and routing the block again without a violation (eco-3), and eco_a's
 sign-off, SIGNOFF PASS (so-14, and so-16 on its rebuild eco-7), with its hand-off views built and read back
 (views-5); eco_b's ECO stage (eco-8) and routed ECO (eco-9), its sign-off, SIGNOFF PASS (so-17), and its hand-off
@@ -144,13 +145,14 @@ Open, each with its reason:
   catch it; the check's proof, bounded in time, did not decide it on base and eco_b, and on eco_a proved it
   equivalent in one run and left it undecided in another (fn-7). The other earlier survivor, slot 0's program family load, is caught since fn-6 by the
   bench's exact latency of every vertex alone in the engine. Two review draws of the check (`--seed 2` and
-  `--seed 3`, fn-7) leave 4 and 6 survivors on base above both bars, after three checks were added to the bench
-  for three others (the read data hold, the channel's wait state at its reopening after a core reset, and a FLAGS
-  write while a swap is armed). They are rounding-tie faults of the FMA sticky bit, the color code conversion and
-  two register bits (five), the specular RAM enabled while idle (changes no output by the record's reasoning), a
-  slot's program family that follows the vertex being converted and an allocation order that costs a cycle a
-  vertex (both only timing), status registers that follow the snapshot's data lines before the capture, and a
-  core-reset acknowledge beside an open snapshot handshake, which was not analysed.
+  `--seed 3`, fn-7) leave 3 and 6 survivors on base above both bars, after four checks were added to the bench
+  for four others (the read data hold, the channel's wait state at its reopening after a core reset, a FLAGS write
+  while a swap is armed, and the exact latency of a vertex with later vertices in higher slots across a draw
+  boundary). They are rounding-tie faults of the FMA sticky bit, the color code conversion and two register bits
+  (five), the specular RAM enabled while idle (changes no output by the record's reasoning), an allocation order
+  that costs a cycle a vertex (only timing, within the goal), status registers that follow the snapshot's data
+  lines before the capture, and a core-reset acknowledge beside an open snapshot handshake, which was not
+  analysed.
 - Accuracy: the half vector is formed as 2 + 2 Lz and Nz + N.L, which cancel when a light is nearly behind the
   vertex as seen from the eye; the model found a back-face specular error of up to 26 unorm8 steps there.
 - Spot draws: with SPOT set the uniform program takes about 124 cycles per vertex at eight lights; the 99-cycle
