@@ -529,6 +529,18 @@ so-13's, eco-7, eco-8, so-15 and so-16 in rebuild-2's, and so-17 in eco-9's.
      - 0 after 8 iterations
      - 76,704
      - 253.3 x 126.6
+   * - so-19
+     - ``make -j 2 signoff`` of commit 8505d29 (release 1.0's design and flow) from an empty build folder on a new
+       machine, benches of fn-6 and fn-7
+     - base (1 h 44 min to GDS) and eco_a rebuilt count for count with byte-identical layout pictures; SIGNOFF PASS
+       vle (28 passed) and vle_eco_a (29); stopped in eco_b's whole-block routing
+     - +49.8, +21.5 (extracted)
+     - 0
+     - +0.8, +1.7 (extracted)
+     - 0
+     - 0 after 8 iterations (base and eco_a)
+     - 76,704 to about 76,800
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), ``fn-6`` (the exact latency of every vertex alone, and the two control survivors), ``fn-7`` (two review draws of mutants, the read data hold and the channel's reopening wait state), and
@@ -542,7 +554,8 @@ route-10's views), ``so-7`` (the whole run after reco-2's first routing, failed 
 (the whole run of eco_a on eco-3's final database), ``so-11`` (the same on eco-4's), ``so-12`` (the same on eco-5's, cut off),
 ``so-13`` and ``so-14`` (the base and eco_a rebuilt from a clean build folder and signed off) and ``so-15`` and
 ``so-16`` (the same again, in rebuild-2's record) and ``so-17`` (``make signoff`` over the three built revisions,
-in eco-9's record) and ``so-18`` (``make signoff`` of release 1.0 from an empty build folder, base only); the hand-off
+in eco-9's record) and ``so-18`` (``make signoff`` of release 1.0 from an empty build folder, base only) and ``so-19`` (the same on
+a new machine, base and eco_a); the hand-off
 views have ``views-1`` (the base views of route-9's final database, read back) ``views-2`` (the signed-off
 base views, read back, and the readback failing on damaged copies), ``views-3`` (the same, rebuilt by so-9),
 ``views-4`` (the same, rebuilt by rebuild-1), ``views-5`` (eco_a's views of eco-7's database, read back) and

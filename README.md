@@ -19,7 +19,7 @@ V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock ga
 uncertainty and propagated clocks. The base design is signed off: so-8 gave SIGNOFF PASS with an empty pending
 list, and `make -j 2 signoff` of commit cf6f0fa from a clean checkout and an empty build folder rebuilt it count
 for count and signed it off again with the same figures (so-9). It was rebuilt count for count again from an empty
-build folder in so-13, rebuild-1 and rebuild-2, and signed off again in so-13 and so-15; its hand-off views,
+build folder in so-13, rebuild-1, rebuild-2, so-18 and so-19, and signed off again in so-13, so-15, so-18 and so-19; its hand-off views,
 rebuilt from rebuild-1's database, read back with the figures of views-3 (views-4). Both ECO revisions are signed
 off: eco_a (so-14, and again on its rebuild eco-7 in so-16) and eco_b (eco-8's ECO stage and eco-9's routed ECO),
 and `make signoff` of commit 912e067 signed off all three revisions in so-17 (SIGNOFF PASS each). That is release
@@ -107,6 +107,10 @@ Open, each with its reason:
   more than a session leaves before its work must land. so-17 ran `make signoff` over the built revisions instead.
   so-18 ran `make -j 2 signoff` of release 1.0 from an empty build folder: the base came out count for count as
   rebuild-2 in 2 h 09 min and passed its sign-off in 24 minutes, and the machine was shut down in eco_a's ECO stage.
+  so-19 ran it again on a new machine, about 20% faster: the base (1 h 44 min to GDS) and eco_a came out count for
+  count with byte-identical layout pictures and passed their sign-offs (SIGNOFF PASS, with the benches of fn-6 and
+  fn-7), and eco_b's ECO stage started 3 h 50 min after the run did; it was stopped in eco_b's whole-block routing
+  when the session's work had to land. At that pace the whole run would take about 6 h 30 min.
   Most of that time is whole-block detailed routing (66 minutes for the base, 71 and 72 for the two ECO stages)
   and eco_b's four failed attempts at routing its changed nets alone (49 minutes), below.
 - Routing of the ECO revisions: eco_a's ECO stage routes every signal net again along its guides, since routing
@@ -179,7 +183,7 @@ Z3; the committed pattern is used otherwise.
 |---|---|
 | `make test` | every check CI runs: model self-test, unit benches, the four-state reset run, the testbench, coverage and mutants through `signoff`, the ECO revisions' lint and testbench, the flow through chain stitching with the early sign-off, the floorplan and scan check and the design targets |
 | `make synth` ... `make final` | the flow, one stage a script, outputs in `build/flow` (stages in `flow/README.rst`) |
-| `make -j 2 signoff` | the base flow from a clean checkout to GDS, the ECO stages of eco_a and eco_b on it, and for each revision `signoff run signoff/vle_REVISION.toml --record` (7 cores) with the project's own checks (`tests/signoff_all.sh REVISION`); the revisions' syntheses run beside the base flow, each ECO stage waits for the previous revision's sign-off (memory), and the target fails at the end if any revision failed. From a clean checkout it rebuilt and signed off the base (so-9, and at release 1.0 in so-18), and with every stage built it signed off all three revisions (so-17); it has not rebuilt all three from an empty build folder in one session (Status). |
+| `make -j 2 signoff` | the base flow from a clean checkout to GDS, the ECO stages of eco_a and eco_b on it, and for each revision `signoff run signoff/vle_REVISION.toml --record` (7 cores) with the project's own checks (`tests/signoff_all.sh REVISION`); the revisions' syntheses run beside the base flow, each ECO stage waits for the previous revision's sign-off (memory), and the target fails at the end if any revision failed. From a clean checkout it rebuilt and signed off the base (so-9, and at release 1.0 in so-18 and so-19, with eco_a in so-19), and with every stage built it signed off all three revisions (so-17); it has not rebuilt all three from an empty build folder in one session (Status). |
 | `make eco_lint`, `make eco_bench` | the ECO revisions' patched sources, their lint and their testbench |
 | `make eco_final` | the ECO revisions' layouts: synthesis of the patched sources and the ECO stage on the previous revision's final database |
 | `make views`, `make views_bad_input` | hand-off views of each revision, read back, and the readback failing on damaged views |
