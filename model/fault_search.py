@@ -233,7 +233,7 @@ def values(state, word, fault=None):
     for program_light, light in enumerate(physical):
         for op in oplist.light_ops(program_light, state.family()):
             if special is not None and op.unit != "fma" and op.func not in (oplist.SPECF, oplist.SPECB):
-                x = found[op.a.name]
+                x = model.CONSTANTS[op.a.name] if op.a.kind == "const" else found[op.a.name]
                 found[op.dst] = special(op.func, fp24.negate(x) if op.neg else x)
             else:
                 found[op.dst] = model.execute(op, found, state, light, [])

@@ -34,6 +34,9 @@ MODE_NAMES = ["", "CLAMP", "ZNEG", "ZNPOS"]
 # vertex inputs, bank 0 index 0..8
 INPUTS = ["Vx", "Vy", "Vz", "Nx", "Ny", "Nz", "Cr", "Cg", "Cb"]
 
+# values computed once a vertex, by operations of program light 0, and read by every light
+VERTEX_VALUES = ("half", "Nzh")
+
 # accumulators, one fixed register each
 ACCUMULATORS = ["A_r", "A_g", "A_b",
                 "Df_r", "Df_g", "Df_b",
@@ -208,16 +211,18 @@ def uniform_program():
 
     # normalize
     ops.append(special("ri", RSQ, reg("dd")))
-    ops.append(fma("d", reg("dd"), reg("ri"), ZERO))
+    ops.append(special("d", RCP, reg("ri")))
     ops.append(fma("nl", reg("nv"), reg("ri"), ZERO))
     ops.append(fma("sp0", reg("sv"), reg("ri"), ZERO))
     ops.append(fma("cut", reg("sv"), reg("ri"), par(ROW_SPOT, 3), negp=True, negc=True))
 
-    # half vector
-    ops.append(fma("vz2", reg("VPz"), TWO, ZERO))
-    ops.append(fma("hh", reg("vz2"), reg("ri"), TWO))
-    ops.append(fma("nhr", reg("Nz"), ONE, reg("nl")))
+    # half vector h = (VPx, VPy, hz) with hz = d + VPz, taken as (dd1 + zd^2) / 2d with zd = d + VPz, which
+    # holds for either sign of VPz and cancels nowhere; |h|^2 = 2 d hz = hh
+    ops.append(fma("zd", reg("dd"), reg("ri"), reg("VPz")))
+    ops.append(fma("hh", reg("zd"), reg("zd"), reg("dd1")))
+    ops.append(fma("hz2", reg("hh"), reg("ri"), ZERO))
     ops.append(special("rh", RSQ, reg("hh")))
+    ops.append(fma("nhr", reg("Nzh"), reg("hz2"), reg("nv1")))
     ops.append(fma("nh", reg("nhr"), reg("rh"), ZERO))
 
     # attenuation and spot
@@ -251,9 +256,14 @@ def uniform_program():
     return ops
 
 
+def vertex_program():
+    """Operations that run once a vertex, as part of program light 0: Nzh = Nz / 2 for the half vector."""
+    return [special("half", RCP, TWO), fma("Nzh", reg("Nz"), reg("half"), ZERO)]
+
+
 def value_name(light, name):
-    """Global value name: vertex inputs keep their names, others carry the light or T for the tail."""
-    if name in INPUTS:
+    """Global value name: vertex inputs and vertex values keep their names, others carry the light or T."""
+    if name in INPUTS or name in VERTEX_VALUES:
         return name
     if light == TAIL:
         return f"T.{name}"
@@ -285,7 +295,9 @@ def accumulator_value(lights, name):
 
 
 def light_ops(light, family=UNIFORM):
-    return [_bind(op, light, lambda name: accumulator_value(light, name)) for op in light_program(family)]
+    """Operations of program light `light`; light 0 carries the vertex program first."""
+    program = (vertex_program() if light == 0 else []) + light_program(family)
+    return [_bind(op, light, lambda name: accumulator_value(light, name)) for op in program]
 
 
 def tail_ops(lights):

@@ -456,6 +456,7 @@ class ModuloScheduler:
         self.interval = template["interval"]
         self.offsets = template["offsets"]
         self.op_pipes = template["pipes"]
+        self.vertex_pipes = {}
 
     @staticmethod
     def gap(op):
@@ -464,6 +465,8 @@ class ModuloScheduler:
     def pipe_of(self, op):
         if op.home:
             return self.pipes_of[op.home]
+        if op.dst in oplist.VERTEX_VALUES:
+            return self.vertex_pipes.get(op.dst, 0)
         if op.unit == "fma":
             return self.op_pipes[local_name(op.dst)]
         return None
@@ -504,11 +507,27 @@ class ModuloScheduler:
             return steps[index]
 
         for op in ops:
-            if op.light == TAIL:
+            if op.light == TAIL or op.dst in oplist.VERTEX_VALUES:
                 continue
             index = op.light * self.interval + self.offset(op)
             step = step_at(index)
             assert self.fits(step, op), f"template conflict at {op.dst}"
+            self.place(step, op)
+            issued[op.dst] = (index, op)
+        # the vertex program in the first free places after its operands, on the lowest free pipe
+        for op in ops:
+            if op.dst not in oplist.VERTEX_VALUES:
+                continue
+            index = max([0] + [issued[name][0] + self.gap(issued[name][1]) for name in op.reads() if name in issued])
+            while True:
+                step = step_at(index)
+                if op.unit == "fma":
+                    free = [pipe for pipe in range(self.pipes) if step.fma[pipe] is None]
+                    if free:
+                        self.vertex_pipes[op.dst] = free[0]
+                if self.fits(step, op):
+                    break
+                index += 1
             self.place(step, op)
             issued[op.dst] = (index, op)
         # the tail on the same grid, in the order of several tried that ends first
@@ -1071,7 +1090,7 @@ def summary(program):
 # in cycles and step fill patience. The point settings are the leanest in registers, and the uniform ones the
 # fewest steps that fit the point family's register banks.
 SETTINGS = {3: ({"stagger": 50, "patience": 1}, {"stagger": 40, "patience": 0}),
-            4: ({"stagger": 45, "patience": 2}, {"template": True}),
+            4: ({"stagger": 51, "patience": 0}, {"template": True}),
             5: ({"stagger": 75, "patience": 0}, {"stagger": 50, "patience": 1}),
             6: ({"stagger": 70, "patience": 0}, {"stagger": 40, "patience": 0})}
 

@@ -160,14 +160,19 @@ def program_cycles(table, family, lights):
 
 def saturation_edge(table, family, lights, light):
     """Core edges from the link transfer of a vertex alone to the edge at which eco_b sets SATURATED for the
-    reciprocal of program light `light`, or None when that program issues no written RCP for it."""
+    attenuation reciprocal of program light `light`, or None when that program issues no written RCP for it.
+
+    The attenuation reciprocal is the light's last RCP: the distance d = RCP(ri) comes before it, and light 0's
+    vertex program (RCP of 2) first of all.
+    """
     cycles = 0
+    found = None
     for pc in schedule_of_lights(table, family, lights):
         cycles += table["steps"][pc]["distance"]
         op = table["steps"][pc]["sfu"]
         if op["valid"] and op["func"] == oplist.RCP and op["tag"] == light and light < lights:
-            return LINK_TO_BANK0 + cycles + ISSUE_TO_SFU_STAGE1
-    return None
+            found = LINK_TO_BANK0 + cycles + ISSUE_TO_SFU_STAGE1
+    return found
 
 
 def starvation_bound(table, family):

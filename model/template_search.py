@@ -22,7 +22,7 @@ GAP = 2
 # bank. `tail` is "inside" when the 8-light tail must end inside the last light's span too, or "after" when the
 # scheduler places it after.
 SEARCHES = [
-    {"family": "point", "pipes": 4, "interval": 9, "span": 28, "caps": [2, 3, 3, 3], "special": 3, "tail": "after",
+    {"family": "point", "pipes": 4, "interval": 9, "span": 28, "caps": [3, 3, 3, 3], "special": 4, "tail": "after",
      "seed": 0},
 ]
 

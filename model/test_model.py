@@ -455,10 +455,10 @@ def test_round_robin_select():
 
     # the bounds of the specification, section Throughput and latency
     assert seqsim.round_robin_bound(table, oplist.POINT)[0] == 369 + 9 + 7 * 93 == 1029
-    assert seqsim.round_robin_bound(table, oplist.UNIFORM)[0] == 408 + 9 + 7 * 103 == 1138
-    assert seqsim.starvation_bound(table, oplist.UNIFORM)[0] == 1859
-    assert seqsim.latency_bound(table, oplist.UNIFORM, "eco_b") == 1138
-    assert seqsim.latency_bound(table, oplist.UNIFORM, "base") == 1859
+    assert seqsim.round_robin_bound(table, oplist.UNIFORM)[0] == 467 + 9 + 7 * 103 == 1197
+    assert seqsim.starvation_bound(table, oplist.UNIFORM)[0] == 1918
+    assert seqsim.latency_bound(table, oplist.UNIFORM, "eco_b") == 1197
+    assert seqsim.latency_bound(table, oplist.UNIFORM, "base") == 1918
 
     # Sustained streams: a ready slot waits at most 7 cycles under round robin, and the uniform program at eight
     # lights reaches 7; fixed priority makes slots wait far longer
