@@ -98,7 +98,9 @@ The engine can take one vertex word and give one color word in every cycle. ``vt
 each cycle with ready high reserves an entry of the 64-entry input FIFO. ``col_out_ready`` acts in the cycle it
 arrives, so no word is sent twice and valid never falls before a transfer. Colors leave in the order the vertices
 arrived, whatever the number of lights per vertex. The cycles a vertex takes are given in the specification,
-section Throughput and latency.
+section Throughput and latency. With the color link stalled the engine takes 140 vertices before it drops
+``vtx_in_ready``: 64 in each FIFO and 12 in the slots and the stages around them. LEVELS then reads 0x00400040,
+which counts the two FIFOs' entries and none of the other 12.
 
 While the core is in reset, and after it until the fabric has acknowledged the reset, ``vtx_in_ready`` and
 ``col_out_valid`` are low (section Core reset). No transfer therefore takes place in the first cycle after a core
@@ -313,7 +315,8 @@ Status snapshot
 ---------------
 
 The core loads a snapshot of its version, ARMED, DRAINED, LATE, the count and both FIFO levels, and in eco_b
-SATURATED, all from one core cycle, at a core edge S. STATUS, LEVELS, FLAGS.LATE and FLAGS.SATURATED show it from
+SATURATED, all from one core cycle, at a core edge S. It holds the state before edge S, so a change that the core
+makes at S shows in the next snapshot. STATUS, LEVELS, FLAGS.LATE and FLAGS.SATURATED show it from
 the third hclk edge after S. Snapshots repeat every 4 T_h + 4 T_c to 6 T_h + 6 T_c [6 to 9 hclk cycles]. A change
 in the core at core edge X is visible to an address phase sampled after X + 9 T_h + 6 T_c at the latest [12 hclk
 cycles], and PENDING falls at most one hclk edge after the snapshot that clears it. A FLAGS write that clears LATE
@@ -369,11 +372,11 @@ edge R, the third hclk edge after that [7 to 9 ns after the pin falls]. From R o
 * KNOWN is 0 and PENDING is 1, so PARAM writes get ERROR too. Reads are served.
 
 Before R the fabric works normally. A command completing then enters the channel and is dropped with LOST, and a
-PARAM write is written into the RAM.
+PARAM write is written into the RAM. A command write that completes at R is dropped with LOST as well.
 
 The core keeps its indication high after its reset until it sees the fabric's acknowledge, and ``vtx_in_ready``
 stays low until then. When ``core_rst_n`` was low for at least about 6 T_c + 4 T_h [17 ns], so that the acknowledge
-is already back, the indication falls at the fifth core edge after the pin rises and ``vtx_in_ready`` can rise at
+is already back, the indication falls at the fifth core edge after the pin rises and ``vtx_in_ready`` rises at
 the sixth. The channel reopens at edge F, the third hclk edge after the indication falls [9 to 13 ns after the pin
 rises]. A command write sampled at F gets one wait state, later ones none. The first snapshot after the reset is
 captured about 4 T_c + 3 T_h after F, which sets KNOWN, and PENDING falls one hclk edge later with version 0
@@ -392,7 +395,8 @@ vertex K.
 * A command in the channel is abandoned. The core executes it only if it had already taken it, and then it
   finishes before the channel reopens.
 * At edge 5 after ``hresetn`` rises, the first transfer is served normally. STATUS reads 0x00000008, versioned
-  writes get ERROR, and a FLAGS write waits for the channel to open.
+  writes get ERROR, and a FLAGS write waits for the channel to open. The channel is idle from G+1, so a command
+  write sampled from edge 5 up to G+1 completes at G+3.
 * The fabric keeps its own reset indication high until the core acknowledges it. With the acknowledge already
   back, the indication falls at edge 5, the core sees it low at its third edge after that, and the fabric opens
   the channel at G, the third hclk edge after that core edge. The first snapshot is captured at G+1, which sets

@@ -187,25 +187,28 @@ unit.
 Operation list
 ~~~~~~~~~~~~~~
 
-The uniform program of one light is below, 43 multiply-adds and 7 special operations, in order of dependence. V is
+The uniform program of one light is below, 43 multiply-adds and 8 special operations, in order of dependence. V is
 the vertex position, N the normal, C the vertex color, and names in the right column come from the light's
-parameter rows. An operation marked neg negates the product, and -c negates the addend.
+parameter rows. An operation marked neg negates the product, and -c negates the addend. Each sum of three products
+is a chain of multiply-adds in the order written, the first with a +0 addend, and the accumulators take the program
+lights in ascending order.
 
 .. code-block:: text
 
    VPx = -(w * Vx) + Px           likewise VPy, VPz     vector toward the light
-   dd  = VPx * VPx + VPy * VPy + VPz * VPz              squared distance, 3 FMA
-   nv  = Nx * VPx + Ny * VPy + Nz * VPz                 N.VP, 3 FMA
+   dd  = VPx * VPx + VPy * VPy + VPz * VPz              squared distance, 3 FMA, dd1 after two
+   nv  = Nx * VPx + Ny * VPy + Nz * VPz                 N.VP, 3 FMA, nv1 after two
    sv  = Sx * VPx + Sy * VPy + Sz * VPz                 S.VP, 3 FMA
    ri  = RSQ(dd)
-   d   = dd * ri                                         distance
+   d   = RCP(ri)                                         distance
    nl  = nv * ri                                         N.L
    sp0 = sv * ri                                         S.L
    cut = -(sv * ri) - cos_cutoff                         S.(-L) - cos cutoff
-   vz2 = VPz * 2
-   hh  = vz2 * ri + 2                                    |L + e|^2 = 2 + 2 Lz
-   nhr = Nz * 1 + nl                                     N.(L + e)
+   zd  = dd * ri + VPz                                   d + VPz
+   hh  = zd * zd + dd1                                   |h|^2 = 2 d hz
+   hz2 = hh * ri                                         2 hz
    rh  = RSQ(hh)
+   nhr = Nzh * hz2 + nv1                                 N.h
    nh  = nhr * rh                                        N.H
    t1  = k1 * d + k0
    den = k2 * dd + t1
@@ -226,8 +229,21 @@ parameter rows. An operation marked neg negates the product, and -c negates the 
    Sf  = sf * SSf + Sf                                   r, g, b
    Sb  = sb * SSb + Sb                                   r, g, b
 
+The half vector is taken as h = VP + d e = (VPx, VPy, hz) with hz = d + VPz, which points along L + e. Forming hz
+as that sum would subtract two nearly equal values when the light is nearly behind the vertex (VPz near -d), and
+the rounding of d would swamp the result. Because hz (d - VPz) = dd1 and hz + (d - VPz) = 2d, hz also equals
+(dd1 + hz^2) / 2d, and the list evaluates that form with zd = d + VPz computed in one rounding. Where zd is poorly
+known it is small next to the root of dd1, so its error enters only squared and the sum never cancels. hh is then
+2 d hz, the squared length of h, hz2 = hh ri is 2 hz, and N.h = Nz hz + nv1. Nz / 2 comes from a vertex program of
+two operations that belongs to program light 0 and runs once a vertex, ahead of the lights:
+
+.. code-block:: text
+
+   half = RCP(2)                                         exactly 0.5
+   Nzh  = Nz * half
+
 The point program leaves out the spot operations, the three multiply-adds of sv and those of sp0, cut, e and as,
-with LOG2 and EXP2, and reads att wherever the uniform program reads as. It has 36 multiply-adds and 5 special
+with LOG2 and EXP2, and reads att wherever the uniform program reads as. It has 36 multiply-adds and 6 special
 operations a light.
 
 The fifteen accumulators A, Df, Db, Sf and Sb start at zero with the first light. After the last light a tail of
@@ -314,7 +330,8 @@ their steps still issue. For n = 1 to 7 the generator also emits a copy of the t
 step after which no operation of a light below n remains, and a copy for n = 0. A slot with n lights jumps to that
 copy after that step. Tail copies that come out identical are stored once. A slot with no light runs only its tail
 copy, and a slot with eight lights runs the main program to its end. The first step of a program has a distance of
-1, counted from the cycle in which the vertex load writes the slot's bank 0.
+1, counted from the cycle in which the vertex load writes the slot's bank 0. The vertex program's two operations
+take the first free places after their operands, in the steps of program light 0 that come before light 1 starts.
 
 Register file
 ~~~~~~~~~~~~~
@@ -326,9 +343,9 @@ and takes its data straight from its one source, so a register bit needs no writ
 allocates registers per bank by linear scan and pins each of the fifteen accumulators to one register for the
 whole vertex.
 
-At four pipes the present schedule needs 9 registers in bank 0, 4 in bank 1 and 6, 6, 7 and 7 in the pipe banks,
-39 a slot and 312 in all. The main program has 104 steps, and the eight tail copies for zero to seven lights bring
-the step table to 145 entries.
+At four pipes the present schedule needs 9 registers in bank 0, 4 in bank 1 and 8, 7, 7 and 6 in the pipe banks,
+41 a slot and 328 in all. The main programs have 93 steps (point) and 103 (uniform), and with their tail copies
+for zero to seven lights the step table holds 207 entries.
 
 Issue pipeline
 ~~~~~~~~~~~~~~
@@ -381,12 +398,16 @@ Throughput and latency
 
 One step issues per cycle, so the cycles per vertex at steady state equal the program's step count when the
 select always finds a ready slot. Two rules bound the step count at eight lights from below. The multiply-adds
-need (43 × 8 + 15) / ``NUM_PIPES`` steps, 90 with four pipes. One parameter row per step needs 12 steps a light
+need (43 × 8 + 15 + 1) / ``NUM_PIPES`` steps, 90 with four pipes. One parameter row per step needs 12 steps a light
 at four pipes (one for VP, three for the chain of S·VP with one word of S each, two for the attenuation
 polynomial, one each for the cutoff, A and Sb, and three for Df, Db and Sf), and three for the tail, so at least
-99 steps. The point program needs (36 × 8 + 15) / 4 = 76 steps for its multiply-adds and 8 × 8 + 3 = 67 for its
+99 steps. The point program needs (36 × 8 + 15 + 1) / 4 = 76 steps for its multiply-adds and 8 × 8 + 3 = 67 for its
 parameter rows, so at four pipes its multiply-adds bind. The goal is 99 cycles per vertex with eight point lights,
 two-sided, measured by the top-level testbench's sustained workload, which runs the point program.
+
+The block is delivered, laid out and verified at ``NUM_PIPES`` = 4 only. Every cycle count below and in section
+Saturation flag is for four pipes. The generator also builds schedules for three, five and six pipes, whose step
+counts and latencies differ, and no testbench run covers them.
 
 The sequencer model runs the generated program on a sustained stream in which every vertex has the same number of
 lights, with three cycles from a slot's retirement to the next vertex's bank 0 write. The first uniform schedule
@@ -412,22 +433,22 @@ point program.
 The point program at four pipes places every light from one fixed pattern, and every step of it is exactly 4
 cycles after the previous one, the first 1 cycle after the bank 0 write. A dependence then spans two steps, 8
 cycles, which covers both producer latencies. Four slots take the issue cycles in turn, so fixed priority loses
-only about one cycle a vertex against the step count. The final schedule needs 38 registers a slot, 9, 3, 6, 7, 7
+only about one cycle a vertex against the step count. The final schedule needs 41 registers a slot, 9, 4, 8, 7, 7
 and 6 in banks 0 to 5, and the uniform program is fitted into the same banks. The model gives the following cycles
 per vertex.
 
 ======  ===========  ==============  ===========  =============  ==============  ===========
 Lights  Point steps  Fixed priority  Round-robin  Uniform steps  Fixed priority  Round-robin
 ======  ===========  ==============  ===========  =============  ==============  ===========
-1       32           34.0            32.6         23             29.8            23.6
-2       41           43.0            41.6         35             42.5            35.6
-4       59           61.0            59.6         59             69.6            59.6
-8       93           94.1            93.6         103            123.5           103.6
+1       32           34.0            32.6         23             30.5            23.6
+2       41           43.0            41.6         35             44.0            35.6
+4       59           61.0            59.6         59             75.5            59.6
+8       93           94.1            93.6         103            130.5           103.6
 ======  ===========  ==============  ===========  =============  ==============  ===========
 
 With eight point lights the engine meets the goal of 99 cycles under fixed priority, at 94.1 cycles in the model,
 and the testbench's workload run on base prints ``FIGURE vertex_cycles_8l 95``. Draws with a spot light run the
-uniform program and take 123.5 cycles a vertex at eight lights, or 103.6 with round-robin, which the goal does not
+uniform program and take 130.5 cycles a vertex at eight lights, or 103.6 with round-robin, which the goal does not
 cover. At one and two lights the point program takes more steps than the uniform one, because its steps up to the
 last operation of the last enabled light stay on the 4-cycle pattern and still carry the predicated steps of the
 lights that follow.
@@ -438,7 +459,7 @@ the waiting slot does, because retirement is in order. Slot 7 therefore waits fo
 point program a vertex with eight lights then takes at most 369 + 9 + 14 × 93 = 1,680 cycles from its bank 0 write
 to done, which is its own program at the least distances, the done delay, and the issue cycles of the 14 vertices.
 Each step of a higher slot's vertex takes at most one issue cycle while the waiting vertex is ready, and cycles in
-which it is not ready cost it nothing. With the uniform program the bound is 408 + 9 + 14 × 103 = 1,859 cycles, and
+which it is not ready cost it nothing. With the uniform program the bound is 467 + 9 + 14 × 103 = 1,918 cycles, and
 this also covers any mix of the two programs, because the uniform program is the longer in both its length and its
 step count. The model's worst case in a sustained eight-light stream of the point program was 1,119 cycles.
 
@@ -451,8 +472,8 @@ latency stays within L, the bound from bank 0 write to done plus the fixed cycle
 
 The RTL takes 5 core edges from the edge at which the link transfers the vertex to the bank 0 write, and 6 from
 done to ``col_out_valid``, so 11 cycles are added to the bound. L is thus 1,691 cycles when every vertex runs the
-point program, and 1,870 cycles with the uniform program or any mix of the two. The testbench's starvation runs on
-base saw at most about 1,020 cycles with the point program and 1,525 with the uniform program.
+point program, and 1,929 cycles with the uniform program or any mix of the two. The testbench's starvation runs on
+base saw at most 1,053 cycles with the point program and 1,581 with the uniform program.
 
 A vertex alone in the engine issues every step at its least distance, so its latency is exact: with eight lights
 and the point program it takes 5 + 369 + 9 + 6 = 389 cycles from the link transfer to the color word's transfer,
@@ -466,14 +487,14 @@ is 5 + T + 9 + 6 cycles, stalls of the color link not counted.
 Lights  Point T      Point ports  Uniform T      Uniform ports
 ======  ===========  ===========  =============  =============
 0       18           38           18             38
-1       122          142          96             116
-2       158          178          141            161
-3       194          214          186            206
-4       230          250          231            251
-5       266          286          276            296
-6       302          322          321            341
-7       338          358          366            386
-8       369          389          408            428
+1       122          142          102            122
+2       158          178          155            175
+3       194          214          208            228
+4       230          250          261            281
+5       266          286          316            336
+6       302          322          369            389
+7       338          358          423            443
+8       369          389          467            487
 ======  ===========  ===========  =============  =============
 
 The testbench checks this latency on every vertex that is alone in the engine from its link transfer to its color
@@ -490,8 +511,8 @@ held to it.
 Round robin from the last issued slot, which eco_a brings (section Issue select), lets a ready slot wait at most
 7 cycles, one issue of each other slot. A vertex with eight lights then takes at most its own program at the least
 distances, 7 cycles for each of its steps and the done delay, which is 369 + 7 × 93 + 9 = 1,029 cycles from its
-bank 0 write to done with the point program and 408 + 7 × 103 + 9 = 1,138 cycles with the uniform program or any
-mix. With the 11 cycles at the ports, L is 1,040 and 1,149 cycles. The bound no longer grows with the vertices that
+bank 0 write to done with the point program and 467 + 7 × 103 + 9 = 1,197 cycles with the uniform program or any
+mix. With the 11 cycles at the ports, L is 1,040 and 1,208 cycles. The bound no longer grows with the vertices that
 retire ahead of a slot, because it counts only the other slots' issues while the slot is ready. In the sequencer
 model's sustained eight-light streams the longest wait of a ready slot was 4 cycles with the point program and 7
 with the uniform program, and the longest bank 0 write to done 746 and 826 cycles. The testbench's starvation runs
@@ -748,8 +769,9 @@ has saturated. The flag is set by the RCP of a light that is enabled in the vert
 MAX, 0x7F7FFF. RCP returns MAX exactly for an argument of +0, so the flag is set exactly when a light's attenuation
 sum k0 + k1 d + k2 d² is +0 in FP24. That includes a sum whose rounded value falls below 2^-126 and is flushed to
 +0. A nonzero argument gives at most 2^126 in magnitude (RCP of 2^-126 is 0x7E8000), a negative one gives a
-negative result, and every zero is +0, so no other RCP result counts. RCP serves only the attenuation, in both
-programs. These do not set the flag: RSQ results of MAX (a vertex at a light's position, or a half vector of zero
+negative result, and every zero is +0, so no other RCP result counts. The other reciprocals never see +0. The
+distance d = RCP(ri) takes an RSQ result, which is at least 2^-64, and the vertex program's RCP(2) a constant, so
+the flag still counts the attenuation alone. These do not set the flag: RSQ results of MAX (a vertex at a light's position, or a half vector of zero
 length), the reciprocals of program lights beyond the enabled count, which issue without writing, and MAX results
 of multiply-adds or EXP2.
 
@@ -757,7 +779,7 @@ of multiply-adds or EXP2.
 Light and vertex                                            SATURATED
 ==========================================================  =====================================================
 k0 = k1 = k2 = 0                                            set by every vertex
-k0 = 0, vertex at the light                                 set: d² = 0, RSQ gives MAX, d = 0 × MAX = 0, sum 0
+k0 = 0, vertex at the light                                 set: d² = 0, RSQ gives MAX, d = RCP(MAX) = 0, sum 0
 k0 = k1 = 0, k2 = 2^-100, vertex 2^-15 from the light       set: k2 d² = 2^-130 is flushed to +0
 k0 = k1 = 0, k2 = 2^-100, vertex 2^-13 from the light       not set: sum 2^-126, reciprocal 2^126
 k0 = 2^-120, vertex at the light                            not set: RSQ gives MAX, sum 2^-120
@@ -966,11 +988,11 @@ synthesis at four pipes (run synth-1) has 81,334 cells and 15,440 flops, because
 slot, 9,984 flops in the register file alone. Each register saved in a slot saves 192 flops and about 350 cells of select
 logic, so the schedule generator now limits the values in flight.
 
-The final schedule needs 38 registers a slot, 7,296 flops in the register file. With the 39-register schedule
-before it, and synthesized with the same scripts but without ABC's buffering, the block has 66,770 cells at four
+The final schedule needs 41 registers a slot, 7,872 flops in the register file. With an earlier 39-register
+schedule, and synthesized with the same scripts but without ABC's buffering, the block has 66,770 cells at four
 pipes and 61,226 at three (run synth-2), so a pipe with its operand selection costs about 5,500 cells. No setting
 reaches 50,000 cells. Three pipes would come nearer, but they cannot meet 99 cycles, because eight point lights
-need 303 multiply-adds, which is at least 101 steps of three. Four pipes are thus the fewest that meet the goal, and
+need 304 multiply-adds, which is at least 102 steps of three. Four pipes are thus the fewest that meet the goal, and
 we keep the planned ``NUM_PIPES`` = 4. The planned size of about 50,000 placed cells was a planning estimate, not a
 target, and it is corrected to the measured 78,456 placed cells after clock tree synthesis and repair (run grt-7).
 

@@ -81,12 +81,12 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      localparam int UNLIMITED = 32'h7FFF_FFFF;
  
 -    // Fixed-priority latency bound at eight lights for any mix of the two programs, from the specification,
--    // section Throughput and latency: 1,859 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
+-    // section Throughput and latency: 1,918 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
 +    // Round-robin latency bound at eight lights for any mix of the two programs, from the specification,
-+    // section Throughput and latency: 1,138 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
++    // section Throughput and latency: 1,197 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
      // from done to the color link
--    localparam int LATENCY_BOUND = 1859 + 11;
-+    localparam int LATENCY_BOUND = 1138 + 11;
+-    localparam int LATENCY_BOUND = 1918 + 11;
++    localparam int LATENCY_BOUND = 1197 + 11;
 +
 +    // program families, as in the step distance files
 +    localparam int PROGRAM_UNIFORM = 0;
@@ -96,7 +96,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      // 5 cycles from the link to bank 0, 369 of program, 9 to done and 6 to the color link
 @@ -54,9 +58,9 @@
      localparam int ALONE_PROGRAM_POINT [9] = '{18, 122, 158, 194, 230, 266, 302, 338, 369};
-     localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 96, 141, 186, 231, 276, 321, 366, 408};
+     localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 102, 155, 208, 261, 316, 369, 423, 467};
  
 -    // Fixed-priority issue, slot 0 first (specification, section Issue select): a vertex that came into an empty
 -    // engine keeps its exact latency while the vertices after it sit in slots of higher numbers

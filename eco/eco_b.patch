@@ -207,7 +207,7 @@ diff -ruN eco_a/tb/vle_tb.sv eco_b/tb/vle_tb.sv
      localparam int EXPECT_ERROR = 1;
 @@ -44,6 +47,10 @@
      // from done to the color link
-     localparam int LATENCY_BOUND = 1138 + 11;
+     localparam int LATENCY_BOUND = 1197 + 11;
  
 +    // A vertex alone in the engine whose first program light saturates under the point program, from the
 +    // specification, section Saturation flag: the flag is set at the 77th core edge after the link transfer

@@ -197,7 +197,7 @@ module vle_tb;
         gap_percent = 0;
         stall_percent = 0;
         bus_idle_percent = 0;
-        watchdog_cycles = 60000;
+        watchdog_cycles = 80000;
         settings_done = 1'b1;
     end
 
