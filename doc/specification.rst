@@ -275,18 +275,19 @@ row, because there a rounding difference flips the switch itself, which is not a
 Shininess and spot exponents       Normals    Channels  Worst  Mean    Exact
 =================================  =========  ========  =====  ======  =====
 0 to 16                            random     35,976    1      0.0010  99.9%
-0 to 16                            highlight  35,964    1      0.0021  99.8%
-0 to 50                            random     35,964    1      0.0014  99.9%
-0 to 50                            highlight  35,940    1      0.0103  99.0%
+0 to 16                            highlight  35,964    1      0.0017  99.8%
+0 to 50                            random     35,964    1      0.0012  99.9%
+0 to 50                            highlight  35,940    1      0.0104  99.0%
 0 to 128                           random     35,916    1      0.0026  99.7%
-0 to 128                           highlight  35,976    4      0.0407  96.2%
-128 everywhere                     random     35,952    3      0.0056  99.5%
-128 everywhere                     highlight  35,964    6      0.1034  91.5%
+0 to 128                           highlight  35,976    3      0.0376  96.4%
+128 everywhere                     random     35,952    3      0.0058  99.5%
+128 everywhere                     highlight  35,964    4      0.1018  91.5%
 =================================  =========  ========  =====  ======  =====
 
-The reference paper, section 3.4, found a maximum error of one step for exponents below 50 in its 16-bit
-fixed-point datapath, growing to 6 at exponent 128, and traced the growth to the power function. The FP24 datapath
-gives the same figures, one step up to exponent 50 and 6 at 128 near a highlight. The double-precision side
+The rows run the uniform program (run hv-1). The point program, on the same scenes with the spot lights lit as
+point lights, has the same worst error in every row. The reference paper, section 3.4, found a maximum error of one step for exponents below 50 in its
+16-bit fixed-point datapath, growing to 6 at exponent 128, and traced the growth to the power function. The FP24
+datapath stays within those figures, one step up to exponent 50 and 6 at 128 near a highlight. The double-precision side
 converts with round(x × 255), and the table includes the small difference between the two conversions.
 
 Units
