@@ -48,6 +48,10 @@ module vle_tb;
     // 5 cycles from the link to bank 0, 369 of program, 9 to done and 6 to the color link
     localparam int ISOLATED_LATENCY_POINT_8L = 5 + 369 + 9 + 6;
 
+    // Steps of the point program at eight lights, from the specification, section Throughput and latency. One step
+    // issues per cycle, so no sustained stream can take fewer cycles per vertex.
+    localparam int POINT_STEPS_8L = 93;
+
     // Cycles from the bank 0 write to the last issue of a vertex alone in the engine, by program and number of
     // enabled lights, from the specification, section Throughput and latency. Its latency at the ports adds 5, 9
     // and 6 cycles as above.
@@ -1446,6 +1450,10 @@ module vle_tb;
                 cycles = output_cycle_of[last] - output_cycle_of[first];
                 $display("workload: vertices %0d to %0d took %0d core cycles", first, last, cycles);
                 $display("FIGURE vertex_cycles_8l %0d", (cycles + (last - first) - 1) / (last - first));
+                if (cycles < longint'(POINT_STEPS_8L) * (last - first)) begin
+                    fail($sformatf("workload: %0d core cycles for %0d vertices, below %0d steps a vertex", cycles,
+                                   last - first, POINT_STEPS_8L));
+                end
 
                 // the steady window, for the power activity
                 $display("FIGURE workload_from_ns %0d", output_cycle_of[first] * (core_high_ps + core_low_ps) / 1000);
