@@ -1441,9 +1441,10 @@ module vle_tb;
             end
             stream_drain(60000);
 
-            // steady part: skip the fill and the drain
+            // Steady part: skip the fill and the drain. Under round robin the color words leave in rounds of eight,
+            // so the window spans whole rounds to avoid ending in the middle of one.
             first = 24;
-            last = length - 9;
+            last = first + (length - 9 - first) / 8 * 8;
             if (last - first < 32) begin
                 fail("workload case too short for a steady window");
             end else begin
