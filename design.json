@@ -76,7 +76,8 @@
       "+test=ahb +seed=6",
       "+test=numeric +seed=7",
       "+test=starvation +seed=9",
-      "+test=starvation +seed=10"
+      "+test=starvation +seed=10",
+      "+test=behind +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,13 +49,15 @@ class RecordingTable(list):
         return super().__getitem__(index)
 
 
-def setup_writes(scene, vertices):
-    """The writes of a scene, with only the specular entries that the vertices read under it."""
+def setup_writes(scene, vertices, full_tables=False):
+    """The writes of a scene, with only the specular entries that the vertices read under it, or every entry."""
     writes = model.scene_writes(scene)
     state = EngineState.from_writes(writes)
     state.spec_front = RecordingTable(state.spec_front)
     state.spec_back = RecordingTable(state.spec_back)
     colors = [model.light_vertex(state, word) for word in vertices]
+    if full_tables:
+        return writes, colors
     kept = []
     for address, data in writes:
         if model.SPEC_FRONT <= address < model.SPEC_BACK and (address >> 2) & 0xFF not in state.spec_front.read:
@@ -74,6 +76,9 @@ class Case:
         self.scenes = []
         self.vertices = []
         self.notes = []
+        # Cases checked against the double-precision reference write both tables in full, so that a datapath which
+        # reads other entries than the model still finds the host's values there.
+        self.references = False
 
     def add_vertex(self, position, normal, color, note, raw=None):
         word = raw if raw is not None else model.make_word(position, normal, color)
@@ -87,15 +92,54 @@ class Case:
         for index, scene in enumerate(self.scenes):
             letter = chr(ord("a") + index)
             setup = "setup.hex" if index == 0 else f"setup_{letter}.hex"
-            writes, colors = setup_writes(scene, self.vertices)
+            writes, colors = setup_writes(scene, self.vertices, full_tables=self.references)
             write_lines(os.path.join(folder, setup), [f"{address:04X}{data:08X}" for address, data in writes],
                         END_SETUP)
             write_lines(os.path.join(folder, f"exp_{letter}.hex"), [f"{word:032X}" for word in colors], END_COLOR)
+            if self.references:
+                references, limits = reference_words(scene, self.vertices)
+                write_lines(os.path.join(folder, f"ref_{letter}.hex"), [f"{word:032X}" for word in references],
+                            END_COLOR)
+                write_lines(os.path.join(folder, f"tol_{letter}.hex"), [f"{word:032X}" for word in limits],
+                            END_COLOR)
         write_lines(os.path.join(folder, "vtx.hex"), [f"{word:056X}" for word in self.vertices], END_VERTEX)
         with open(os.path.join(folder, "vtx.txt"), "w") as handle:
             handle.write(HEADER + "\n")
             for index, note in enumerate(self.notes):
                 handle.write(f"{index:4d} {note}\n")
+
+
+def pack_channels(channels):
+    word = 0
+    for index, channel in enumerate(channels):
+        word |= channel << (8 * index)
+    return word
+
+
+def accuracy_limit(shininess):
+    """The specification's accuracy figure in 8-bit steps (section Accuracy): 1 up to exponent 50, 6 at 128."""
+    assert shininess <= 50.0 or shininess == 128.0, "no accuracy figure for this exponent"
+    return 1 if shininess <= 50.0 else 6
+
+
+def reference_words(scene, vertices):
+    """The lighting equation in double precision as color words, and the allowed difference of every channel.
+
+    Primary channels get the figure of the lowest exponents, each secondary channel that of its face's shininess,
+    and alpha none. Vertices within 2^-12 of a switch point are not allowed here.
+    """
+    primary = accuracy_limit(0.0)
+    front = accuracy_limit(scene.shininess_front)
+    back = accuracy_limit(scene.shininess_back if scene.two_sided else scene.shininess_front)
+    limits = pack_channels([primary] * 3 + [0] + [front] * 3 + [0] + [primary] * 3 + [0] + [back] * 3 + [0])
+    references = []
+    for word in vertices:
+        position_bits, normal_bits, color = model.vertex_fields(word)
+        position = [model.bits_float(bits) for bits in position_bits]
+        normal = [model.bits_float(bits) for bits in normal_bits]
+        assert not model.near_switch(scene, position, normal), "a vertex at a switch point"
+        references.append(pack_channels(model.reference_channels(scene, position, normal, color)))
+    return references, [limits] * len(vertices)
 
 
 # scene building
@@ -602,7 +646,149 @@ def saturation():
     return case
 
 
+# a light nearly behind the vertex
+
+# light 0's direction at 0.75 degrees off the view axis behind the vertex, (sin 0.75, 0, -cos 0.75), and its half
+# vector, as FP32 bits
+REPRODUCER_LIGHT = (0x3C5675BE, 0x00000000, 0xBF7FFA63)
+REPRODUCER_HALF = (0x3F7FFE99, 0x00000000, 0x3BD676EB)
+
+# the point light of state B, about 20 units behind the vertices
+BEHIND_POINT = (0.25, -0.5, -20.0)
+
+
+def behind_direction(angle, azimuth):
+    """Unit vector `angle` degrees off -z, turned by `azimuth` degrees about the z axis."""
+    tilt = math.radians(angle)
+    turn = math.radians(azimuth)
+    return (math.sin(tilt) * math.cos(turn), math.sin(tilt) * math.sin(turn), -math.cos(tilt))
+
+
+def half_vector(direction):
+    return model.normalize((direction[0], direction[1], direction[2] + 1.0))
+
+
+def near_normal(center, distance, generator):
+    """A unit normal at `distance` from the unit vector `center`."""
+    while True:
+        other = model.random_unit(generator)
+        across = tuple(o - model.dot(other, center) * c for o, c in zip(other, center))
+        if math.sqrt(model.dot(across, across)) > 0.1:
+            break
+    across = model.normalize(across)
+    turn = 2.0 * math.asin(distance / 2.0)
+    return unit(tuple(math.cos(turn) * c + math.sin(turn) * a for c, a in zip(center, across)))
+
+
+def behind_scene(generator, shininess, light):
+    """Light 0 alone, two-sided, SPOT clear, both tables at `shininess`. The specular products stay at or below 0.6,
+    the range of the specification's accuracy table, because near a highlight the table's linear interpolation
+    alone exceeds its figures at products near 1."""
+    scene = Scene()
+    light.ambient = model.random_color(generator, 0.0, 0.2)
+    light.diffuse = model.random_color(generator, 0.2, 0.8)
+    light.specular = model.random_color(generator, 0.8, 1.0)
+    scene.lights[0] = light
+    scene.scene_ambient = model.random_color(generator, 0.0, 0.2)
+    scene.emission_front = model.random_color(generator, 0.0, 0.1)
+    scene.emission_back = model.random_color(generator, 0.0, 0.1)
+    scene.specular_front = model.random_color(generator, 0.4, 0.6)
+    scene.specular_back = model.random_color(generator, 0.4, 0.6)
+    scene.shininess_front = scene.shininess_back = shininess
+    scene.two_sided = True
+    scene.spot = False
+    return scene
+
+
+def light_direction(light, position):
+    if light.kind == "directional":
+        return model.normalize(light.position)
+    return model.normalize(tuple(p - v for p, v in zip(light.position, position)))
+
+
+def behind_vertices(case, generator, design, count, label):
+    """`count` vertices for the state `design`: normals at +H and -H, and at 0.01 to 0.08 from them, with the face
+    that the normal turns toward H lit (N.L above 2^-12 on that face) and no state of the case at a switch point.
+    `design` gives a position and the light direction seen there, and a note."""
+    made = 0
+    while made < count:
+        position, direction, where = design()
+        half = half_vector(direction)
+        sign = 1.0 if made % 2 == 0 else -1.0
+        distance = 0.0 if made % 4 < 2 else generator.uniform(0.01, 0.08)
+        center = tuple(sign * h for h in half)
+        normal = unit(center) if distance == 0.0 else near_normal(center, distance, generator)
+        if sign * model.dot(normal, direction) <= model.SWITCH_MARGIN:
+            continue
+        if any(model.near_switch(scene, position, normal) for scene in case.scenes):
+            continue
+        color = [generator.randint(0, 255) for _ in range(4)]
+        face = "front" if sign > 0 else "back"
+        offset = "at" if distance == 0.0 else f"{distance:.3f} from"
+        case.add_vertex(position, normal, color, f"{label}: {where}, normal {offset} {'+' if sign > 0 else '-'}H, "
+                                                 f"{face} lit")
+        made += 1
+
+
+def behind(shininess, angle, seed):
+    """State A: a directional light `angle` degrees off the view axis behind the vertices. State B: a point light
+    behind them, seen 0.05 to 4.5 degrees off the axis from each vertex of the second half."""
+    generator = random.Random(seed)
+    case = Case(f"behind_{shininess:g}")
+    case.references = True
+    azimuth = generator.uniform(0.0, 360.0)
+    directional = model.Light(kind="directional", position=model.fp32_round(behind_direction(angle, azimuth)))
+    point = model.Light(kind="point", position=BEHIND_POINT, attenuation=(0.8, 0.02, 0.0005))
+    case.scenes = [behind_scene(generator, shininess, directional), behind_scene(generator, shininess, point)]
+
+    def toward_directional():
+        position = model.fp32_round((generator.uniform(-1.0, 1.0), generator.uniform(-1.0, 1.0),
+                                     generator.uniform(-6.0, -3.0)))
+        return position, light_direction(directional, position), f"directional light {angle:g} degrees off the axis"
+
+    def toward_point():
+        off_axis = math.exp(generator.uniform(math.log(0.05), math.log(4.5)))
+        distance = generator.uniform(8.0, 16.0)
+        away = behind_direction(off_axis, generator.uniform(0.0, 360.0))
+        position = model.fp32_round(tuple(p - distance * a for p, a in zip(BEHIND_POINT, away)))
+        seen = math.degrees(math.acos(-light_direction(point, position)[2]))
+        return position, light_direction(point, position), f"point light {seen:.2f} degrees off the axis"
+
+    behind_vertices(case, generator, toward_directional, 16, "A")
+    behind_vertices(case, generator, toward_point, 24, "B")
+    return case
+
+
+def behind_reproducer():
+    """Light 0 alone, directional, 0.75 degrees off the view axis behind the vertex, with no other light term and
+    white specular products; the normal at +H lights the front secondary color fully, at -H the back one."""
+    case = Case("behind_reproducer")
+    case.references = True
+    light = model.Light(kind="directional", position=tuple(model.bits_float(bits) for bits in REPRODUCER_LIGHT))
+    light.ambient = (0.0, 0.0, 0.0)
+    light.diffuse = (0.0, 0.0, 0.0)
+    light.specular = (1.0, 1.0, 1.0)
+    scene = Scene()
+    scene.lights[0] = light
+    scene.scene_ambient = (0.0, 0.0, 0.0)
+    scene.specular_front = scene.specular_back = (1.0, 1.0, 1.0)
+    scene.shininess_front = scene.shininess_back = 128.0
+    scene.two_sided = True
+    scene.spot = False
+    case.scenes = [scene]
+    position = [model.float_bits(value) for value in (0.0, 0.0, -5.0)]
+    negative = [bits ^ 0x80000000 if bits else 0 for bits in REPRODUCER_HALF]
+    white = [255, 255, 255, 255]
+    case.add_vertex(None, None, None, "normal at +H, front secondary 255",
+                    raw=model.vertex_word(position, REPRODUCER_HALF, white))
+    case.add_vertex(None, None, None, "normal at -H, back secondary 255",
+                    raw=model.vertex_word(position, negative, white))
+    return case
+
+
 CASES = [workload_8l, swap, reset, numeric, starvation, saturation]
+CASES += [behind_reproducer, lambda: behind(16.0, 0.05, 801), lambda: behind(50.0, 4.5, 802),
+          lambda: behind(128.0, 0.75, 803)]
 CASES += [lambda kind=kind, count=count: light_mix(kind, count)
           for kind in ("point", "directional", "spot") for count in (1, 2, 4)]
 CASES += [lambda: light_mix("spot", 2, spot=False)]

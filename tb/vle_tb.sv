@@ -287,6 +287,10 @@ module vle_tb;
     logic [127:0] expect_memory [EXPECT_MAX];
     logic [47:0]  setup_memory [SETUP_MAX];
 
+    // double-precision reference colors and the allowed difference of each channel, beside expect_memory
+    logic [127:0] reference_memory [EXPECT_MAX];
+    logic [127:0] limit_memory [EXPECT_MAX];
+
     localparam logic [223:0] VERTEX_END = {224{1'b1}};
     localparam logic [223:0] VERTEX_FILL = {56{4'hD}};
     localparam logic [127:0] EXPECT_FILL = {32{4'hE}};
@@ -308,6 +312,7 @@ module vle_tb;
     int         state_expect_base [STATE_MAX];
     logic [7:0] state_mask [STATE_MAX];
     logic [1:0] state_model [STATE_MAX];
+    bit         state_referenced [STATE_MAX];
 
     initial begin
         case_count = 0;
@@ -319,12 +324,15 @@ module vle_tb;
         end
         for (int i = 0; i < EXPECT_MAX; i++) begin
             expect_memory[i] = EXPECT_FILL;
+            reference_memory[i] = EXPECT_FILL;
+            limit_memory[i] = EXPECT_FILL;
         end
         for (int i = 0; i < SETUP_MAX; i++) begin
             setup_memory[i] = SETUP_FILL;
         end
         for (int i = 0; i < STATE_MAX; i++) begin
             state_present[i] = 1'b0;
+            state_referenced[i] = 1'b0;
         end
     end
 
@@ -557,6 +565,9 @@ module vle_tb;
         longint       stall_mark;
         bit           alone_at_accept;
         int           slot;
+        bit           by_reference;
+        logic [127:0] reference;
+        logic [127:0] limit;
     } expect_t;
 
     expect_t expect_queue [$];
@@ -572,6 +583,14 @@ module vle_tb;
     int alone_checked [2];
     int alone_checked_short [2];
 
+    // Runs that compare each channel with the double-precision reference within its limit, in place of the exact
+    // color word, and what they saw: words and channels checked, misses, and the largest difference by state
+    bit reference_check;
+    int reference_words;
+    int reference_channels;
+    int reference_misses;
+    int reference_worst [STATE_MAX];
+
     // Vertices that came into an empty engine and were followed, before their color word, only by vertices in
     // slots of higher numbers, with fixed priority, whose latency was checked, by program as above
     int first_checked [2];
@@ -584,6 +603,13 @@ module vle_tb;
     endfunction
 
     initial begin
+        reference_check = 1'b0;
+        reference_words = 0;
+        reference_channels = 0;
+        reference_misses = 0;
+        foreach (reference_worst[i]) begin
+            reference_worst[i] = 0;
+        end
         alone_checked = '{0, 0};
         alone_checked_short = '{0, 0};
         first_checked = '{0, 0};
@@ -661,6 +687,9 @@ module vle_tb;
             return;
         end
         item.word = expect_memory[state_expect_base[state] + vertex];
+        item.by_reference = reference_check && state_referenced[state];
+        item.reference = reference_memory[state_expect_base[state] + vertex];
+        item.limit = limit_memory[state_expect_base[state] + vertex];
         item.index = index;
         item.state = state;
         item.vertex = vertex;
@@ -758,6 +787,44 @@ module vle_tb;
         return $sformatf("front %h/%h back %h/%h", word[31:0], word[63:32], word[95:64], word[127:96]);
     endfunction
 
+    function automatic string channel_text(input int channel);
+        string colors [4];
+        string parts [4];
+        colors = '{"front primary", "front secondary", "back primary", "back secondary"};
+        parts = '{"red", "green", "blue", "alpha"};
+        return {colors[channel / 4], " ", parts[channel % 4]};
+    endfunction
+
+    // every channel within its limit of the reference; each miss is reported
+    task automatic reference_compare(input expect_t item, input logic [127:0] word);
+        int worst;
+        worst = 0;
+        for (int channel = 0; channel < 16; channel++) begin
+            int value;
+            int reference;
+            int limit;
+            int difference;
+            value = int'(word[8 * channel +: 8]);
+            reference = int'(item.reference[8 * channel +: 8]);
+            limit = int'(item.limit[8 * channel +: 8]);
+            difference = (value > reference) ? value - reference : reference - value;
+            reference_channels++;
+            if (difference > worst) begin
+                worst = difference;
+            end
+            if (difference > limit) begin
+                reference_misses++;
+                fail($sformatf("reference: vertex %0d (case vertex %0d, state %s) %s %0d, reference %0d, limit %0d",
+                               item.index, item.vertex, state_label(item.state), channel_text(channel), value,
+                               reference, limit));
+            end
+        end
+        reference_words++;
+        if (worst > reference_worst[item.state]) begin
+            reference_worst[item.state] = worst;
+        end
+    endtask
+
     always @(posedge core_clk) begin
         if (core_link_ignored()) begin
             col_out_ready <= 1'b0;
@@ -804,7 +871,9 @@ module vle_tb;
                     if (latency > worst_latency_of[item.state]) begin
                         worst_latency_of[item.state] = latency;
                     end
-                    if (col_out_data !== item.word) begin
+                    if (item.by_reference) begin
+                        reference_compare(item, col_out_data);
+                    end else if (col_out_data !== item.word) begin
                         fail($sformatf("color mismatch: vertex %0d (case vertex %0d, state %s)", item.index,
                                        item.vertex, state_label(item.state)));
                         $display("       expected %s", color_text(item.word));
@@ -979,6 +1048,39 @@ module vle_tb;
             expect_used = expect_used + count;
         endtask
 
+        // reference colors and limits of a state, where the case has them, beside its expected words
+        static task automatic load_reference(input string folder, input string letter, input int state,
+                                             input int count);
+            string paths [2];
+            paths = '{{folder, "/ref_", letter, ".hex"}, {folder, "/tol_", letter, ".hex"}};
+            if (!file_exists(paths[0]) && !file_exists(paths[1])) begin
+                return;
+            end
+            foreach (paths[i]) begin
+                if (!file_exists(paths[i])) begin
+                    fail($sformatf("case file %s missing", paths[i]));
+                    finish_run();
+                end
+                if (i == 0) begin
+                    $readmemh(paths[i], reference_memory, state_expect_base[state]);
+                end else begin
+                    $readmemh(paths[i], limit_memory, state_expect_base[state]);
+                end
+            end
+            for (int i = 0; i <= count; i++) begin
+                logic [127:0] reference;
+                logic [127:0] limit;
+                reference = reference_memory[state_expect_base[state] + i];
+                limit = limit_memory[state_expect_base[state] + i];
+                if ((i < count) != (reference != '1 && limit != '1 && reference != EXPECT_FILL && limit != EXPECT_FILL))
+                begin
+                    fail($sformatf("case files %s and %s do not hold exactly %0d words", paths[0], paths[1], count));
+                    finish_run();
+                end
+            end
+            state_referenced[state] = 1'b1;
+        endtask
+
         // returns the case number; a case is loaded once
         static task automatic load_case(input string name, output int number);
             string folder;
@@ -1025,9 +1127,11 @@ module vle_tb;
             // state A, and B where the case has one
             load_setup({folder, "/setup.hex"}, 2 * number);
             load_expect({folder, "/exp_a.hex"}, 2 * number, count);
+            load_reference(folder, "a", 2 * number, count);
             if (file_exists({folder, "/setup_b.hex"})) begin
                 load_setup({folder, "/setup_b.hex"}, 2 * number + 1);
                 load_expect({folder, "/exp_b.hex"}, 2 * number + 1, count);
+                load_reference(folder, "b", 2 * number + 1, count);
             end
             $display("case %s: %0d vertices, states A%s", name, count, state_present[2 * number + 1] ? " and B" : "");
         endtask
@@ -2045,6 +2149,58 @@ module vle_tb;
             run_end();
         endtask
 
+        // A light nearly behind the vertex, normals at and near its half vector on either face, each channel
+        // against the double-precision reference within the specification's accuracy figure (section Accuracy).
+        // These cases write both specular tables in full, which takes about 12,000 core cycles a state.
+        static task automatic run_behind();
+            string names [4];
+            int states;
+            names = '{"behind_reproducer", "behind_16", "behind_50", "behind_128"};
+            error_limit = 2000;
+            watchdog_cycles = 200000;
+            gap_percent = 10;
+            stall_percent = 10;
+            reference_check = 1'b1;
+            foreach (names[i]) begin
+                int number;
+                load_case(names[i], number);
+            end
+            start_up();
+            states = 0;
+            foreach (names[i]) begin
+                int number;
+                int length;
+                load_case(names[i], number);
+                length = case_vertex_count[number] + 3;
+                for (int state = 2 * number; state <= 2 * number + 1; state++) begin
+                    if (!state_present[state]) begin
+                        continue;
+                    end
+                    if (!state_referenced[state]) begin
+                        fail($sformatf("behind: state %s has no reference colors", state_label(state)));
+                        finish_run();
+                    end
+                    draw(state, length, 0);
+                    states++;
+                end
+            end
+            run_end();
+            for (int number = 0; number < case_count; number++) begin
+                for (int state = 2 * number; state <= 2 * number + 1; state++) begin
+                    if (state_referenced[state]) begin
+                        $display("behind: %s largest difference from the reference %0d", state_label(state),
+                                 reference_worst[state]);
+                    end
+                end
+            end
+            $display("behind: %0d color words of %0d states, %0d channels against the reference, %0d over the limit",
+                     reference_words, states, reference_channels, reference_misses);
+            if (reference_words != vertices_checked) begin
+                fail($sformatf("behind: %0d of %0d color words checked against the reference", reference_words,
+                               vertices_checked));
+            end
+        endtask
+
         // at most eight vertices in flight, irregular traffic; the latency bound of fixed priority must hold
         static task automatic run_starvation();
             int number;
@@ -2097,6 +2253,7 @@ module vle_tb;
             "fabric_reset": host::run_fabric_reset();
             "ahb": host::run_ahb();
             "numeric": host::run_numeric();
+            "behind": host::run_behind();
             "starvation": host::run_starvation();
             default: begin
                 fail($sformatf("unknown test %s", test_name));
