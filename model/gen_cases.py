@@ -418,6 +418,29 @@ def conversion_vertices(case, scene, generator):
         assert found == 2, f"no vertex shows the {name} conversion"
 
 
+def reset_8l():
+    """Eight point lights, two-sided, for core reset pulses while specular lookups are in flight. State B is what a
+    core reset leaves: no light enabled, one-sided, spot bit clear, the same material rows."""
+    generator = random.Random(909)
+    case = Case("reset_8l")
+    scene = model.random_scene(generator, 0)
+    for slot in range(NUM_LIGHTS):
+        light = model.random_light(generator, "point")
+        light.position = tuple(generator.uniform(-3.0, 3.0) for _ in range(3))
+        scene.lights[slot] = light
+    scene.two_sided = True
+    scene.spot = False
+    scene.shininess_front, scene.shininess_back = 24.0, 40.0
+    second = copy.deepcopy(scene)
+    second.lights = [None] * NUM_LIGHTS
+    second.two_sided = False
+    case.scenes = [scene, second]
+    for _ in range(64):
+        position, normal, color = model.random_vertex(generator)
+        case.add_vertex(position, normal, color, "random")
+    return case
+
+
 def numeric():
     generator = random.Random(404)
     case = Case("numeric")
@@ -786,7 +809,7 @@ def behind_reproducer():
     return case
 
 
-CASES = [workload_8l, swap, reset, numeric, starvation, saturation]
+CASES = [workload_8l, swap, reset, reset_8l, numeric, starvation, saturation]
 CASES += [behind_reproducer, lambda: behind(16.0, 0.05, 801), lambda: behind(50.0, 4.5, 802),
           lambda: behind(128.0, 0.75, 803)]
 CASES += [lambda kind=kind, count=count: light_mix(kind, count)

@@ -718,8 +718,18 @@ module vle_tb;
         core_rise_edges = 1000;
     end
 
+    // core edges seen with the pin low since it last fell
+    int core_low_edges;
+
     always @(negedge core_rst_n) begin
         core_fall_edges = 0;
+        core_low_edges = 0;
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            core_low_edges++;
+        end
     end
 
     always @(posedge core_rst_n) begin
@@ -895,13 +905,25 @@ module vle_tb;
     bit core_reset_request;
     bit fabric_reset_request;
 
+    // a pulse of the core reset pin: low from an offset after a core edge, for a width
+    bit core_pulse_request;
+    int core_pulse_offset_ps;
+    int core_pulse_width_ps;
+
     initial begin
         core_rst_n = 1'b0;
         core_reset_request = 1'b1;
+        core_pulse_request = 1'b0;
         wait (settings_done);
         forever begin
             @(posedge core_clk);
-            if (core_rst_n == core_reset_request) begin
+            if (core_pulse_request && core_rst_n && !core_reset_request) begin
+                #(core_pulse_offset_ps * 1ps);
+                core_rst_n = 1'b0;
+                #(core_pulse_width_ps * 1ps);
+                core_rst_n = 1'b1;
+                core_pulse_request = 1'b0;
+            end else if (core_rst_n == core_reset_request) begin
                 #(($urandom_range(core_high_ps + core_low_ps - 150) + 50) * 1ps);
                 core_rst_n = !core_reset_request;
             end
@@ -1456,6 +1478,25 @@ module vle_tb;
             end
         endtask
 
+        // A core reset pulse with the pin low across `edges` core edges, so that the core domain is reset at
+        // edges + 2 edges, from the third after the fall to the fourth after the rise (interface, section Core
+        // reset). The pin falls and rises at random times within the cycle, at least 50 ps from an edge. Returns at
+        // the first core edge after the fall, with the bench's view of the engine reset.
+        static task automatic core_reset_pulse(input int edges);
+            int period;
+            int rise_ps;
+            period = core_high_ps + core_low_ps;
+            core_pulse_offset_ps = $urandom_range(period / 2 - 50, 50);
+            rise_ps = $urandom_range(period - 50, (edges == 0) ? core_pulse_offset_ps + 100 : 50);
+            core_pulse_width_ps = edges * period + rise_ps - core_pulse_offset_ps;
+            core_pulse_request = 1'b1;
+            while (core_rst_n) begin
+                @(negedge core_rst_n or posedge core_clk);
+            end
+            @(posedge core_clk);
+            model_core_reset();
+        endtask
+
         static task automatic fabric_reset_assert();
             fabric_reset_request = 1'b1;
             while (hresetn) begin
@@ -1913,6 +1954,80 @@ module vle_tb;
             run_end();
         endtask
 
+        // Core reset pulses of 2 to 6 reset edges while eight point lights stream with specular lookups in flight,
+        // three of each length. After each one the host recovers as after any core reset: it sees the fabric take
+        // the reset (KNOWN low, PENDING high), waits for KNOWN with PENDING low, finds version 0 with nothing armed,
+        // writes the lights into version 1 and swaps. Vertices sent before that swap are lit with no light enabled,
+        // as the reset leaves version 0.
+        static task automatic run_reset_pulse();
+            int number;
+            int a;
+            int b;
+            int in_flight;
+            int pulses [5];
+            logic [31:0] status;
+            pulses = '{0, 0, 0, 0, 0};
+            load_case("reset_8l", number);
+            a = 2 * number;
+            b = 2 * number + 1;
+            if (state_mask[b] != 0 || state_model[b] != 0) begin
+                fail("case reset_8l: state B must have no light and one side, as a core reset leaves it");
+                finish_run();
+            end
+            gap_percent = 10;
+            stall_percent = 10;
+            watchdog_cycles = 120000;
+            start_up();
+
+            // B in version 0, A current in version 1
+            draw(a, -1, 0);
+            repeat (200) @(posedge core_clk);
+            draw(b, -1, 8);
+            repeat (200) @(posedge core_clk);
+            draw(a, -1, 8);
+
+            for (int round = 0; round < 3; round++) begin
+                for (int edges = 0; edges <= 4; edges++) begin
+                    // every slot busy with an eight-light vertex, and more waiting in the input FIFO
+                    repeat (600 + $urandom_range(63)) @(posedge core_clk);
+                    if (expect_queue.size() < 16) begin
+                        fail($sformatf("reset_pulse: %0d vertices in flight at the pulse, expected 16 or more",
+                                       expect_queue.size()));
+                    end
+                    in_flight = expect_queue.size();
+                    core_reset_pulse(edges);
+                    while (!core_rst_n || core_pulse_request) begin
+                        @(posedge core_clk);
+                    end
+                    if (core_low_edges != edges) begin
+                        fail($sformatf("bench: core reset pin low across %0d core edges, meant %0d", core_low_edges,
+                                       edges));
+                    end
+                    if (verbose) begin
+                        $display("host: core reset pin low for %0d ps, %0d core edges, %0d vertices in flight",
+                                 core_pulse_width_ps, core_low_edges, in_flight);
+                    end
+                    pulses[edges]++;
+                    segment_start.push_back(0);
+                    segment_case.push_back(number);
+                    draw_open = 1'b1;
+                    release_limit = UNLIMITED;
+                    status_wait(STATUS_KNOWN | STATUS_PENDING, STATUS_PENDING, 400, "core reset seen by the fabric");
+                    wait_writable();
+                    status_read(status);
+                    if ((status & (STATUS_VERSION | STATUS_ARMED | STATUS_LOST)) != 0) begin
+                        fail($sformatf("STATUS 0x%08h after a core reset of %0d edges: expected version 0, nothing armed",
+                                       status, edges + 2));
+                    end
+                    draw(a, -1, 8);
+                end
+            end
+            repeat (600) @(posedge core_clk);
+            run_end();
+            $display("reset_pulse: pulses of 2 to 6 reset edges %0d, %0d, %0d, %0d, %0d; %0d color words checked",
+                     pulses[0], pulses[1], pulses[2], pulses[3], pulses[4], vertices_checked);
+        endtask
+
         // returns at the tail_edge-th hclk edge after the fabric reset pin rose
         static task automatic fabric_reset_pulse(input int tail_edge);
             fabric_reset_assert();
@@ -2254,6 +2369,7 @@ module vle_tb;
             "ahb": host::run_ahb();
             "numeric": host::run_numeric();
             "behind": host::run_behind();
+            "reset_pulse": host::run_reset_pulse();
             "starvation": host::run_starvation();
             default: begin
                 fail($sformatf("unknown test %s", test_name));
