@@ -77,7 +77,7 @@
       "+test=numeric +seed=7",
       "+test=starvation +seed=9",
       "+test=starvation +seed=10",
-      "+test=behind +seed=11",
+      "+test=behind +seed=13",
       "+test=reset_pulse +seed=12"
     ]
   },

@@ -1976,7 +1976,6 @@ module vle_tb;
             end
             gap_percent = 10;
             stall_percent = 10;
-            watchdog_cycles = 120000;
             start_up();
 
             // B in version 0, A current in version 1
@@ -2266,13 +2265,12 @@ module vle_tb;
 
         // A light nearly behind the vertex, normals at and near its half vector on either face, each channel
         // against the double-precision reference within the specification's accuracy figure (section Accuracy).
-        // These cases write both specular tables in full, which takes about 12,000 core cycles a state.
+        // These cases write both specular tables in full, about 500 commands a state.
         static task automatic run_behind();
             string names [4];
             int states;
             names = '{"behind_reproducer", "behind_16", "behind_50", "behind_128"};
             error_limit = 2000;
-            watchdog_cycles = 200000;
             gap_percent = 10;
             stall_percent = 10;
             reference_check = 1'b1;
