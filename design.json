@@ -76,9 +76,7 @@
       "+test=ahb +seed=6",
       "+test=numeric +seed=7",
       "+test=starvation +seed=9",
-      "+test=starvation +seed=10",
-      "+test=behind +seed=13",
-      "+test=reset_pulse +seed=12"
+      "+test=starvation +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

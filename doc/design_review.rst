@@ -75,7 +75,8 @@ named by their ``+test=`` argument, as in the testbench. The second review's fin
      - serious
      - The special unit and the specular lookup take 6 cycles from their input register, which is loaded over the
        bypass. The RTL asserts the 7-cycle latency.
-     - RTL assertion, active in every bench run
+     - RTL assertion, active in every bench run, and through core reset pulses of 2 to 6 edges in bench
+       ``core_reset``
    * - R10
      - An FMA result reached the file at the end of the cycle in which a late step read it, so the step saw a
        stale value.

@@ -285,10 +285,20 @@ Shininess and spot exponents       Normals    Channels  Worst  Mean    Exact
 =================================  =========  ========  =====  ======  =====
 
 The rows run the uniform program (run hv-1). The point program, on the same scenes with the spot lights lit as
-point lights, has the same worst error in every row. The reference paper, section 3.4, found a maximum error of one step for exponents below 50 in its
-16-bit fixed-point datapath, growing to 6 at exponent 128, and traced the growth to the power function. The FP24
-datapath stays within those figures, one step up to exponent 50 and 6 at 128 near a highlight. The double-precision side
-converts with round(x × 255), and the table includes the small difference between the two conversions.
+point lights, has the same worst error in every row. The reference paper, section 3.4, found a maximum error of one
+step for exponents below 50 in its 16-bit fixed-point datapath, growing to 6 at exponent 128, and traced the growth
+to the power function. The FP24 datapath stays within those figures, one step up to exponent 50 and 6 at 128 near a
+highlight. The double-precision side converts with round(x × 255), and the table includes the small difference
+between the two conversions.
+
+In these scenes a specular product (light specular times material specular) stays below 0.6. With a product near
+1, the table's linear interpolation alone is off by up to 1.1 steps at exponent 50 and 6.2 at exponent 128 near
+N·H = 0.998, so that an output channel can be off by 2 and 7 steps there (run fn-8), beyond the figures above.
+
+A light nearly behind the vertex makes N·H depend on the short vector L + e, which the operation list forms
+without cancellation (section Operation list). The testbench's numeric run also lights such vertices, with the
+light 0.05 to 4.5 degrees off the view axis and normals at and near H and -H, at shininess 16, 50 and 128, and holds
+every channel to the figures above against double precision.
 
 Units
 -----
@@ -448,7 +458,9 @@ Lights  Point steps  Fixed priority  Round-robin  Uniform steps  Fixed priority 
 ======  ===========  ==============  ===========  =============  ==============  ===========
 
 With eight point lights the engine meets the goal of 99 cycles under fixed priority, at 94.1 cycles in the model,
-and the testbench's workload run on base prints ``FIGURE vertex_cycles_8l 95``. Draws with a spot light run the
+and the testbench's workload run on base prints ``FIGURE vertex_cycles_8l 95`` (run fn-8). The run takes the
+figure over whole rounds of eight color words, vertices 24 to 144 of its stream, and fails when it comes out below
+the point program's 93 steps, since one step issues a cycle. Draws with a spot light run the
 uniform program and take 130.5 cycles a vertex at eight lights, or 103.6 with round-robin, which the goal does not
 cover. At one and two lights the point program takes more steps than the uniform one, because its steps up to the
 last operation of the last enabled light stay on the 4-cycle pattern and still carry the predicated steps of the
@@ -520,7 +532,7 @@ with the uniform program, and the longest bank 0 write to done 746 and 826 cycle
 on eco_a (seeds 9 and 10, run fn-5) saw at most 839 cycles at the ports against L = 1,149. Before that, they send groups of
 eight and three vertices into empty slots and check that every color word leaves in the cycle that the rule gives.
 The model gives 93.6 cycles per vertex with eight point lights under round robin, and the workload run on eco_a
-prints ``FIGURE vertex_cycles_8l 89``.
+prints ``FIGURE vertex_cycles_8l 94`` (run fn-8).
 
 Memories
 --------
@@ -685,7 +697,8 @@ flop as a synchronous reset. The functional flops thus see the reset only throug
 be an ASAP7 scan flop, which has no reset pin, and the reset tree is timed as an ordinary path of one cycle. A
 domain's flops are reset at the third rising edge of its clock after its pin falls and at every edge up to and
 including the fourth after its pin rises. The fifth edge is the first normal one. A pulse shorter than a cycle still
-resets the domain at two edges, but its clock must run for the reset to take effect.
+resets the domain at two edges, but its clock must run for the reset to take effect. The testbench's core_reset run
+pulls the pin low for 2 to 6 core reset edges while eight point lights stream and lookups are in flight.
 
 A reset of either domain alone closes with a four-phase exchange. The domain raises its reset indication, keeps it
 high after its reset ends until it sees the other domain's acknowledge, and reopens the command channel and the

@@ -94,7 +94,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
  
      // A vertex alone in the engine with eight point lights, from the specification, section Throughput and latency:
      // 5 cycles from the link to bank 0, 369 of program, 9 to done and 6 to the color link
-@@ -54,9 +58,9 @@
+@@ -58,9 +62,9 @@
      localparam int ALONE_PROGRAM_POINT [9] = '{18, 122, 158, 194, 230, 266, 302, 338, 369};
      localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 102, 155, 208, 261, 316, 369, 423, 467};
  
@@ -107,7 +107,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
  
      // ports
      logic         core_clk;
-@@ -557,7 +561,8 @@
+@@ -572,7 +576,8 @@
  
      expect_t expect_queue [$];
  
@@ -117,7 +117,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      longint output_cycle_of [65536];
      longint worst_latency;
      int     worst_latency_index;
-@@ -665,9 +670,29 @@
+@@ -701,9 +706,29 @@
          item.alone_at_accept = (expect_queue.size() == 0);
          item.slot = (accepted - 1) % 8;
          expect_queue.push_back(item);
@@ -147,7 +147,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      // Link ports around a core reset
      // ------------------------------------------------------------------
  
-@@ -1461,10 +1486,10 @@
+@@ -1618,10 +1643,10 @@
          endtask
  
          static task automatic run_lightmix();
@@ -160,7 +160,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
              gap_percent = 10;
              stall_percent = 10;
              foreach (names[i]) begin
-@@ -1474,13 +1499,14 @@
+@@ -1631,13 +1656,14 @@
              start_up();
  
              // Three vertices more than the case wraps round, so the vertices meet other slots from draw to draw.
@@ -177,8 +177,8 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
                  draw(2 * number, length, 0);
                  if (state_present[2 * number + 1]) begin
                      inflight_limit = (names[i] == "lightmix_point_2") ? 1 : UNLIMITED;
-@@ -2036,7 +2062,84 @@
-             run_end();
+@@ -2314,7 +2340,84 @@
+             end
          endtask
  
 -        // at most eight vertices in flight, irregular traffic; the latency bound of fixed priority must hold
@@ -263,7 +263,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
          static task automatic run_starvation();
              int number;
              int bound;
-@@ -2044,11 +2147,27 @@
+@@ -2322,11 +2425,27 @@
                  bound = LATENCY_BOUND;
              end
              load_case("starvation", number);

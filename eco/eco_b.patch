@@ -216,7 +216,7 @@ diff -ruN eco_a/tb/vle_tb.sv eco_b/tb/vle_tb.sv
      // program families, as in the step distance files
      localparam int PROGRAM_UNIFORM = 0;
      localparam int PROGRAM_POINT = 1;
-@@ -2139,6 +2146,156 @@
+@@ -2417,6 +2424,156 @@
                       first, first + count - 1, retired + 6);
          endtask
  
@@ -373,7 +373,7 @@ diff -ruN eco_a/tb/vle_tb.sv eco_b/tb/vle_tb.sv
          // at most eight vertices in flight, irregular traffic; the latency bound of round robin must hold
          static task automatic run_starvation();
              int number;
-@@ -2208,6 +2365,7 @@
+@@ -2486,6 +2643,7 @@
              "ahb": host::run_ahb();
              "numeric": host::run_numeric();
              "starvation": host::run_starvation();

@@ -583,6 +583,9 @@ module vle_tb;
     int alone_checked [2];
     int alone_checked_short [2];
 
+    // core reset pulses of 2 to 6 reset edges, by length
+    int pulse_count [5];
+
     // Runs that compare each channel with the double-precision reference within its limit, in place of the exact
     // color word, and what they saw: words and channels checked, misses, and the largest difference by state
     bit reference_check;
@@ -1818,16 +1821,24 @@ module vle_tb;
         // core reset with a table write in the channel and a SWAP waiting behind it
         static task automatic run_core_reset();
             int number;
+            int pulse_number;
             int a;
             int b;
             int shadow;
             logic [31:0] status;
             load_case("reset", number);
+            load_case("reset_8l", pulse_number);
             a = 2 * number;
             b = 2 * number + 1;
-            if (state_mask[b] != 0 || state_model[b] != 0) begin
-                fail("case reset: state B must have no light and one side, as a core reset leaves it");
-                finish_run();
+            foreach (pulse_count[i]) begin
+                pulse_count[i] = 0;
+            end
+            for (int case_number = number; case_number <= pulse_number; case_number += pulse_number - number) begin
+                if (state_mask[2 * case_number + 1] != 0 || state_model[2 * case_number + 1] != 0) begin
+                    fail($sformatf("case %0d: state B must have no light and one side, as a core reset leaves it",
+                                   case_number));
+                    finish_run();
+                end
             end
             gap_percent = 10;
             stall_percent = 10;
@@ -1951,7 +1962,11 @@ module vle_tb;
             repeat (200) @(posedge core_clk);
             draw(a, -1, 8);
             repeat (200) @(posedge core_clk);
+
+            reset_pulses(pulse_number);
             run_end();
+            $display("core_reset: pulses of 2 to 6 reset edges %0d, %0d, %0d, %0d, %0d; %0d color words checked",
+                     pulse_count[0], pulse_count[1], pulse_count[2], pulse_count[3], pulse_count[4], vertices_checked);
         endtask
 
         // Core reset pulses of 2 to 6 reset edges while eight point lights stream with specular lookups in flight,
@@ -1959,28 +1974,15 @@ module vle_tb;
         // the reset (KNOWN low, PENDING high), waits for KNOWN with PENDING low, finds version 0 with nothing armed,
         // writes the lights into version 1 and swaps. Vertices sent before that swap are lit with no light enabled,
         // as the reset leaves version 0.
-        static task automatic run_reset_pulse();
-            int number;
+        static task automatic reset_pulses(input int number);
             int a;
             int b;
             int in_flight;
-            int pulses [5];
             logic [31:0] status;
-            pulses = '{0, 0, 0, 0, 0};
-            load_case("reset_8l", number);
             a = 2 * number;
             b = 2 * number + 1;
-            if (state_mask[b] != 0 || state_model[b] != 0) begin
-                fail("case reset_8l: state B must have no light and one side, as a core reset leaves it");
-                finish_run();
-            end
-            gap_percent = 10;
-            stall_percent = 10;
-            start_up();
 
             // B in version 0, A current in version 1
-            draw(a, -1, 0);
-            repeat (200) @(posedge core_clk);
             draw(b, -1, 8);
             repeat (200) @(posedge core_clk);
             draw(a, -1, 8);
@@ -1990,7 +1992,7 @@ module vle_tb;
                     // every slot busy with an eight-light vertex, and more waiting in the input FIFO
                     repeat (600 + $urandom_range(63)) @(posedge core_clk);
                     if (expect_queue.size() < 16) begin
-                        fail($sformatf("reset_pulse: %0d vertices in flight at the pulse, expected 16 or more",
+                        fail($sformatf("core_reset: %0d vertices in flight at the pulse, expected 16 or more",
                                        expect_queue.size()));
                     end
                     in_flight = expect_queue.size();
@@ -2006,7 +2008,7 @@ module vle_tb;
                         $display("host: core reset pin low for %0d ps, %0d core edges, %0d vertices in flight",
                                  core_pulse_width_ps, core_low_edges, in_flight);
                     end
-                    pulses[edges]++;
+                    pulse_count[edges]++;
                     segment_start.push_back(0);
                     segment_case.push_back(number);
                     draw_open = 1'b1;
@@ -2022,9 +2024,6 @@ module vle_tb;
                 end
             end
             repeat (600) @(posedge core_clk);
-            run_end();
-            $display("reset_pulse: pulses of 2 to 6 reset edges %0d, %0d, %0d, %0d, %0d; %0d color words checked",
-                     pulses[0], pulses[1], pulses[2], pulses[3], pulses[4], vertices_checked);
         endtask
 
         // returns at the tail_edge-th hclk edge after the fabric reset pin rose
@@ -2251,41 +2250,41 @@ module vle_tb;
             run_end();
         endtask
 
+        // The numeric case against the model's words, then a light nearly behind the vertex, normals at and near
+        // its half vector on either face, each channel against the double-precision reference within the
+        // specification's accuracy figure (section Accuracy). The behind cases write both specular tables in full,
+        // about 500 commands a state.
         static task automatic run_numeric();
+            string behind [4];
             int number;
+            int states;
+            int words;
+            behind = '{"behind_reproducer", "behind_16", "behind_50", "behind_128"};
             load_case("numeric", number);
+            foreach (behind[i]) begin
+                int behind_number;
+                load_case(behind[i], behind_number);
+            end
+            error_limit = 2000;
+            reference_check = 1'b1;
             start_up();
             draw(2 * number, case_vertex_count[number], 0);
             if (state_present[2 * number + 1]) begin
                 draw(2 * number + 1, case_vertex_count[number], 0);
                 draw(2 * number, case_vertex_count[number], 0);
             end
-            run_end();
-        endtask
 
-        // A light nearly behind the vertex, normals at and near its half vector on either face, each channel
-        // against the double-precision reference within the specification's accuracy figure (section Accuracy).
-        // These cases write both specular tables in full, about 500 commands a state.
-        static task automatic run_behind();
-            string names [4];
-            int states;
-            names = '{"behind_reproducer", "behind_16", "behind_50", "behind_128"};
-            error_limit = 2000;
+            // light behind the vertex
             gap_percent = 10;
             stall_percent = 10;
-            reference_check = 1'b1;
-            foreach (names[i]) begin
-                int number;
-                load_case(names[i], number);
-            end
-            start_up();
             states = 0;
-            foreach (names[i]) begin
-                int number;
+            words = 0;
+            foreach (behind[i]) begin
+                int behind_number;
                 int length;
-                load_case(names[i], number);
-                length = case_vertex_count[number] + 3;
-                for (int state = 2 * number; state <= 2 * number + 1; state++) begin
+                load_case(behind[i], behind_number);
+                length = case_vertex_count[behind_number] + 3;
+                for (int state = 2 * behind_number; state <= 2 * behind_number + 1; state++) begin
                     if (!state_present[state]) begin
                         continue;
                     end
@@ -2295,11 +2294,12 @@ module vle_tb;
                     end
                     draw(state, length, 0);
                     states++;
+                    words += length;
                 end
             end
             run_end();
-            for (int number = 0; number < case_count; number++) begin
-                for (int state = 2 * number; state <= 2 * number + 1; state++) begin
+            for (int case_number = 0; case_number < case_count; case_number++) begin
+                for (int state = 2 * case_number; state <= 2 * case_number + 1; state++) begin
                     if (state_referenced[state]) begin
                         $display("behind: %s largest difference from the reference %0d", state_label(state),
                                  reference_worst[state]);
@@ -2308,9 +2308,9 @@ module vle_tb;
             end
             $display("behind: %0d color words of %0d states, %0d channels against the reference, %0d over the limit",
                      reference_words, states, reference_channels, reference_misses);
-            if (reference_words != vertices_checked) begin
+            if (reference_words != words) begin
                 fail($sformatf("behind: %0d of %0d color words checked against the reference", reference_words,
-                               vertices_checked));
+                               words));
             end
         endtask
 
@@ -2366,8 +2366,6 @@ module vle_tb;
             "fabric_reset": host::run_fabric_reset();
             "ahb": host::run_ahb();
             "numeric": host::run_numeric();
-            "behind": host::run_behind();
-            "reset_pulse": host::run_reset_pulse();
             "starvation": host::run_starvation();
             default: begin
                 fail($sformatf("unknown test %s", test_name));

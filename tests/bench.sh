@@ -19,8 +19,6 @@ runs=(
     "+test=numeric +seed=7"
     "+test=starvation +seed=9"
     "+test=starvation +seed=10"
-    "+test=behind +seed=13"
-    "+test=reset_pulse +seed=12"
 )
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])") || exit 1
 
