@@ -413,13 +413,12 @@ module vle_orf #(
     // A core reset clears the issue and lookup pipelines, so an operation at the start of a look-back window is
     // gone when a reset edge falls inside the window; such windows are not checked.
     spec_latency: assert property (@(posedge clk) disable iff (rst)
-        !($past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4) || $past(rst, 5) || $past(rst, 6))
-        |-> spec_wb_wen == $past(spec_op_valid && spec_op_wen, 6));
+        $past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4) || $past(rst, 5) || $past(rst, 6)
+        || spec_wb_wen == $past(spec_op_valid && spec_op_wen, 6));
 
     spec_after_dot_product: assert property (@(posedge clk) disable iff (rst)
-        !($past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4) || $past(rst, 5) || $past(rst, 6)
-          || $past(rst, 7))
-        |-> !$past(spec_op_valid && spec_op_wen && fma_bypass_x, 6) || $past(|fma_wb_wen, 7));
+        $past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4) || $past(rst, 5) || $past(rst, 6)
+        || $past(rst, 7) || !$past(spec_op_valid && spec_op_wen && fma_bypass_x, 6) || $past(|fma_wb_wen, 7));
 
     // retire read of the twelve output registers
     always_comb begin
