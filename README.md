@@ -74,8 +74,11 @@ listed below; the main item is that `make signoff` has not rebuilt all three rev
 within one session.
 
 RTL freeze: the RTL is frozen at commit dd58beb. The first pass through scan, clock trees and routing called for
-no RTL change; every later RTL change cites the report, review finding or failing test behind it. The ECO
-revisions change copies of it through patches.
+no RTL change; every later RTL change cites the report, review finding or failing test behind it. The latest is
+the operation list's half vector, whose schedule ROM changed at commit 2f9705f, with the specular lookup's
+look-back assertions qualified for short core resets (2f9705f and be6a378): a light nearly behind the vertex lost
+the specular term, and a core reset of 2 to 6 edges fired an assertion (hv-1, fn-8). The ECO revisions change
+copies of the RTL through patches.
 
 Closed: the specification, interface and review table; the bit-exact model and the schedule generator; the full
 RTL at NUM_PIPES = 4; the self-checking testbench with 100% line and branch coverage and mutants above their
@@ -88,7 +91,9 @@ count for count and signing it off again (so-9); the base hand-off views, built 
 failing on damaged views (views-2, views-3); the ECO revisions' specification, patches, model and tests (fn-5);
 the bench's exact latency of every vertex alone, which catches the slot 0 family survivor (fn-6); the
 read data hold, the reopening wait state, the SWAP index kept through a FLAGS write and the pairs across a draw
-boundary in the bench (fn-7);
+boundary in the bench (fn-7); the half vector without cancellation in the operation list and the model (hv-1), and
+the bench's vertices with the light behind them, short core reset pulses and the workload figure over whole rounds
+(fn-8);
 the ECO stage of eco_a placing its patch and routing the block again without a violation (eco-3), and eco_a's
 sign-off, SIGNOFF PASS (so-14, and so-16 on its rebuild eco-7), with its hand-off views built and read back
 (views-5); eco_b's ECO stage (eco-8) and routed ECO (eco-9), its sign-off, SIGNOFF PASS (so-17), and its hand-off
@@ -157,10 +162,16 @@ Open, each with its reason:
   that costs a cycle a vertex (only timing, within the goal), status registers that follow the snapshot's data
   lines before the capture, and a core-reset acknowledge beside an open snapshot handshake, which was not
   analysed.
-- Accuracy: the half vector is formed as 2 + 2 Lz and Nz + N.L, which cancel when a light is nearly behind the
-  vertex as seen from the eye; the model found a back-face specular error of up to 26 unorm8 steps there.
-- Spot draws: with SPOT set the uniform program takes about 124 cycles per vertex at eight lights; the 99-cycle
-  goal holds for point and directional lights.
+- Accuracy with a specular product near 1: the specification's figures (1 step up to exponent 50, 6 at 128) were
+  measured with specular products below 0.6. The host's table rule interpolates x^s linearly between 256 points,
+  which alone is off by up to 1.1 steps at exponent 50 and 6.2 at 128 near N.H = 0.998, so with a product of 1 a
+  channel can be off by 2 and 7 steps there (fn-8). That includes vertices with the light nearly behind them and
+  the normal 0.01 to 0.08 from the half vector, with white specular products; the bench's cases of that kind use
+  products of 0.4 to 0.6, and the reproducer with N exactly at the half vector gives 255 as due. A finer table rule
+  would change the interface, and none has been made.
+- Spot draws: with SPOT set the uniform program takes 130.5 cycles per vertex at eight lights under base's fixed
+  priority and 103.6 under round robin (sequencer model, hv-1); the 99-cycle goal holds for point and directional
+  lights.
 - CI took 23.6 minutes on commit ba8cb74 (clean clone, empty HOME, 14 of 14 checks, beside eco_b's whole-block routing; the commits after it change run records and documents only), 21.1 on 35b57ec and 23.8 on 0024d44 (beside so-19's sign-offs and routing), and 21.5 minutes on commit b1076c0 (clean clone, empty HOME, 14 of 14 checks, beside the base's detailed routing on 12 threads). On commit 8505d29 it failed once, beside the base's placement: the sign-off's mutants check could not start one bench run (`prlimit: failed to execute ... Text file busy`, the tool executing a script that it had just written), so `signoff_function` failed and the other 13 checks passed. That run failed in starting a bench, not in a bench's verdict; it is listed here as a weakness of the sign-off tool under load, and it did not recur on b1076c0. It took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
   minutes on commit 0f993a8 (clean clone, empty HOME, beside eco_b's ECO stage on the machine of
   rebuild-2), 23.1 minutes on commit facc0a5 (beside the base flow's placement), 34.1 minutes on commit 219106d (clean clone, empty HOME, beside the base flow's placement on the
