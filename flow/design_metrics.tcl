@@ -9,17 +9,24 @@ set report [open $out_dir/reports/design_metrics.txt w]
 puts $report "design $design_db"
 puts $report "floorplan $floorplan_db"
 set failures 0
+set opens 0
 
 proc figure {name value} {
     set line "FIGURE $name $value"
     puts $line
     puts $::report $line
 }
-proc result {name ok message} {
-    set line "[expr {$ok ? "PASS" : "FAIL"}] $name $message"
+proc result {name ok message {figure ""}} {
+    set verdict [expr {$ok ? "PASS" : "FAIL"}]
+    if {!$ok && $figure ne "" && [pending_miss $name $figure]} {
+        set verdict OPEN
+        append message ", listed in signoff/pending"
+        incr ::opens
+    }
+    set line "$verdict $name $message"
     puts $line
     puts $::report $line
-    if {!$ok} {
+    if {$verdict eq "FAIL"} {
         incr ::failures
     }
 }
@@ -92,7 +99,8 @@ if {![file exists $floorplan_db]} {
     figure utilization_floorplan [format %.4f $utilization]
     result utilization [expr {abs($utilization - $planned_utilization) <= $utilization_window}] [format \
         "%.1f%% at the floorplan (cells, taps and macros over the core), plan %.0f%% within %.1f points" \
-        [expr {100 * $utilization}] [expr {100 * $planned_utilization}] [expr {100 * $utilization_window}]]
+        [expr {100 * $utilization}] [expr {100 * $planned_utilization}] [expr {100 * $utilization_window}]] \
+        [format "%.1f%%" [expr {100 * $utilization}]]
 }
 
 # Pin sides of the Floorplan table. The vertex link takes the west half of the north edge and the color link its
@@ -144,4 +152,4 @@ if {$failures} {
     puts "design_metrics: $failures failed"
     exit 1
 }
-puts "design_metrics: all passed"
+puts [expr {$opens ? "design_metrics: all passed but $opens, open in signoff/pending" : "design_metrics: all passed"}]

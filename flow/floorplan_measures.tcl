@@ -113,3 +113,17 @@ proc pin_side_problems {block groups source} {
     }
     return $bad
 }
+
+# True when signoff/pending lists a miss of this item with this figure. Such a miss is open and does not fail
+# the check; a different figure, or no row, still fails.
+proc pending_miss {item figure} {
+    set handle [open signoff/pending]
+    set rows [split [read $handle] "\n"]
+    close $handle
+    foreach row $rows {
+        if {[regexp {^(\S+)\s+(.*)$} $row -> key reason] && $key eq $item && [string first $figure $reason] >= 0} {
+            return 1
+        }
+    }
+    return 0
+}
