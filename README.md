@@ -31,8 +31,8 @@ and `make signoff` of commit 912e067 signed off all three revisions in so-17 (SI
 | hold | no negative slack at FF | +0.8 ps at FF (a register-file write), +6.4 ps at SS | so-8 |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
 | issue select slack kept for round robin | at least 120 ps | 220.5 ps at global routing; eco_a's round-robin select took about 212 ps of it and keeps 8.7 ps (extracted) | route-10, eco-3 |
-| throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 95 (`FIGURE vertex_cycles_8l`); 89 on the ECO revisions | fn-4, fn-5 |
-| color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50, 6 at 128 (a back-face case reaches 26, see Status) | model |
+| throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 95 (`FIGURE vertex_cycles_8l`, over 15 whole rounds of eight color words); 94 on the ECO revisions; the run fails below the program's 93 steps | fn-8 |
+| color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50 and 4 at 128 near a highlight, both programs, specular products below 0.6; lights 0.05 to 4.5 degrees behind the vertex within those figures in the bench; up to 2 and 7 steps with a specular product near 1 (Status) | hv-1, fn-8 |
 | size | about 50,000 placed cells, 14 macros, corrected to the measured count | 76,704 placed cells after clock trees and repair, 14 macros; four pipes are the fewest that meet 99 cycles a vertex | so-8, synth-2 |
 | utilization at floorplan | 46% | 46.7% of the fixed core | so-8 |
 | outline | 2:1 rectangle, long edge north, die at most 32,896 um2 | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um (32,896 um2), fixed by the floorplan | so-8 |
