@@ -24,11 +24,11 @@ after the new runs. Its saturation_flag run was added to the copy by hand. Every
 Light behind the vertex
 -----------------------
 
-The numeric run, after its own case, lights the cases ``behind_reproducer``, ``behind_16``, ``behind_50`` and ``behind_128`` (see
-``tests/cases/README.rst``). Light 0 sits 0.05 to 4.5 degrees off the view axis behind the vertex, as a
-directional light or a point light, with normals at +H and -H and 0.01 to 0.08 from them, at shininess 16, 50 and
-128 on both faces. Every channel is compared with ``reference_channels`` within 1 step (primary colors, and
-secondary colors up to exponent 50), 6 steps (secondary colors at 128) or 0 (alpha). These cases write both
+The numeric run, after its own case, lights the cases ``behind_reproducer``, ``behind_16``, ``behind_50`` and
+``behind_128`` (see ``tests/cases/README.rst``). Light 0 sits 0.05 to 4.5 degrees off the view axis behind the
+vertex, as a directional light or a point light, with normals at +H and -H and 0.01 to 0.08 from them, at shininess
+16, 50 and 128 on both faces. Every channel is compared with ``reference_channels`` within 1 step (primary colors,
+and secondary colors up to exponent 50), 6 steps (secondary colors at 128) or 0 (alpha). These cases write both
 specular tables in full, so a datapath that reads other entries than the model still finds the host's values.
 
 On e961b68 the run failed on the reproducer, the second vertex likewise on the back face::
@@ -55,10 +55,10 @@ by at most 0.11, 1.09 and 6.21 steps at exponents 16, 50 and 128, the last two n
 Short core reset pulses
 -----------------------
 
-After its own resets the core_reset run streams the case ``reset_8l`` (eight point lights, two-sided, 72 vertices in flight) and pulls
-``core_rst_n`` low across 0 to 4 core edges, three times each, at random points in the cycle (0.25 to 4.6 ns).
-That gives 2 to 6 core reset edges. The bench checks the edge count of each pulse. After each pulse the host
-waits until the fabric shows the reset (KNOWN low, PENDING high), then waits for KNOWN with PENDING low. It
+After its own resets the core_reset run streams the case ``reset_8l`` (eight point lights, two-sided, 72 vertices in
+flight) and pulls ``core_rst_n`` low across 0 to 4 core edges, three times each, at random points in the cycle (0.25
+to 4.6 ns). That gives 2 to 6 core reset edges. The bench checks the edge count of each pulse. After each pulse the
+host waits until the fabric shows the reset (KNOWN low, PENDING high), then waits for KNOWN with PENDING low. It
 checks version 0 with nothing armed and no LOST, and then swaps the lights back in. Every color word after the
 recovery is checked against the model.
 

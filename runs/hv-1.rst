@@ -1,12 +1,12 @@
 hv-1: the half vector without cancellation
 ==========================================
 
-With a light nearly behind the vertex, L is near -e and the operation list lost the specular term. It formed
-|L + e|^2 as hh = VPz * 2 * ri + 2 and N.(L + e) as nhr = Nz + N.L. Lz and ri are rounded to about 2^-16, and
-through those subtractions that becomes a relative error of about 2^-16 / (1 + Lz) in N.H, about 9% at 0.75
-degrees, which the specular power then raises to its exponent. In the reproducing case (a directional light 0.75
-degrees off the view axis behind the vertex, N = H, shininess 128) the front secondary color came out as 4 where
-255 is due. The RTL executed the list as written, so the list was at fault, in the model and in the generated
+With a light nearly behind the vertex, L is near -e and the operation list lost the specular term. It formed the
+squared length of L + e as hh = VPz * 2 * ri + 2 and N.(L + e) as nhr = Nz + N.L. Lz and ri are rounded to about
+2^-16, and through those subtractions that becomes a relative error of about 2^-16 / (1 + Lz) in N.H, about 9% at
+0.75 degrees, which the specular power then raises to its exponent. In the reproducing case (a directional light
+0.75 degrees off the view axis behind the vertex, N = H, shininess 128) the front secondary color came out as 4
+where 255 is due. The RTL executed the list as written, so the list was at fault, in the model and in the generated
 schedule alike.
 
 Fix
@@ -56,6 +56,26 @@ uniform program, steps and T            103, 408 cycles             103, 467 cyc
 point, cycles a vertex (fixed, RR)      94.12, 93.62                94.12, 93.62
 uniform, cycles a vertex (fixed, RR)    123.50, 103.62              130.50, 103.62
 ======================================  ==========================  ==========================
+
+Three more registers a slot (576 flops and their select logic) raised the utilization at the floorplan from 46.7%
+to 47.9% of the fixed core, over the plan's 46% within 1.5 points (CI on commit be6a378, and route-11). A schedule
+of 39 registers would come within it, so we searched for point templates with fewer values in flight, each search
+a ``model/template_search.py`` run with z3:
+
+======================================================  =========================  ==========================
+Template (span, special values, temporaries by bank)    Registers a slot if found  Result
+======================================================  =========================  ==========================
+28, 3, 2 3 3 3 and 3 3 3 2                              39                         unsat (21 s, 13 s)
+29, 3, 2 3 3 3 / 3 3 3 2 / 3 3 3 3                      39, 39, 40                 unsat (295 s, 173 s, 176 s)
+29, 4, 2 3 3 3 and 2 3 3 2                              40 and 39                  unsat (261 s, 155 s)
+28, 4, 2 3 2 3 and 3 3 2 2                              39                         unsat (18 s, 9 s)
+30, 3, 2 3 3 3 / 30, 4, 2 2 3 3                         39                         unsat (2,386 s, 1,537 s)
+30 and 31, 3 and 4, four more of 10 or 11 temporaries   39 or 40                   stopped undecided
+======================================================  =========================  ==========================
+
+A variant of the list that takes hz2 from RCP(d) in place of ri, which ends ri's life earlier, was unsat as well at
+span 28 (special 3 and 4) and at span 29 with 2 3 3 3 and 2 2 3 3. The utilization stands open in the pending list
+with its figure.
 
 The cycles per vertex are ``python3 model/seqsim.py`` on the generated ROM. The uniform program's longer T raises
 its fixed-priority rate and its latency bounds (1,918 and 1,197 cycles from the bank 0 write to done under fixed
