@@ -101,6 +101,14 @@ views built and read back (views-6); `make signoff` over the three built revisio
 
 Open, each with its reason:
 
+- The ECO revisions from the new RTL: the operation list's change (hv-1) calls for new layouts of all three
+  revisions and their sign-offs. The base is rebuilt (route-11); eco_a's and eco_b's ECO stages on it, their routed
+  ECOs, frozen exception lists and sign-offs have not run (Status).
+- Utilization at the floorplan: 47.9% of the fixed core against the plan's 46% within 1.5 points, listed in
+  `signoff/pending`, where the floorplan check and the design metrics read it as open. The outline was fixed at
+  RTL freeze and the die is at its locked 32,896 um2, and the new schedule needs 41 registers a slot where release
+  1.0's needed 38. A schedule of 39 would come within the window; template searches at spans 28 to 30 found none
+  (hv-1).
 - `make signoff` has not rebuilt the three revisions from an empty build folder within one session. so-9 ran it
   from a clean checkout and an empty build folder: the base flow took 2 hours to GDS and its sign-off 45 minutes,
   both SIGNOFF PASS, but the ECO stage of eco_a beside that sign-off was killed for memory, so the ECO revisions
