@@ -30,11 +30,11 @@ and `make signoff` of commit 912e067 signed off all three revisions in so-17 (SI
 | core clock | 900 MHz at sign-off, both modes, every corner | +49.8 ps setup at SS (sign-off's timing of the routed design); shift mode +839 ps | so-8 |
 | hold | no negative slack at FF | +0.8 ps at FF (a register-file write), +6.4 ps at SS | so-8 |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
-| issue select slack kept for round robin | at least 120 ps | 220.5 ps at global routing; eco_a's round-robin select took about 212 ps of it and keeps 8.7 ps (extracted) | route-10, eco-3 |
+| issue select slack kept for round robin | at least 120 ps | 272.4 ps at global routing in route-11 (220.5 ps in release 1.0's route-10, of which eco_a's round-robin select took about 212 ps and kept 8.7 ps, extracted) | route-11, route-10, eco-3 |
 | throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 95 (`FIGURE vertex_cycles_8l`, over 15 whole rounds of eight color words); 94 on the ECO revisions; the run fails below the program's 93 steps | fn-8 |
 | color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50 and 4 at 128 near a highlight, both programs, specular products below 0.6; lights 0.05 to 4.5 degrees behind the vertex within those figures in the bench; up to 2 and 7 steps with a specular product near 1 (Status) | hv-1, fn-8 |
 | size | about 50,000 placed cells, 14 macros, corrected to the measured count | 76,704 placed cells after clock trees and repair, 14 macros; four pipes are the fewest that meet 99 cycles a vertex | so-8, synth-2 |
-| utilization at floorplan | 46% | 46.7% of the fixed core | so-8 |
+| utilization at floorplan | 46% | 47.9% of the fixed core with the new schedule's 41 registers a slot, open in `signoff/pending` (46.7% in release 1.0) | route-11, hv-1 |
 | outline | 2:1 rectangle, long edge north, die at most 32,896 um2 | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um (32,896 um2), fixed by the floorplan | so-8 |
 | pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | so-8 |
 | SLVT share | at most 25% of cells | 10.5% | so-8 |
