@@ -541,6 +541,18 @@ so-13's, eco-7, eco-8, so-15 and so-16 in rebuild-2's, and so-17 in eco-9's.
      - 0 after 8 iterations (base and eco_a)
      - 76,704 to about 76,800
      - 253.3 x 126.6
+   * - route-11
+     - ``make final`` of the RTL of commit 2f9705f (the half vector, 41 registers a slot) with release 1.0's flow,
+       from an empty build folder
+     - global routing met; detailed routing stopped in iteration 5 (31,738, 6,158, 5,082, 233 and 40 violations
+       after iterations 0 to 4) when the work landed; utilization 47.9% at the floorplan
+     - +17.4 (global routing)
+     - 0
+     - +0.2 (global routing)
+     - 0
+     - 40 after 5 iterations, not finished
+     - 79,652 after global routing repair
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), ``fn-6`` (the exact latency of every vertex alone, and the two control survivors), ``fn-7`` (two review draws of mutants, the read data hold and the channel's reopening wait state), ``hv-1`` (the half vector without cancellation, its schedule and accuracy), ``fn-8`` (the light behind the vertex, short core reset pulses and the workload figure over whole rounds), and

@@ -11,19 +11,14 @@ flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 
 ## Targets and measured figures
 
-Figures come from the runs named in the last column (records in `runs/`). The design figures are those of the
-base design as signed off in so-8: route-10, built by the flow of commit f639918 through detailed routing from the
-RTL of commit dd58beb (the RTL freeze), then the routed ECO and final stages of commit 66269d7 (run reco-2, which
-split the one net whose slews failed so-6), unless a row names another run. Timing is at the slow corner (SS, 0.63
-V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock gates, 5% derates, the locked
-uncertainty and propagated clocks. The base design is signed off: so-8 gave SIGNOFF PASS with an empty pending
-list, and `make -j 2 signoff` of commit cf6f0fa from a clean checkout and an empty build folder rebuilt it count
-for count and signed it off again with the same figures (so-9). It was rebuilt count for count again from an empty
-build folder in so-13, rebuild-1, rebuild-2, so-18 and so-19, and signed off again in so-13, so-15, so-18 and so-19; its hand-off views,
-rebuilt from rebuild-1's database, read back with the figures of views-3 (views-4). Both ECO revisions are signed
-off: eco_a (so-14, and again on its rebuild eco-7 in so-16) and eco_b (eco-8's ECO stage and eco-9's routed ECO),
-and `make signoff` of commit 912e067 signed off all three revisions in so-17 (SIGNOFF PASS each). That is release
-1.0 (Status).
+Figures come from the runs named in the last column (records in `runs/`). The operation list changed at commit
+2f9705f (the half vector, hv-1), so the base design is being laid out again from that RTL in route-11, the flow of
+release 1.0 from synthesis on the new netlist. route-11 had not finished detailed routing when this work landed,
+so the base's timing, power, IR drop, clock and sign-off rows still come from release 1.0's layout (so-8 and its
+rebuilds), which has the old operation list and is signed off; the new layout is not. Timing is at the slow corner
+(SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock gates, 5% derates, the
+locked uncertainty and propagated clocks. The ECO revisions have not been laid out again from the new RTL: their
+patches apply to it and their benches pass (fn-8), and their layouts and sign-offs are the next work (Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,28 +45,29 @@ and `make signoff` of commit 912e067 signed off all three revisions in so-17 (SI
 
 ## Status
 
-Release 1.0: the design, flow, constraints and sign-off configuration of commit 912e067; the commits after it add
-run records (eco_b's rows of `runs/signoff.csv` among them), documents, and in fn-6 and fn-7 a stronger testbench (the
-exact latency of every vertex alone, the read data hold, the channel's reopening wait state, a FLAGS write while a
-swap is armed and pairs of vertices across a draw boundary, in `tb/`, the specification's latency section and the
-bench sections of the ECO patches), which leaves the RTL, the
-revisions' patched RTL and every layout as they were. `make signoff` of commit 912e067 (run so-17, record
-`runs/eco-9.rst`) gave:
+The operation list changed at commit 2f9705f, so that the half vector no longer cancels with a light nearly behind
+the vertex (hv-1), and the specular lookup's look-back assertions allow for core resets shorter than their windows
+(2f9705f, be6a378, fn-8). The schedule ROM changed with it, and so did the netlist: 41 registers a slot where 38
+were. Release 1.0 (the design, flow and sign-off files of commit 912e067) has the old operation list and is
+superseded. The base design is being laid out again from the new RTL; the ECO revisions have not been yet:
 
-| revision | verdict | setup (SS) | hold (FF) | ECO instances | layout run |
-|---|---|---|---|---|---|
-| base | SIGNOFF PASS, 28 checks passed, pending list empty | +49.8 ps | +0.8 ps | - | rebuild-2 |
-| eco_a | SIGNOFF PASS, 29 checks passed, pending list empty | +21.5 ps | +1.7 ps | 286 of 300 (added or moved) | eco-7 |
-| eco_b | SIGNOFF PASS, 29 checks passed, pending list empty | +20.4 ps | +1.6 ps | 19 of 300 | eco-8, eco-9 |
+| revision | layout | sign-off | setup (SS) | hold (FF) |
+|---|---|---|---|---|
+| base | route-11, release 1.0's flow on the new netlist: global routing met, detailed routing in iteration 5 (40 violations) when the work landed | not run | +17.4 ps (global routing) | +0.2 ps (global routing) |
+| eco_a | not laid out from the new RTL | not run | - | - |
+| eco_b | not laid out from the new RTL | not run | - | - |
 
-Each revision's project checks passed too (scan shift through every chain of the final netlist, four-state reset,
-design metrics, clock report). In that run every flow and ECO stage was already built in the build folder for the
-content of commit 912e067's inputs, so `make signoff` ran the three sign-offs; the layouts come from rebuild-2 (base,
-from an empty build folder), eco-7 (eco_a) and eco-8 with eco-9 (eco_b), all with the flow of that commit's inputs.
-The hand-off views were built and read back: the base's from rebuild-1's database (views-4), which rebuild-2
-repeated count for count, eco_a's from eco-7's (views-5) and eco_b's from eco-9's (views-6). What is open is
-listed below; the main item is that `make signoff` has not rebuilt all three revisions from an empty build folder
-within one session.
+The floorplan check and the design metrics ran on route-11's floorplan database: everything passed but the
+utilization, which is open. The ECO patches apply to the new RTL, with their bench sections carried over and their
+RTL hunks as they were, and both revisions' benches pass (fn-8). The base's routed ECO, final stage and sign-off,
+and the revisions' ECO stages on its database, their routed ECOs and their sign-offs are the next work; at so-19's
+pace they take about 5 h 30 min with the three sign-offs. Until `eco/frozen_except.py` writes them from those
+stages, the frozen exception lists of `signoff/vle_eco_a.toml` and `signoff/vle_eco_b.toml` name release 1.0's
+instances. The ECO layouts of release 1.0 (eco-7, eco-8 and eco-9) and the hand-off views of views-4 to views-6
+carry the old operation list.
+
+The utilization at the floorplan is 47.9% of the fixed core, above the plan's 46% within 1.5 points, and stands in
+`signoff/pending` (Open, below).
 
 RTL freeze: the RTL is frozen at commit dd58beb. The first pass through scan, clock trees and routing called for
 no RTL change; every later RTL change cites the report, review finding or failing test behind it. The latest is
@@ -180,7 +176,7 @@ Open, each with its reason:
 - Spot draws: with SPOT set the uniform program takes 130.5 cycles per vertex at eight lights under base's fixed
   priority and 103.6 under round robin (sequencer model, hv-1); the 99-cycle goal holds for point and directional
   lights.
-- CI took 23.6 minutes on commit ba8cb74 (clean clone, empty HOME, 14 of 14 checks, beside eco_b's whole-block routing; the commits after it change run records and documents only), 21.1 on 35b57ec and 23.8 on 0024d44 (beside so-19's sign-offs and routing), and 21.5 minutes on commit b1076c0 (clean clone, empty HOME, 14 of 14 checks, beside the base's detailed routing on 12 threads). On commit 8505d29 it failed once, beside the base's placement: the sign-off's mutants check could not start one bench run (`prlimit: failed to execute ... Text file busy`, the tool executing a script that it had just written), so `signoff_function` failed and the other 13 checks passed. That run failed in starting a bench, not in a bench's verdict; it is listed here as a weakness of the sign-off tool under load, and it did not recur on b1076c0. It took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
+- CI on commit c505451 (clean clone, empty HOME, beside route-11's detailed routing) passed model, unit benches, four-state reset and its bad input, `signoff_function`, `eco_lint` and `eco_bench`, and was stopped in `flow_stitch` to give the router the cores; on be6a378 the whole run failed only the floorplan check and the design metrics, on the utilization that c505451 lists as open (both read it as open on route-11's floorplan database). CI took 23.6 minutes on commit ba8cb74 (clean clone, empty HOME, 14 of 14 checks, beside eco_b's whole-block routing; the commits after it change run records and documents only), 21.1 on 35b57ec and 23.8 on 0024d44 (beside so-19's sign-offs and routing), and 21.5 minutes on commit b1076c0 (clean clone, empty HOME, 14 of 14 checks, beside the base's detailed routing on 12 threads). On commit 8505d29 it failed once, beside the base's placement: the sign-off's mutants check could not start one bench run (`prlimit: failed to execute ... Text file busy`, the tool executing a script that it had just written), so `signoff_function` failed and the other 13 checks passed. That run failed in starting a bench, not in a bench's verdict; it is listed here as a weakness of the sign-off tool under load, and it did not recur on b1076c0. It took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
   minutes on commit 0f993a8 (clean clone, empty HOME, beside eco_b's ECO stage on the machine of
   rebuild-2), 23.1 minutes on commit facc0a5 (beside the base flow's placement), 34.1 minutes on commit 219106d (clean clone, empty HOME, beside the base flow's placement on the
   machine of rebuild-1), 24.4 minutes on commit cf6f0fa (clean clone, empty HOME, beside the base flow) and 27.1 on ca68582
