@@ -906,6 +906,10 @@ of 252.774 x 126.360 um (31,940.5 um2) on 468 rows, at 46.4% utilization. The di
 placement in run place-1 the design holds 72,782 cells and 5,566 taps with 11,000.6 um2 of cell area. Cells, taps
 and macros then fill 47.3% of the core, and the cell density outside the macros is 39.3%.
 
+The outline was fixed at RTL freeze. The half vector's schedule (run hv-1) needs 41 registers a slot, and with it
+synthesis gives 75,709 standard cells, which fill 47.9% of the fixed core at the floorplan with taps and macros
+(run route-11), above the 46% within 1.5 points that the floorplan check holds it to.
+
 The north edge carries 226 pins of the vertex link on its west half and 130 of the color link on its east half, on
 M5. Each link's pins follow the abutting neighbor's order with bit 0 westmost, then valid and ready. The west edge
 carries 108 pins on M4. The 87 AHB-Lite pins with ``hclk`` and ``hresetn`` take its northern half, and
