@@ -544,13 +544,13 @@ so-13's, eco-7, eco-8, so-15 and so-16 in rebuild-2's, and so-17 in eco-9's.
    * - route-11
      - ``make final`` of the RTL of commit 2f9705f (the half vector, 41 registers a slot) with release 1.0's flow,
        from an empty build folder
-     - global routing met; detailed routing stopped in iteration 5 (31,738, 6,158, 5,082, 233 and 40 violations
-       after iterations 0 to 4) when the work landed; utilization 47.9% at the floorplan
+     - detailed routing without violations (31,738, 6,158, 5,082, 233, 40, 1 and 0 after each iteration, 4 h 04
+       min on a shared machine); routed ECO running when the work landed; utilization 47.9% at the floorplan
      - +17.4 (global routing)
      - 0
      - +0.2 (global routing)
      - 0
-     - 40 after 5 iterations, not finished
+     - 0 after 7 iterations
      - 79,652 after global routing repair
      - 253.3 x 126.6
 

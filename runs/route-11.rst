@@ -26,16 +26,16 @@ cts            499       193             1,360 hold buffers
 route_global   1,130     397             four rounds: setup WNS -90.5, -2.9, -34.4 and +17.4 ps, hold WNS
                                          -15.7, -11.0, -6.0 and +0.2 ps; no overflow (27.5% of the
                                          resources used); issue select path +272.4 ps; 79,652 cells
-route          stopped   3,794           31,738, 6,158, 5,082, 233 and 40 violations after iterations 0 to 4
-                                         (42, 71, 50, 31 and 15 minutes), router at 34.3 GB at most;
-                                         iteration 5 was running at 03:10
+route          14,640    3,794           31,738, 6,158, 5,082, 233, 40, 1 and 0 violations after iterations 0 to
+                                         6: detailed routing without a violation, router at 35.1 GB at most
+route_eco      stopped   668             running when the work landed
 =============  ========  ==============  ==================================================================
 
 Figures
 -------
 
-Against release 1.0's rebuild (so-19: 28,806, 4,886, 3,720, 62 and 11 violations after the same iterations), the
-router starts from a few more violations and comes down more slowly, with the machine shared. Global routing met
+Against release 1.0's rebuild (so-19: 28,806, 4,886, 3,720, 62, 11, 4, 4 and 0 violations), the router starts
+from a few more violations and reaches none an iteration sooner, in 4 h 04 min on the shared machine. Global routing met
 setup and hold after its fourth round of repair, as route-10 did, and the issue select path keeps 272.4 ps at
 global routing against release 1.0's 220.5 ps.
 
@@ -46,7 +46,6 @@ as open (hv-1).
 Not run
 -------
 
-Detailed routing had not finished when the session's work had to land, so the routed ECO, the final stage, the
-GDS, the layout picture and the sign-off of this layout did not run, and the stop ends the run. The flow goes on
-from the global routing database (``5_1_grt.odb``) where the build folder is kept, and from synthesis where it
-is not.
+The routed ECO stage was running when the session's work had to land, so its extracted timing, the final stage,
+the GDS, the layout picture and the sign-off of this layout did not run, and the stop ends the run. The flow goes
+on from the routed database (``5_route.odb``) where the build folder is kept, and from synthesis where it is not.

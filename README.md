@@ -13,12 +13,13 @@ flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 
 Figures come from the runs named in the last column (records in `runs/`). The operation list changed at commit
 2f9705f (the half vector, hv-1), so the base design is being laid out again from that RTL in route-11, the flow of
-release 1.0 from synthesis on the new netlist. route-11 had not finished detailed routing when this work landed,
-so the base's timing, power, IR drop, clock and sign-off rows still come from release 1.0's layout (so-8 and its
-rebuilds), which has the old operation list and is signed off; the new layout is not. Timing is at the slow corner
-(SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock gates, 5% derates, the
-locked uncertainty and propagated clocks. The ECO revisions have not been laid out again from the new RTL: their
-patches apply to it and their benches pass (fn-8), and their layouts and sign-offs are the next work (Status).
+release 1.0 from synthesis on the new netlist. route-11 had routed the block without a violation but not run its
+routed ECO and final stage when this work landed, so the base's timing, power, IR drop, clock and sign-off rows
+still come from release 1.0's layout (so-8 and its rebuilds), which has the old operation list and is signed off;
+the new layout is not. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold,
+with scan flops, clock gates, 5% derates, the locked uncertainty and propagated clocks. The ECO revisions have not
+been laid out again from the new RTL: their patches apply to it and their benches pass (fn-8), and their layouts and
+sign-offs are the next work (Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,7 +54,7 @@ superseded. The base design is being laid out again from the new RTL; the ECO re
 
 | revision | layout | sign-off | setup (SS) | hold (FF) |
 |---|---|---|---|---|
-| base | route-11, release 1.0's flow on the new netlist: global routing met, detailed routing in iteration 5 (40 violations) when the work landed | not run | +17.4 ps (global routing) | +0.2 ps (global routing) |
+| base | route-11, release 1.0's flow on the new netlist: global routing met, detailed routing without violations, routed ECO running when the work landed | not run | +17.4 ps (global routing) | +0.2 ps (global routing) |
 | eco_a | not laid out from the new RTL | not run | - | - |
 | eco_b | not laid out from the new RTL | not run | - | - |
 
