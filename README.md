@@ -99,8 +99,9 @@ views built and read back (views-6); `make signoff` over the three built revisio
 Open, each with its reason:
 
 - The ECO revisions from the new RTL: the operation list's change (hv-1) calls for new layouts of all three
-  revisions and their sign-offs. The base is rebuilt (route-11); eco_a's and eco_b's ECO stages on it, their routed
-  ECOs, frozen exception lists and sign-offs have not run (Status).
+  revisions and their sign-offs. The base is routed without violations (route-11) but its routed ECO, final stage
+  and sign-off have not run, nor have eco_a's and eco_b's ECO stages, routed ECOs, frozen exception lists and
+  sign-offs (Status).
 - Utilization at the floorplan: 47.9% of the fixed core against the plan's 46% within 1.5 points, listed in
   `signoff/pending`, where the floorplan check and the design metrics read it as open. The outline was fixed at
   RTL freeze and the die is at its locked 32,896 um2, and the new schedule needs 41 registers a slot where release
