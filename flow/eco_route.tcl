@@ -23,7 +23,8 @@
 # held net fixed where it lay. At most four attempts in all.
 
 # Nets routed by earlier calls in this session: their wires are not in the caller's database, so they are routed
-# again with each later change. Keep-outs likewise: {layer x1 y1 x2 y2} in database units.
+# again with each later change. Keep-outs likewise: {{layer x1 y1 x2 y2} held_nets} with the box in database
+# units and the names of the held nets that the keep-out's marker named.
 set ::eco_routed_nets [dict create]
 set ::eco_keepouts {}
 
@@ -61,27 +62,41 @@ proc eco_violations {report} {
     return $count
 }
 
-# The markers of a report as keep-out boxes {layer x1 y1 x2 y2} in database units, each bloat um wider on each
-# side ("bbox = (X1, Y1) - (X2, Y2) on Layer NAME", in um)
-proc eco_marker_boxes {report bloat} {
+# The markers of a report as keep-outs {{layer x1 y1 x2 y2} held_nets}: the marker's box bloat um wider on each
+# side, in database units ("bbox = (X1, Y1) - (X2, Y2) on Layer NAME", in um), and the signal nets of its sources
+# ("srcs: net:NAME ...") that are not routed in this session
+proc eco_marker_keepouts {report bloat} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set channel [open $report r]
     set text [read $channel]
     close $channel
-    set boxes {}
+    set keepouts {}
     set pattern {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)}
-    foreach {match x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+    foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+        if {![regexp $pattern $marker match x1 y1 x2 y2 layer]} {
+            error "$report: a marker without a box: [string trim $marker]"
+        }
         if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} {
             error "$report names an unknown layer: $layer"
         }
-        lappend boxes [list $layer [expr {round(($x1 - $bloat) * $units)}] [expr {round(($y1 - $bloat) * $units)}] \
-            [expr {round(($x2 + $bloat) * $units)}] [expr {round(($y2 + $bloat) * $units)}]]
+        set held {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+            if {[$block findNet $name] eq "NULL"} {
+                error "$report names an unknown net: $name"
+            }
+            if {![dict exists $::eco_routed_nets $name]} {
+                lappend held $name
+            }
+        }
+        lappend keepouts [list [list $layer [expr {round(($x1 - $bloat) * $units)}] \
+            [expr {round(($y1 - $bloat) * $units)}] [expr {round(($x2 + $bloat) * $units)}] \
+            [expr {round(($y2 + $bloat) * $units)}]] $held]
     }
-    if {[llength $boxes] != [eco_violations $report]} {
-        error "$report: [eco_violations $report] markers, [llength $boxes] boxes read"
+    if {[llength $keepouts] != [eco_violations $report]} {
+        error "$report: [eco_violations $report] markers, [llength $keepouts] boxes read"
     }
-    return $boxes
+    return $keepouts
 }
 
 # The held signal nets that the router's markers name (report of detailed_route -output_drc: "srcs: net:NAME ..."),
@@ -135,7 +150,7 @@ proc eco_detailed_route {changed_nets tag} {
         set keepout_file $out_dir/${tag}_keepouts.txt
         set channel [open $keepout_file w]
         foreach keepout $::eco_keepouts {
-            puts $channel $keepout
+            puts $channel [lindex $keepout 0]
         }
         close $channel
         file delete -force $output
@@ -169,7 +184,7 @@ proc eco_detailed_route {changed_nets tag} {
                 flow/eco_check.tcl >& $check_log} message]} {
                 error "the router's checker on the $tag change failed, see $check_log: $message"
             }
-            set keepouts [eco_marker_boxes $report_dir/${tag}_check.rpt 0.002]
+            set keepouts [eco_marker_keepouts $report_dir/${tag}_check.rpt 0.002]
             set channel [open $report_dir/${tag}_check.rpt r]
             set markers [read $channel]
             close $channel
@@ -190,8 +205,6 @@ proc eco_detailed_route {changed_nets tag} {
                 set uncapped 1
                 continue
             }
-            puts "$tag routing: [llength $released] held nets lose their wires and [llength $keepouts] keep-outs\
-                are added, and the router runs again"
             foreach net $released {
                 set wire [$net getWire]
                 if {$wire ne "NULL"} {
@@ -200,7 +213,29 @@ proc eco_detailed_route {changed_nets tag} {
                 dict set ::eco_routed_nets [$net getName] 1
                 incr retried
             }
-            lappend ::eco_keepouts {*}$keepouts
+            # A keep-out holds a routed net off a held net's wire. Once that net is released, its wire is gone and
+            # the router spaces the two nets itself, so the keep-out goes, old or new: on route-11's routed ECO a
+            # short between a hold buffer's net and a held net became a keep-out over the buffer's pin while the
+            # router released that held net, and the uncapped last attempt ended on 5 markers against the
+            # keep-out alone.
+            set kept {}
+            set dropped 0
+            foreach keepout [concat $::eco_keepouts $keepouts] {
+                set free 1
+                foreach name [lindex $keepout 1] {
+                    if {[dict exists $::eco_routed_nets $name]} {
+                        set free 0
+                    }
+                }
+                if {$free} {
+                    lappend kept $keepout
+                } else {
+                    incr dropped
+                }
+            }
+            set ::eco_keepouts $kept
+            puts "$tag routing: [llength $released] held nets lose their wires, [llength $keepouts] keep-outs are\
+                added and $dropped dropped with their released held nets, and the router runs again"
             continue
         }
         if {![regexp {DRT-1231} $text]} {
