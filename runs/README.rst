@@ -545,12 +545,14 @@ so-13's, eco-7, eco-8, so-15 and so-16 in rebuild-2's, and so-17 in eco-9's.
      - ``make final`` of the RTL of commit 2f9705f (the half vector, 41 registers a slot) with release 1.0's flow,
        from an empty build folder
      - detailed routing without violations (31,738, 6,158, 5,082, 233, 40, 1 and 0 after each iteration, 4 h 04
-       min on a shared machine); routed ECO running when the work landed; utilization 47.9% at the floorplan
-     - +17.4 (global routing)
+       min on a shared machine); routed ECO of 31 hold buffers and a split net (67 nets routed alone, 3 attempts
+       with the keep-out rule of commit 9c79c77; the first run's 4 attempts left 5 markers) and final stage;
+       utilization 47.9% at the floorplan; picture ``img/route-11.png``
+     - +35.3 (extracted)
      - 0
-     - +0.2 (global routing)
+     - +3.2 (extracted)
      - 0
-     - 0 after 7 iterations
+     - 0 after 7 iterations, 0 markers after the routed ECO
      - 79,652 after global routing repair
      - 253.3 x 126.6
 
