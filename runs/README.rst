@@ -555,6 +555,17 @@ so-13's, eco-7, eco-8, so-15 and so-16 in rebuild-2's, and so-17 in eco-9's.
      - 0 after 7 iterations, 0 markers after the routed ECO
      - 79,652 after global routing repair
      - 253.3 x 126.6
+   * - so-20
+     - ``tests/signoff_all.sh base`` of commit 5a3f43f on route-11's final database; eco_a's ECO stage on it
+       stopped in its whole-block routing
+     - SIGNOFF FAIL vle, 27 passed, clocks failed (clock slew at TT 68.7 ps on 13 of 13,331 pins, limit 60)
+     - +35.3 (extracted)
+     - 0
+     - +3.2 (extracted)
+     - 0
+     - 0
+     - 79,687
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), ``fn-6`` (the exact latency of every vertex alone, and the two control survivors), ``fn-7`` (two review draws of mutants, the read data hold and the channel's reopening wait state), ``hv-1`` (the half vector without cancellation, its schedule and accuracy), ``fn-8`` (the light behind the vertex, short core reset pulses and the workload figure over whole rounds), and
@@ -569,7 +580,7 @@ route-10's views), ``so-7`` (the whole run after reco-2's first routing, failed 
 ``so-13`` and ``so-14`` (the base and eco_a rebuilt from a clean build folder and signed off) and ``so-15`` and
 ``so-16`` (the same again, in rebuild-2's record) and ``so-17`` (``make signoff`` over the three built revisions,
 in eco-9's record) and ``so-18`` (``make signoff`` of release 1.0 from an empty build folder, base only) and ``so-19`` (the same on
-a new machine, base and eco_a); the hand-off
+a new machine, base and eco_a) and ``so-20`` (route-11's sign-off, failed on clock slew at TT, and eco_a's ECO stage stopped); the hand-off
 views have ``views-1`` (the base views of route-9's final database, read back) ``views-2`` (the signed-off
 base views, read back, and the readback failing on damaged copies), ``views-3`` (the same, rebuilt by so-9),
 ``views-4`` (the same, rebuilt by rebuild-1), ``views-5`` (eco_a's views of eco-7's database, read back) and

@@ -13,8 +13,7 @@ flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 
 Figures come from the runs named in the last column (records in `runs/`). The operation list changed at commit
 2f9705f (the half vector, hv-1), so the base design is being laid out again from that RTL in route-11, the flow of
-release 1.0 from synthesis on the new netlist. route-11 had routed the block without a violation but not run its
-routed ECO and final stage when this work landed, so the base's timing, power, IR drop, clock and sign-off rows
+release 1.0 from synthesis on the new netlist. route-11 is routed and its final stage ran, but its sign-off (so-20) failed on clock slew at TT, so the base's timing, power, IR drop, clock and sign-off rows
 still come from release 1.0's layout (so-8 and its rebuilds), which has the old operation list and is signed off;
 the new layout is not. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold,
 with scan flops, clock gates, 5% derates, the locked uncertainty and propagated clocks. The ECO revisions have not
@@ -54,15 +53,14 @@ superseded. The base design is being laid out again from the new RTL; the ECO re
 
 | revision | layout | sign-off | setup (SS) | hold (FF) |
 |---|---|---|---|---|
-| base | route-11, release 1.0's flow on the new netlist: global routing met, detailed routing without violations, routed ECO running when the work landed | not run | +17.4 ps (global routing) | +0.2 ps (global routing) |
-| eco_a | not laid out from the new RTL | not run | - | - |
+| base | route-11: release 1.0's flow on the new netlist, detailed routing without violations, routed ECO (67 nets routed alone in 3 attempts) and final stage | so-20: SIGNOFF FAIL, 27 checks passed, clock slew at TT 68.7 ps on 13 of 13,331 clock pins against 60 | +35.3 ps (so-20) | +3.2 ps (so-20) |
+| eco_a | ECO stage on route-11 started and stopped in its whole-block routing (so-20) | not run | - | - |
 | eco_b | not laid out from the new RTL | not run | - | - |
 
 The floorplan check and the design metrics ran on route-11's floorplan database: everything passed but the
 utilization, which is open. The ECO patches apply to the new RTL, with their bench sections carried over and their
-RTL hunks as they were, and both revisions' benches pass (fn-8). The base's routed ECO, final stage and sign-off,
-and the revisions' ECO stages on its database, their routed ECOs and their sign-offs are the next work; at so-19's
-pace they take about 5 h 30 min with the three sign-offs. Until `eco/frozen_except.py` writes them from those
+RTL hunks as they were, and both revisions' benches pass (fn-8). The base's clock slew repair and sign-off, and the revisions' ECO stages on its database, their routed ECOs and
+their sign-offs are the next work (Open). Until `eco/frozen_except.py` writes them from those
 stages, the frozen exception lists of `signoff/vle_eco_a.toml` and `signoff/vle_eco_b.toml` name release 1.0's
 instances. The ECO layouts of release 1.0 (eco-7, eco-8 and eco-9) and the hand-off views of views-4 to views-6
 carry the old operation list.
@@ -98,10 +96,12 @@ views built and read back (views-6); `make signoff` over the three built revisio
 
 Open, each with its reason:
 
-- The ECO revisions from the new RTL: the operation list's change (hv-1) calls for new layouts of all three
-  revisions and their sign-offs. The base is routed without violations (route-11) but its routed ECO, final stage
-  and sign-off have not run, nor have eco_a's and eco_b's ECO stages, routed ECOs, frozen exception lists and
-  sign-offs (Status).
+- The layouts from the new RTL: the base (route-11) is routed and its sign-off (so-20) passed every check but
+  the clock slew at TT: 68.7 ps on 13 of 13,331 clock pins, one register's flops in the register file, against a
+  limit of 60. The flow's tree and repair judge clock slew at SS and FF only; the leaf's cause was not traced and
+  no repair has run, so the new base is not signed off. eco_a's and eco_b's ECO stages, routed ECOs, frozen
+  exception lists and sign-offs have not run: eco_a's stage was stopped in its whole-block routing, which runs at
+  route-11's pace (about 4 h, against 60.5 minutes for release 1.0's netlist in so-19; cause not traced, so-20).
 - Utilization at the floorplan: 47.9% of the fixed core against the plan's 46% within 1.5 points, listed in
   `signoff/pending`, where the floorplan check and the design metrics read it as open. The outline was fixed at
   RTL freeze and the die is at its locked 32,896 um2, and the new schedule needs 41 registers a slot where release
@@ -178,7 +178,7 @@ Open, each with its reason:
 - Spot draws: with SPOT set the uniform program takes 130.5 cycles per vertex at eight lights under base's fixed
   priority and 103.6 under round robin (sequencer model, hv-1); the 99-cycle goal holds for point and directional
   lights.
-- CI on commit c505451 (clean clone, empty HOME, beside route-11's detailed routing) passed model, unit benches, four-state reset and its bad input, `signoff_function`, `eco_lint` and `eco_bench`, and was stopped in `flow_stitch` to give the router the cores; on be6a378 the whole run failed only the floorplan check and the design metrics, on the utilization that c505451 lists as open (both read it as open on route-11's floorplan database). CI took 23.6 minutes on commit ba8cb74 (clean clone, empty HOME, 14 of 14 checks, beside eco_b's whole-block routing; the commits after it change run records and documents only), 21.1 on 35b57ec and 23.8 on 0024d44 (beside so-19's sign-offs and routing), and 21.5 minutes on commit b1076c0 (clean clone, empty HOME, 14 of 14 checks, beside the base's detailed routing on 12 threads). On commit 8505d29 it failed once, beside the base's placement: the sign-off's mutants check could not start one bench run (`prlimit: failed to execute ... Text file busy`, the tool executing a script that it had just written), so `signoff_function` failed and the other 13 checks passed. That run failed in starting a bench, not in a bench's verdict; it is listed here as a weakness of the sign-off tool under load, and it did not recur on b1076c0. It took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
+- CI passed on commit 9c79c77 (clean clone, empty HOME, 14 of 14 checks, 45.3 minutes beside the base's routed ECO); the later commits change run records and documents only. CI on commit c505451 (clean clone, empty HOME, beside route-11's detailed routing) passed model, unit benches, four-state reset and its bad input, `signoff_function`, `eco_lint` and `eco_bench`, and was stopped in `flow_stitch` to give the router the cores; on be6a378 the whole run failed only the floorplan check and the design metrics, on the utilization that c505451 lists as open (both read it as open on route-11's floorplan database). CI took 23.6 minutes on commit ba8cb74 (clean clone, empty HOME, 14 of 14 checks, beside eco_b's whole-block routing; the commits after it change run records and documents only), 21.1 on 35b57ec and 23.8 on 0024d44 (beside so-19's sign-offs and routing), and 21.5 minutes on commit b1076c0 (clean clone, empty HOME, 14 of 14 checks, beside the base's detailed routing on 12 threads). On commit 8505d29 it failed once, beside the base's placement: the sign-off's mutants check could not start one bench run (`prlimit: failed to execute ... Text file busy`, the tool executing a script that it had just written), so `signoff_function` failed and the other 13 checks passed. That run failed in starting a bench, not in a bench's verdict; it is listed here as a weakness of the sign-off tool under load, and it did not recur on b1076c0. It took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
   minutes on commit 0f993a8 (clean clone, empty HOME, beside eco_b's ECO stage on the machine of
   rebuild-2), 23.1 minutes on commit facc0a5 (beside the base flow's placement), 34.1 minutes on commit 219106d (clean clone, empty HOME, beside the base flow's placement on the
   machine of rebuild-1), 24.4 minutes on commit cf6f0fa (clean clone, empty HOME, beside the base flow) and 27.1 on ca68582
