@@ -291,9 +291,10 @@ to the power function. The FP24 datapath stays within those figures, one step up
 highlight. The double-precision side converts with round(x × 255), and the table includes the small difference
 between the two conversions.
 
-In these scenes a specular product (light specular times material specular) stays below 0.6. With a product near
-1, the table's linear interpolation alone is off by up to 1.1 steps at exponent 50 and 6.2 at exponent 128 near
-N·H = 0.998, so that an output channel can be off by 2 and 7 steps there (run fn-8), beyond the figures above.
+In these scenes a specular product (light specular times material specular) stays below 0.6. The table's linear
+interpolation error scales with the product, and with a product of 1 it is up to 1.1 steps at exponent 50 and 6.2
+at exponent 128 near N·H = 0.998 (run fn-8). A channel whose specular product is from 0.6 up to 1 stays within 2
+steps up to exponent 50 and 7 at 128.
 
 A light nearly behind the vertex makes N·H depend on the short vector L + e, which the operation list forms
 without cancellation (section Operation list). The testbench's numeric run also lights such vertices, with the
