@@ -129,9 +129,9 @@ named by their ``+test=`` argument, as in the testbench. The second review's fin
      - serious
      - Point and directional draws run a program without the spot operations in which every step comes exactly
        four cycles after the last, so ready slots interleave without gaps and fixed priority loses about one cycle a
-       vertex (94.1 in the sequencer model). 99 cycles under fixed priority is the model's pass limit. Draws with
+       vertex (93.1 in the sequencer model). 99 cycles under fixed priority is the model's pass limit. Draws with
        spot lights run the longer uniform program and stay above 99 cycles.
-     - sequencer model, bench ``workload`` (``FIGURE vertex_cycles_8l 95``)
+     - sequencer model, bench ``workload`` (``FIGURE vertex_cycles_8l 94``)
    * - R18
      - A core reset shorter than the fabric's synchronizer could end before the fabric withdrew its command, so the
        restarted core executed a stale SWAP.

@@ -333,7 +333,7 @@ effect.
 
 The core keeps the flag, and FLAGS shows it through the status snapshot like LATE. A saturation is seen by an
 address phase sampled more than 9 T_h + 6 T_c after the core edge that sets the flag [12 hclk cycles]. For a vertex
-alone in the engine that runs the point program and saturates in its first light, that edge is the 77th core edge
+alone in the engine that runs the point program and saturates in its first light, that edge is the 69th core edge
 after the link transfers the vertex.
 
 A FLAGS write with bit 2 set is a command. The core executes it at the fourth core edge after the write completes,

@@ -187,31 +187,33 @@ unit.
 Operation list
 ~~~~~~~~~~~~~~
 
-The uniform program of one light is below, 43 multiply-adds and 8 special operations, in order of dependence. V is
+The uniform program of one light is below, 44 multiply-adds and 7 special operations, in order of dependence. V is
 the vertex position, N the normal, C the vertex color, and names in the right column come from the light's
-parameter rows. An operation marked neg negates the product, and -c negates the addend. Each sum of three products
-is a chain of multiply-adds in the order written, the first with a +0 addend, and the accumulators take the program
-lights in ascending order.
+parameter rows. An operation marked neg negates the product, and -c negates the addend. The sums of three products
+for dd and nv are chains of multiply-adds in the order written, the first with a +0 addend, and the accumulators
+take the program lights in ascending order.
 
 .. code-block:: text
 
    VPx = -(w * Vx) + Px           likewise VPy, VPz     vector toward the light
    dd  = VPx * VPx + VPy * VPy + VPz * VPz              squared distance, 3 FMA, dd1 after two
    nv  = Nx * VPx + Ny * VPy + Nz * VPz                 N.VP, 3 FMA, nv1 after two
-   sv  = Sx * VPx + Sy * VPy + Sz * VPz                 S.VP, 3 FMA
+   sv0 = Sx * VPx                                        S.VP in 4 FMA:
+   svz = Sz * VPz                                          beside sv0
+   sv1 = Sy * VPy + sv0
+   sv  = svz * 1 + sv1
    ri  = RSQ(dd)
-   d   = RCP(ri)                                         distance
    nl  = nv * ri                                         N.L
    sp0 = sv * ri                                         S.L
    cut = -(sv * ri) - cos_cutoff                         S.(-L) - cos cutoff
    zd  = dd * ri + VPz                                   d + VPz
+   nzr = Nzh * ri                                        Nz / 2d
    hh  = zd * zd + dd1                                   |h|^2 = 2 d hz
-   hz2 = hh * ri                                         2 hz
    rh  = RSQ(hh)
-   nhr = Nzh * hz2 + nv1                                 N.h
+   nhr = nzr * hh + nv1                                  N.h
    nh  = nhr * rh                                        N.H
-   t1  = k1 * d + k0
-   den = k2 * dd + t1
+   kr  = k1 * ri + k2
+   den = dd * kr + k0                                    k0 + k1 d + k2 d^2
    att = RCP(den)
    lg  = LOG2(sp0)                                       log2 |S.L|
    e   = spot_exp * lg
@@ -234,32 +236,38 @@ as that sum would subtract two nearly equal values when the light is nearly behi
 the rounding of d would swamp the result. Because hz (d - VPz) = dd1 and hz + (d - VPz) = 2d, hz also equals
 (dd1 + hz^2) / 2d, and the list evaluates that form with zd = d + VPz computed in one rounding. Where zd is poorly
 known it is small next to the root of dd1, so its error enters only squared and the sum never cancels. hh is then
-2 d hz, the squared length of h, hz2 = hh ri is 2 hz, and N.h = Nz hz + nv1. Nz / 2 comes from a vertex program of
-two operations that belongs to program light 0 and runs once a vertex, ahead of the lights:
+2 d hz, the squared length of h, and N.h = nv1 + Nz hz = nv1 + (Nz / 2d) hh. The distance d = dd ri appears only
+inside zd and inside the attenuation sum, which is taken as dd (k1 ri + k2) + k0. S.VP takes Sz VPz beside Sx VPx,
+so that its chain reads row 1 in two steps.
+
+A vertex program of five operations belongs to program light 0 and runs once a vertex, ahead of the lights. It
+forms Nz / 2 for nzr, and it starts the ambient accumulator A at the global ambient Acs from the material row, so
+that light 0 adds its ambient term to Acs:
 
 .. code-block:: text
 
    half = RCP(2)                                         exactly 0.5
    Nzh  = Nz * half
+   A    = Acs * 1 + 0                                    r, g, b
 
-The point program leaves out the spot operations, the three multiply-adds of sv and those of sp0, cut, e and as,
-with LOG2 and EXP2, and reads att wherever the uniform program reads as. It has 36 multiply-adds and 6 special
+The point program leaves out the spot operations, the four multiply-adds of S.VP and those of sp0, cut, e and as,
+with LOG2 and EXP2, and reads att wherever the uniform program reads as. It has 36 multiply-adds and 5 special
 operations a light.
 
-The fifteen accumulators A, Df, Db, Sf and Sb start at zero with the first light. After the last light a tail of
-15 multiply-adds forms the primary colors, with Acs, Ef and Eb read from the material rows.
+The other twelve accumulators, Df, Db, Sf and Sb, start at zero with the first light. After the last light a tail
+of 12 multiply-adds forms the primary colors, with Ef and Eb read from the material rows.
 
 .. code-block:: text
 
-   u    = A * 1 + Acs                                    r, g, b
-   pf   = Df * 1 + u                                     r, g, b
-   pb   = Db * 1 + u                                     r, g, b
+   pf   = Df * 1 + A                                     r, g, b
+   pb   = Db * 1 + A                                     r, g, b
    PRIF = C * pf + Ef                                    r, g, b
    PRIB = C * pb + Eb                                    r, g, b
 
-The output unit converts PRIF, Sf, PRIB and Sb to 8-bit channels. With no light enabled, a copy of the tail reads
-zero in place of the accumulators and writes zero into Sf and Sb, so the primary colors are emission plus global
-ambient times the vertex color, and the secondary colors are 0.
+The output unit converts PRIF, Sf, PRIB and Sb to 8-bit channels. With no light enabled, no program light runs,
+and a copy of the tail forms u = 0 * 1 + Acs and reads u in place of A and zero in place of Df and Db, and writes
+zero into Sf and Sb, so the primary colors are emission plus global ambient times the vertex color, and the
+secondary colors are 0.
 
 Accuracy
 ~~~~~~~~
@@ -274,17 +282,17 @@ row, because there a rounding difference flips the switch itself, which is not a
 =================================  =========  ========  =====  ======  =====
 Shininess and spot exponents       Normals    Channels  Worst  Mean    Exact
 =================================  =========  ========  =====  ======  =====
-0 to 16                            random     35,976    1      0.0010  99.9%
-0 to 16                            highlight  35,964    1      0.0017  99.8%
+0 to 16                            random     35,976    1      0.0011  99.9%
+0 to 16                            highlight  35,964    1      0.0016  99.8%
 0 to 50                            random     35,964    1      0.0012  99.9%
 0 to 50                            highlight  35,940    1      0.0104  99.0%
 0 to 128                           random     35,916    1      0.0026  99.7%
-0 to 128                           highlight  35,976    3      0.0376  96.4%
-128 everywhere                     random     35,952    3      0.0058  99.5%
+0 to 128                           highlight  35,976    3      0.0374  96.4%
+128 everywhere                     random     35,952    3      0.0057  99.5%
 128 everywhere                     highlight  35,964    4      0.1018  91.5%
 =================================  =========  ========  =====  ======  =====
 
-The rows run the uniform program (run hv-1). The point program, on the same scenes with the spot lights lit as
+The rows run the uniform program (run hv-2). The point program, on the same scenes with the spot lights lit as
 point lights, has the same worst error in every row. The reference paper, section 3.4, found a maximum error of one
 step for exponents below 50 in its 16-bit fixed-point datapath, growing to 6 at exponent 128, and traced the growth
 to the power function. The FP24 datapath stays within those figures, one step up to exponent 50 and 6 at 128 near a
@@ -328,13 +336,18 @@ Wrappers hold every cell that is not plain logic: ``vle_param_ram``, ``vle_spec_
 Schedule
 --------
 
-The schedule holds two straight-line programs for eight lights, one for each program family, each generated by list
-scheduling from its operation list together with the tail. Both sit in one step table, and a slot takes the family
-of its version's SPOT bit when it loads and starts at that family's first step. The register banks are sized for the
-larger of the two. Each step holds at most ``NUM_PIPES`` multiply-adds, one special operation, eight distinct
-register reads and one parameter row. A step also carries the least number of cycles since the slot's previous step,
-from 1 to 7. That distance covers every producer of the step's operands. A step that issues later than its distance
-cannot break a dependence, and the hardware needs no scoreboard.
+The schedule holds two straight-line programs for eight lights, one for each program family, each generated from its
+operation list together with the tail. Both sit in one step table, and a slot takes the family of its version's SPOT
+bit when it loads and starts at that family's first step. At four pipes the point program places every light from
+one fixed pattern (section Throughput and latency), and the uniform program starts from list scheduling, whose steps
+are then placed again window by window, each window of consecutive steps in one step fewer where the z3 solver finds
+such a placement with no operation issued later than before; the placement is stored with the generator, and its
+registers are fitted into the point program's banks. At three, five and six pipes both programs come from list
+scheduling. The register banks are sized for the larger of the two. Each step holds at most ``NUM_PIPES``
+multiply-adds, one special operation, eight distinct register reads and one parameter row. A step also carries the
+least number of cycles since the slot's previous step, from 1 to 7. That distance covers every producer of the
+step's operands. A step that issues later than its distance cannot break a dependence, and the hardware needs no
+scoreboard.
 
 Each operation carries the program light it belongs to, or the tail. With n enabled lights, program light k is the
 k-th enabled physical light, counting from light 0. Operations of program lights n and above write nothing, but
@@ -342,8 +355,9 @@ their steps still issue. For n = 1 to 7 the generator also emits a copy of the t
 step after which no operation of a light below n remains, and a copy for n = 0. A slot with n lights jumps to that
 copy after that step. Tail copies that come out identical are stored once. A slot with no light runs only its tail
 copy, and a slot with eight lights runs the main program to its end. The first step of a program has a distance of
-1, counted from the cycle in which the vertex load writes the slot's bank 0. The vertex program's two operations
-take the first free places after their operands, in the steps of program light 0 that come before light 1 starts.
+1, counted from the cycle in which the vertex load writes the slot's bank 0. In the point program, the vertex
+program's five operations take the first free places after their operands, in the steps of program light 0 that
+come before light 1 starts.
 
 Register file
 ~~~~~~~~~~~~~
@@ -355,9 +369,9 @@ and takes its data straight from its one source, so a register bit needs no writ
 allocates registers per bank by linear scan and pins each of the fifteen accumulators to one register for the
 whole vertex.
 
-At four pipes the present schedule needs 9 registers in bank 0, 4 in bank 1 and 8, 7, 7 and 6 in the pipe banks,
-41 a slot and 328 in all. The main programs have 93 steps (point) and 103 (uniform), and with their tail copies
-for zero to seven lights the step table holds 207 entries.
+At four pipes the present schedule needs 9 registers in bank 0, 3 in bank 1 and 8, 7, 7 and 6 in the pipe banks,
+40 a slot and 320 in all. The main programs have 92 steps (point) and 102 (uniform), and with their tail copies
+for zero to seven lights the step table holds 208 entries.
 
 Issue pipeline
 ~~~~~~~~~~~~~~
@@ -410,11 +424,11 @@ Throughput and latency
 
 One step issues per cycle, so the cycles per vertex at steady state equal the program's step count when the
 select always finds a ready slot. Two rules bound the step count at eight lights from below. The multiply-adds
-need (43 × 8 + 15 + 1) / ``NUM_PIPES`` steps, 90 with four pipes. One parameter row per step needs 12 steps a light
-at four pipes (one for VP, three for the chain of S·VP with one word of S each, two for the attenuation
-polynomial, one each for the cutoff, A and Sb, and three for Df, Db and Sf), and three for the tail, so at least
-99 steps. The point program needs (36 × 8 + 15 + 1) / 4 = 76 steps for its multiply-adds and 8 × 8 + 3 = 67 for its
-parameter rows, so at four pipes its multiply-adds bind. The goal is 99 cycles per vertex with eight point lights,
+need (44 × 8 + 12 + 4) / ``NUM_PIPES`` steps, 92 with four pipes. One parameter row per step needs 11 steps a light
+at four pipes (one for VP, two for S·VP, two for the attenuation sum, one each for the cutoff, A and Sb, and three
+for Df, Db and Sf), two for the tail and one for the vertex program's Acs, so at least 91 steps. The point program
+needs (36 × 8 + 12 + 4) / 4 = 76 steps for its multiply-adds and 8 × 8 + 3 = 67 for its parameter rows, so at four
+pipes its multiply-adds bind. The goal is 99 cycles per vertex with eight point lights,
 two-sided, measured by the top-level testbench's sustained workload, which runs the point program.
 
 The block is delivered, laid out and verified at ``NUM_PIPES`` = 4 only. Every cycle count below and in section
@@ -445,37 +459,40 @@ point program.
 The point program at four pipes places every light from one fixed pattern, and every step of it is exactly 4
 cycles after the previous one, the first 1 cycle after the bank 0 write. A dependence then spans two steps, 8
 cycles, which covers both producer latencies. Four slots take the issue cycles in turn, so fixed priority loses
-only about one cycle a vertex against the step count. The final schedule needs 41 registers a slot, 9, 4, 8, 7, 7
-and 6 in banks 0 to 5, and the uniform program is fitted into the same banks. The model gives the following cycles
-per vertex.
+only about one cycle a vertex against the step count. The uniform program's steps are placed by the z3 solver
+(section Schedule) and need not keep a pattern. The final schedule needs 40 registers a slot, 9, 3, 8, 7, 7 and 6 in
+banks 0 to 5, and the uniform program's registers are fitted into the same banks. The model gives the following
+cycles per vertex (run hv-2).
 
 ======  ===========  ==============  ===========  =============  ==============  ===========
 Lights  Point steps  Fixed priority  Round-robin  Uniform steps  Fixed priority  Round-robin
 ======  ===========  ==============  ===========  =============  ==============  ===========
-1       32           34.0            32.6         23             30.5            23.6
-2       41           43.0            41.6         35             44.0            35.6
-4       59           61.0            59.6         59             75.5            59.6
-8       93           94.1            93.6         103            130.5           103.6
+1       30           32.4            30.6         26             31.8            26.6
+2       39           41.4            39.6         35             44.0            35.6
+4       57           59.4            57.6         59             71.5            59.6
+8       92           93.1            92.6         102            122.5           102.6
 ======  ===========  ==============  ===========  =============  ==============  ===========
 
-With eight point lights the engine meets the goal of 99 cycles under fixed priority, at 94.1 cycles in the model,
-and the testbench's workload run on base prints ``FIGURE vertex_cycles_8l 95`` (run fn-8). The run takes the
+With eight point lights the engine meets the goal of 99 cycles under fixed priority, at 93.1 cycles in the model,
+and the testbench's workload run on base prints ``FIGURE vertex_cycles_8l 94`` (run fn-9). The run takes the
 figure over whole rounds of eight color words, vertices 24 to 144 of its stream, and fails when it comes out below
-the point program's 93 steps, since one step issues a cycle. Draws with a spot light run the
-uniform program and take 130.5 cycles a vertex at eight lights, or 103.6 with round-robin, which the goal does not
-cover. At one and two lights the point program takes more steps than the uniform one, because its steps up to the
-last operation of the last enabled light stay on the 4-cycle pattern and still carry the predicated steps of the
-lights that follow.
+the point program's 92 steps, since one step issues a cycle. Draws with a spot light run the uniform program and take
+122.5 cycles a vertex at eight lights, or 102.6 with round-robin, which the goal does not cover. The workload
+run then streams the same lights with SPOT set, over the same window, prints ``FIGURE vertex_cycles_8l_spot``
+(123 on base, 103 on eco_a) and fails above 123.5 cycles a vertex under fixed priority and 103.6 under round robin,
+the uniform program's figures before the half vector without cancellation (run hv-1). At one and two lights the
+point program takes more steps than the uniform one, because its steps up to the last operation of the last
+enabled light stay on the 4-cycle pattern and still carry the predicated steps of the lights that follow.
 
 Under fixed priority, in base, a slot waits for at most two vertices of every higher slot, its current one and the
 next. A higher slot gets a newer vertex only after its older one retires, and that newer vertex cannot retire before
 the waiting slot does, because retirement is in order. Slot 7 therefore waits for at most 14 vertices. With the
-point program a vertex with eight lights then takes at most 369 + 9 + 14 × 93 = 1,680 cycles from its bank 0 write
+point program a vertex with eight lights then takes at most 365 + 9 + 14 × 92 = 1,662 cycles from its bank 0 write
 to done, which is its own program at the least distances, the done delay, and the issue cycles of the 14 vertices.
 Each step of a higher slot's vertex takes at most one issue cycle while the waiting vertex is ready, and cycles in
-which it is not ready cost it nothing. With the uniform program the bound is 467 + 9 + 14 × 103 = 1,918 cycles, and
+which it is not ready cost it nothing. With the uniform program the bound is 394 + 9 + 14 × 102 = 1,831 cycles, and
 this also covers any mix of the two programs, because the uniform program is the longer in both its length and its
-step count. The model's worst case in a sustained eight-light stream of the point program was 1,119 cycles.
+step count. The model's worst case in a sustained eight-light stream of the point program was 1,107 cycles.
 
 The bound is stated at the ports, where the testbench can measure it. For each vertex the latency is the number of
 core cycles from the edge at which the vertex link transfers it to the edge at which the color link transfers its
@@ -485,12 +502,12 @@ latency stays within L, the bound from bank 0 write to done plus the fixed cycle
 0 write and from done to ``col_out_valid``.
 
 The RTL takes 5 core edges from the edge at which the link transfers the vertex to the bank 0 write, and 6 from
-done to ``col_out_valid``, so 11 cycles are added to the bound. L is thus 1,691 cycles when every vertex runs the
-point program, and 1,929 cycles with the uniform program or any mix of the two. The testbench's starvation runs on
-base saw at most 1,053 cycles with the point program and 1,581 with the uniform program.
+done to ``col_out_valid``, so 11 cycles are added to the bound. L is thus 1,673 cycles when every vertex runs the
+point program, and 1,842 cycles with the uniform program or any mix of the two. The testbench's starvation runs on
+base saw at most 1,000 cycles with the point program and 1,541 with the uniform program (run fn-9).
 
 A vertex alone in the engine issues every step at its least distance, so its latency is exact: with eight lights
-and the point program it takes 5 + 369 + 9 + 6 = 389 cycles from the link transfer to the color word's transfer,
+and the point program it takes 5 + 365 + 9 + 6 = 385 cycles from the link transfer to the color word's transfer,
 with ``col_out_ready`` held high. The workload run checks that figure on eight single vertices, one in each slot.
 
 Every light count and either program has such an exact latency. The sequencer model gives each program's cycles
@@ -501,19 +518,21 @@ is 5 + T + 9 + 6 cycles, stalls of the color link not counted.
 Lights  Point T      Point ports  Uniform T      Uniform ports
 ======  ===========  ===========  =============  =============
 0       18           38           18             38
-1       122          142          102            122
-2       158          178          155            175
-3       194          214          208            228
-4       230          250          261            281
-5       266          286          316            336
-6       302          322          369            389
-7       338          358          423            443
-8       369          389          467            487
+1       113          133          90             110
+2       149          169          136            156
+3       185          205          180            200
+4       221          241          224            244
+5       257          277          268            288
+6       293          313          312            332
+7       329          349          352            372
+8       365          385          394            414
 ======  ===========  ===========  =============  =============
 
 The testbench checks this latency on every vertex that is alone in the engine from its link transfer to its color
 word, in every run. The lightmix run sends two draws one vertex at a time, one with four spot lights and one with
-two point lights, so that vertices of both programs with fewer than eight lights meet every slot alone.
+two point lights, so that vertices of both programs with fewer than eight lights meet every slot alone. The
+starvation runs end with eleven vertices one at a time for each number of spot lights from 0 to 8, so that the
+uniform program's latency is checked at every light count.
 
 In base, whose select grants the lowest-numbered ready slot (section Issue select), a vertex that comes into an
 empty engine keeps this latency while the vertices that come after it, up to its color word, sit in slots of
@@ -524,16 +543,17 @@ held to it.
 
 Round robin from the last issued slot, which eco_a brings (section Issue select), lets a ready slot wait at most
 7 cycles, one issue of each other slot. A vertex with eight lights then takes at most its own program at the least
-distances, 7 cycles for each of its steps and the done delay, which is 369 + 7 × 93 + 9 = 1,029 cycles from its
-bank 0 write to done with the point program and 467 + 7 × 103 + 9 = 1,197 cycles with the uniform program or any
-mix. With the 11 cycles at the ports, L is 1,040 and 1,208 cycles. The bound no longer grows with the vertices that
+distances, 7 cycles for each of its steps and the done delay, which is 365 + 7 × 92 + 9 = 1,018 cycles from its
+bank 0 write to done with the point program and 394 + 7 × 102 + 9 = 1,117 cycles with the uniform program or any
+mix. With the 11 cycles at the ports, L is 1,029 and 1,128 cycles. The bound no longer grows with the vertices that
 retire ahead of a slot, because it counts only the other slots' issues while the slot is ready. In the sequencer
 model's sustained eight-light streams the longest wait of a ready slot was 4 cycles with the point program and 7
-with the uniform program, and the longest bank 0 write to done 746 and 826 cycles. The testbench's starvation runs
-on eco_a (seeds 9 and 10, run fn-5) saw at most 839 cycles at the ports against L = 1,149. Before that, they send groups of
-eight and three vertices into empty slots and check that every color word leaves in the cycle that the rule gives.
-The model gives 93.6 cycles per vertex with eight point lights under round robin, and the workload run on eco_a
-prints ``FIGURE vertex_cycles_8l 94`` (run fn-8).
+with the uniform program, and the longest bank 0 write to done 738 and 818 cycles. The testbench's starvation runs
+on eco_a (seeds 9 and 10, run fn-9) saw at most 831 cycles at the ports against L = 1,128. Before that, they send
+groups of eight and three vertices into empty slots and check that every color word leaves in the cycle that the
+rule gives.
+The model gives 92.6 cycles per vertex with eight point lights under round robin, and the workload run on eco_a
+prints ``FIGURE vertex_cycles_8l 93`` (run fn-9).
 
 Memories
 --------
@@ -784,17 +804,16 @@ has saturated. The flag is set by the RCP of a light that is enabled in the vert
 MAX, 0x7F7FFF. RCP returns MAX exactly for an argument of +0, so the flag is set exactly when a light's attenuation
 sum k0 + k1 d + k2 d² is +0 in FP24. That includes a sum whose rounded value falls below 2^-126 and is flushed to
 +0. A nonzero argument gives at most 2^126 in magnitude (RCP of 2^-126 is 0x7E8000), a negative one gives a
-negative result, and every zero is +0, so no other RCP result counts. The other reciprocals never see +0. The
-distance d = RCP(ri) takes an RSQ result, which is at least 2^-64, and the vertex program's RCP(2) a constant, so
-the flag still counts the attenuation alone. These do not set the flag: RSQ results of MAX (a vertex at a light's position, or a half vector of zero
-length), the reciprocals of program lights beyond the enabled count, which issue without writing, and MAX results
-of multiply-adds or EXP2.
+negative result, and every zero is +0, so no other RCP result counts. The only other reciprocal is the vertex
+program's RCP(2), of a constant, so the flag counts the attenuation alone. These do not set the flag: RSQ results
+of MAX (a vertex at a light's position, or a half vector of zero length), the reciprocals of program lights beyond
+the enabled count, which issue without writing, and MAX results of multiply-adds or EXP2.
 
 ==========================================================  =====================================================
 Light and vertex                                            SATURATED
 ==========================================================  =====================================================
 k0 = k1 = k2 = 0                                            set by every vertex
-k0 = 0, vertex at the light                                 set: d² = 0, RSQ gives MAX, d = RCP(MAX) = 0, sum 0
+k0 = 0, vertex at the light                                 set: d² = 0, RSQ gives MAX, sum 0 × kr + 0 = 0
 k0 = k1 = 0, k2 = 2^-100, vertex 2^-15 from the light       set: k2 d² = 2^-130 is flushed to +0
 k0 = k1 = 0, k2 = 2^-100, vertex 2^-13 from the light       not set: sum 2^-126, reciprocal 2^126
 k0 = 2^-120, vertex at the light                            not set: RSQ gives MAX, sum 2^-120
@@ -804,8 +823,8 @@ light disabled, all its parameters zero                     not set: its operati
 The special unit decodes the saturation from its input register, which holds a written RCP and its argument one
 cycle after OP. The flag is set at the edge that loads the unit's first stage, at the end of cycle t+3 for an RCP
 issued in cycle t. For a vertex alone in the engine that runs the point program and whose first program light
-saturates, that is the 77th core edge after the link transfers the vertex: 5 edges to the bank 0 write, 69 to the
-issue of the light's reciprocal in the program's 18th step, and 3 more.
+saturates, that is the 69th core edge after the link transfers the vertex: 5 edges to the bank 0 write, 61 to the
+issue of the light's reciprocal in the program's 16th step, and 3 more.
 
 A CLEAR command with bit 2 of its data set clears the flag at the core edge that executes it. A saturation in the
 cycle before that edge sets the flag at the same edge, and the set wins, so the flag stays set and no saturation is
@@ -907,9 +926,9 @@ of 252.774 x 126.360 um (31,940.5 um2) on 468 rows, at 46.4% utilization. The di
 placement in run place-1 the design holds 72,782 cells and 5,566 taps with 11,000.6 um2 of cell area. Cells, taps
 and macros then fill 47.3% of the core, and the cell density outside the macros is 39.3%.
 
-The outline was fixed at RTL freeze. The half vector's schedule (run hv-1) needs 41 registers a slot, and with it
-synthesis gives 75,709 standard cells, which fill 47.9% of the fixed core at the floorplan with taps and macros
-(run route-11), above the 46% within 1.5 points that the floorplan check holds it to.
+The outline was fixed at RTL freeze. The present schedule (run hv-2) needs 40 registers a slot, and with it
+synthesis gives 75,287 standard cells, which fill 47.2% of the fixed core at the floorplan with taps and macros,
+within the 46% and 1.5 points that the floorplan check holds it to.
 
 The north edge carries 226 pins of the vertex link on its west half and 130 of the color link on its east half, on
 M5. Each link's pins follow the abutting neighbor's order with bit 0 westmost, then valid and ready. The west edge
@@ -998,8 +1017,8 @@ The reserve covers about 2,500 hold buffers on the macro inputs, 2,600 scan hold
 clock gates, and setup repair. With four pipes the budget comes to 50,000 to 55,000 cells.
 
 ``NUM_PIPES`` is chosen from the first synthesis. The multiply-adds bound the steps at eight lights from below by
-120 with three pipes, 90 with four, 72 with five and 60 with six, and the row rule by 99 at four pipes and by 91
-and 90 at five and six (section Throughput and latency). Three pipes cannot meet the goal of 99, so the choice is
+123 with three pipes, 92 with four, 74 with five and 62 with six, and the row rule by 91 at four pipes (section
+Throughput and latency). Three pipes cannot meet the goal of 99, so the choice is
 among four to six pipes, and we take the count whose placed cell count comes nearest 50,000.
 
 The register file budget assumes 24 to 32 registers a slot, 4,608 to 6,144 flops for the eight slots. The first
@@ -1007,7 +1026,7 @@ synthesis at four pipes (run synth-1) has 81,334 cells and 15,440 flops, because
 slot, 9,984 flops in the register file alone. Each register saved in a slot saves 192 flops and about 350 cells of select
 logic, so the schedule generator now limits the values in flight.
 
-The final schedule needs 41 registers a slot, 7,872 flops in the register file. With an earlier 39-register
+The final schedule needs 40 registers a slot, 7,680 flops in the register file. With an earlier 39-register
 schedule, and synthesized with the same scripts but without ABC's buffering, the block has 66,770 cells at four
 pipes and 61,226 at three (run synth-2), so a pipe with its operand selection costs about 5,500 cells. No setting
 reaches 50,000 cells. Three pipes would come nearer, but they cannot meet 99 cycles, because eight point lights

@@ -81,22 +81,31 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      localparam int UNLIMITED = 32'h7FFF_FFFF;
  
 -    // Fixed-priority latency bound at eight lights for any mix of the two programs, from the specification,
--    // section Throughput and latency: 1,918 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
+-    // section Throughput and latency: 1,831 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
 +    // Round-robin latency bound at eight lights for any mix of the two programs, from the specification,
-+    // section Throughput and latency: 1,197 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
++    // section Throughput and latency: 1,117 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
      // from done to the color link
--    localparam int LATENCY_BOUND = 1918 + 11;
-+    localparam int LATENCY_BOUND = 1197 + 11;
+-    localparam int LATENCY_BOUND = 1831 + 11;
++    localparam int LATENCY_BOUND = 1117 + 11;
 +
 +    // program families, as in the step distance files
 +    localparam int PROGRAM_UNIFORM = 0;
 +    localparam int PROGRAM_POINT = 1;
  
      // A vertex alone in the engine with eight point lights, from the specification, section Throughput and latency:
-     // 5 cycles from the link to bank 0, 369 of program, 9 to done and 6 to the color link
-@@ -58,9 +62,9 @@
-     localparam int ALONE_PROGRAM_POINT [9] = '{18, 122, 158, 194, 230, 266, 302, 338, 369};
-     localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 102, 155, 208, 261, 316, 369, 423, 467};
+     // 5 cycles from the link to bank 0, 365 of program, 9 to done and 6 to the color link
+@@ -54,7 +58,7 @@
+ 
+     // Cycles a vertex of the uniform program at eight lights in a sustained stream, in tenths, from the
+     // specification, section Throughput and latency, under the select of this revision
+-    localparam int UNIFORM_TENTHS_8L = 1235;
++    localparam int UNIFORM_TENTHS_8L = 1036;
+ 
+     // Cycles from the bank 0 write to the last issue of a vertex alone in the engine, by program and number of
+     // enabled lights, from the specification, section Throughput and latency. Its latency at the ports adds 5, 9
+@@ -62,9 +66,9 @@
+     localparam int ALONE_PROGRAM_POINT [9] = '{18, 113, 149, 185, 221, 257, 293, 329, 365};
+     localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 90, 136, 180, 224, 268, 312, 352, 394};
  
 -    // Fixed-priority issue, slot 0 first (specification, section Issue select): a vertex that came into an empty
 -    // engine keeps its exact latency while the vertices after it sit in slots of higher numbers
@@ -107,7 +116,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
  
      // ports
      logic         core_clk;
-@@ -572,7 +576,8 @@
+@@ -576,7 +580,8 @@
  
      expect_t expect_queue [$];
  
@@ -117,7 +126,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      longint output_cycle_of [65536];
      longint worst_latency;
      int     worst_latency_index;
-@@ -701,9 +706,29 @@
+@@ -711,9 +716,29 @@
          item.alone_at_accept = (expect_queue.size() == 0);
          item.slot = (accepted - 1) % 8;
          expect_queue.push_back(item);
@@ -147,7 +156,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      // Link ports around a core reset
      // ------------------------------------------------------------------
  
-@@ -1618,10 +1643,10 @@
+@@ -1649,10 +1674,10 @@
          endtask
  
          static task automatic run_lightmix();
@@ -160,7 +169,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
              gap_percent = 10;
              stall_percent = 10;
              foreach (names[i]) begin
-@@ -1631,13 +1656,14 @@
+@@ -1662,13 +1687,14 @@
              start_up();
  
              // Three vertices more than the case wraps round, so the vertices meet other slots from draw to draw.
@@ -177,7 +186,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
                  draw(2 * number, length, 0);
                  if (state_present[2 * number + 1]) begin
                      inflight_limit = (names[i] == "lightmix_point_2") ? 1 : UNLIMITED;
-@@ -2314,7 +2340,84 @@
+@@ -2345,7 +2371,84 @@
              end
          endtask
  
@@ -263,7 +272,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
          static task automatic run_starvation();
              int number;
              int bound;
-@@ -2322,11 +2425,27 @@
+@@ -2355,11 +2458,27 @@
                  bound = LATENCY_BOUND;
              end
              load_case("starvation", number);

@@ -207,16 +207,16 @@ diff -ruN eco_a/tb/vle_tb.sv eco_b/tb/vle_tb.sv
      localparam int EXPECT_ERROR = 1;
 @@ -44,6 +47,10 @@
      // from done to the color link
-     localparam int LATENCY_BOUND = 1197 + 11;
+     localparam int LATENCY_BOUND = 1117 + 11;
  
 +    // A vertex alone in the engine whose first program light saturates under the point program, from the
-+    // specification, section Saturation flag: the flag is set at the 77th core edge after the link transfer
-+    localparam int SATURATION_EDGE = 77;
++    // specification, section Saturation flag: the flag is set at the 69th core edge after the link transfer
++    localparam int SATURATION_EDGE = 69;
 +
      // program families, as in the step distance files
      localparam int PROGRAM_UNIFORM = 0;
      localparam int PROGRAM_POINT = 1;
-@@ -2417,6 +2424,156 @@
+@@ -2448,6 +2455,156 @@
                       first, first + count - 1, retired + 6);
          endtask
  
@@ -373,7 +373,7 @@ diff -ruN eco_a/tb/vle_tb.sv eco_b/tb/vle_tb.sv
          // at most eight vertices in flight, irregular traffic; the latency bound of round robin must hold
          static task automatic run_starvation();
              int number;
-@@ -2486,6 +2643,7 @@
+@@ -2541,6 +2698,7 @@
              "ahb": host::run_ahb();
              "numeric": host::run_numeric();
              "starvation": host::run_starvation();

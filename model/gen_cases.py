@@ -296,6 +296,10 @@ def workload_8l():
     scene.shininess_front = 32.0
     scene.shininess_back = 12.0
     case.scenes.append(scene)
+    # state B: the same lights with SPOT set, so that a sustained stream runs the uniform program
+    uniform = copy.deepcopy(scene)
+    uniform.spot = True
+    case.scenes.append(uniform)
     for _ in range(160):
         position, normal, color = model.random_vertex(generator)
         case.add_vertex(position, normal, color, "random")
@@ -303,6 +307,10 @@ def workload_8l():
 
 
 MIX_MASKS = {1: [4], 2: [0, 7], 4: [1, 3, 4, 6]}
+
+# slots of the spot lights of the cases whose vertices come one at a time with every light count
+ALONE_MASKS = {0: [], 1: [5], 2: [1, 6], 3: [1, 2, 6], 4: [0, 3, 4, 7], 5: [0, 2, 3, 5, 7], 6: [0, 1, 2, 4, 5, 7],
+               7: [0, 1, 2, 3, 5, 6, 7], 8: [0, 1, 2, 3, 4, 5, 6, 7]}
 
 
 def light_mix(kind, count, spot=True):
@@ -323,6 +331,21 @@ def light_mix(kind, count, spot=True):
         case.add_vertex(position, normal, color, "random")
     if kind == "spot" and count == 1 and spot:
         exp2_vertices(case, scene, generator)
+    return case
+
+
+def alone_spot(first, second):
+    """State A with `first` spot lights and state B with `second`, both two-sided with SPOT set, so that the uniform
+    program runs with either count, even with no light enabled; eight random vertices."""
+    generator = random.Random(900 + 10 * first + second)
+    case = Case(f"alone_spot_{first}_{second}" if first != second else f"alone_spot_{first}")
+    for count in (first, second) if first != second else (first,):
+        scene = scene_with(generator, "spot", count, True, ALONE_MASKS[count])
+        scene.spot = True
+        case.scenes.append(scene)
+    for _ in range(8):
+        position, normal, color = model.random_vertex(generator)
+        case.add_vertex(position, normal, color, "random")
     return case
 
 
@@ -814,6 +837,8 @@ CASES += [behind_reproducer, lambda: behind(16.0, 0.05, 801), lambda: behind(50.
           lambda: behind(128.0, 0.75, 803)]
 CASES += [lambda kind=kind, count=count: light_mix(kind, count)
           for kind in ("point", "directional", "spot") for count in (1, 2, 4)]
+CASES += [lambda first=first, second=second: alone_spot(first, second) for first, second in ((0, 1), (2, 3), (4, 5),
+                                                                                        (6, 7), (8, 8))]
 CASES += [lambda: light_mix("spot", 2, spot=False)]
 
 

@@ -12,7 +12,7 @@ FAMILIES = (UNIFORM, POINT)
 FAMILY_NAMES = ["uniform", "point"]
 
 # spot operations left out of the point program; its readers of `as` read the attenuation `att` instead
-SPOT_VALUES = ("sv0", "sv1", "sv", "sp0", "cut", "lg", "e", "spw", "as")
+SPOT_VALUES = ("sv0", "svz", "sv1", "sv", "sp0", "cut", "lg", "e", "spw", "as")
 
 # result modes
 PLAIN = 0
@@ -35,7 +35,7 @@ MODE_NAMES = ["", "CLAMP", "ZNEG", "ZNPOS"]
 INPUTS = ["Vx", "Vy", "Vz", "Nx", "Ny", "Nz", "Cr", "Cg", "Cb"]
 
 # values computed once a vertex, by operations of program light 0, and read by every light
-VERTEX_VALUES = ("half", "Nzh")
+VERTEX_VALUES = ("half", "Nzh", "Ai_r", "Ai_g", "Ai_b")
 
 # accumulators, one fixed register each
 ACCUMULATORS = ["A_r", "A_g", "A_b",
@@ -195,39 +195,37 @@ def uniform_program():
     for axis, word in (("x", 0), ("y", 1), ("z", 2)):
         ops.append(fma(f"VP{axis}", par(ROW_POSITION, 3), reg(f"V{axis}"), par(ROW_POSITION, word), negp=True))
 
-    # squared distance, N.VP, S.VP
-    for prefix, first in (("dd", None), ("nv", "N"), ("sv", "S")):
+    # squared distance and N.VP, chains of three; S.VP takes Sz VPz beside Sx VPx, so that it reads row 1 in two
+    # steps
+    for prefix, first in (("dd", "VP"), ("nv", "N")):
         previous = ZERO
         for index, axis in enumerate("xyz"):
             name = f"{prefix}{index}" if index < 2 else prefix
-            if first is None:
-                multiplier = reg(f"VP{axis}")
-            elif first == "N":
-                multiplier = reg(f"N{axis}")
-            else:
-                multiplier = par(ROW_SPOT, index)
-            ops.append(fma(name, multiplier, reg(f"VP{axis}"), previous))
+            ops.append(fma(name, reg(f"{first}{axis}"), reg(f"VP{axis}"), previous))
             previous = reg(name)
+    ops.append(fma("sv0", par(ROW_SPOT, 0), reg("VPx"), ZERO))
+    ops.append(fma("svz", par(ROW_SPOT, 2), reg("VPz"), ZERO))
+    ops.append(fma("sv1", par(ROW_SPOT, 1), reg("VPy"), reg("sv0")))
+    ops.append(fma("sv", reg("svz"), ONE, reg("sv1")))
 
     # normalize
     ops.append(special("ri", RSQ, reg("dd")))
-    ops.append(special("d", RCP, reg("ri")))
     ops.append(fma("nl", reg("nv"), reg("ri"), ZERO))
     ops.append(fma("sp0", reg("sv"), reg("ri"), ZERO))
     ops.append(fma("cut", reg("sv"), reg("ri"), par(ROW_SPOT, 3), negp=True, negc=True))
 
     # half vector h = (VPx, VPy, hz) with hz = d + VPz, taken as (dd1 + zd^2) / 2d with zd = d + VPz, which
-    # holds for either sign of VPz and cancels nowhere; |h|^2 = 2 d hz = hh
+    # holds for either sign of VPz and cancels nowhere; |h|^2 = 2 d hz = hh, and N.h = nv1 + (Nz / 2d) hh
     ops.append(fma("zd", reg("dd"), reg("ri"), reg("VPz")))
+    ops.append(fma("nzr", reg("Nzh"), reg("ri"), ZERO))
     ops.append(fma("hh", reg("zd"), reg("zd"), reg("dd1")))
-    ops.append(fma("hz2", reg("hh"), reg("ri"), ZERO))
     ops.append(special("rh", RSQ, reg("hh")))
-    ops.append(fma("nhr", reg("Nzh"), reg("hz2"), reg("nv1")))
+    ops.append(fma("nhr", reg("nzr"), reg("hh"), reg("nv1")))
     ops.append(fma("nh", reg("nhr"), reg("rh"), ZERO))
 
-    # attenuation and spot
-    ops.append(fma("t1", par(ROW_POSITION, 5), reg("d"), par(ROW_POSITION, 4)))
-    ops.append(fma("den", par(ROW_POSITION, 6), reg("dd"), reg("t1")))
+    # attenuation and spot; the attenuation sum k0 + k1 d + k2 dd is taken as dd (k1 ri + k2) + k0, since d = dd ri
+    ops.append(fma("kr", par(ROW_POSITION, 5), reg("ri"), par(ROW_POSITION, 6)))
+    ops.append(fma("den", reg("dd"), reg("kr"), par(ROW_POSITION, 4)))
     ops.append(special("att", RCP, reg("den")))
     ops.append(special("lg", LOG2, reg("sp0")))
     ops.append(fma("e", par(ROW_POSITION, 7), reg("lg"), ZERO))
@@ -257,8 +255,14 @@ def uniform_program():
 
 
 def vertex_program():
-    """Operations that run once a vertex, as part of program light 0: Nzh = Nz / 2 for the half vector."""
-    return [special("half", RCP, TWO), fma("Nzh", reg("Nz"), reg("half"), ZERO)]
+    """Operations that run once a vertex, as part of program light 0: Nzh = Nz / 2 for the half vector, and the
+    global ambient Acs as the start of the ambient accumulator, which light 0 adds to."""
+    ops = [special("half", RCP, TWO), fma("Nzh", reg("Nz"), reg("half"), ZERO)]
+    for index, color in enumerate("rgb"):
+        op = fma(f"Ai_{color}", material(ROW_SCENE, index), ONE, ZERO)
+        op.home = f"A_{color}"
+        ops.append(op)
+    return ops
 
 
 def value_name(light, name):
@@ -281,7 +285,7 @@ def _bind(op, light, accumulator_source):
 
     bound = Op(dst=value_name(light, op.dst), unit=op.unit, light=light,
                a=operand(op.a), b=operand(op.b) if op.b else None, c=operand(op.c) if op.c else None,
-               mode=op.mode, negp=op.negp, negc=op.negc, func=op.func, neg=op.neg)
+               mode=op.mode, negp=op.negp, negc=op.negc, func=op.func, neg=op.neg, home=op.home)
     if op.dst in ACCUMULATORS:
         bound.home = op.dst
     return bound
@@ -295,9 +299,16 @@ def accumulator_value(lights, name):
 
 
 def light_ops(light, family=UNIFORM):
-    """Operations of program light `light`; light 0 carries the vertex program first."""
+    """Operations of program light `light`; light 0 carries the vertex program first, and its ambient accumulator
+    starts from the vertex program's Acs."""
     program = (vertex_program() if light == 0 else []) + light_program(family)
-    return [_bind(op, light, lambda name: accumulator_value(light, name)) for op in program]
+
+    def source(name):
+        if light == 0 and name.startswith("A_"):
+            return reg(f"Ai_{name[2:]}")
+        return accumulator_value(light, name)
+
+    return [_bind(op, light, source) for op in program]
 
 
 def tail_ops(lights):
@@ -307,15 +318,18 @@ def tail_ops(lights):
     def accumulator(name):
         return accumulator_value(lights, name)
 
+    # with a light, the ambient accumulator already holds Acs (vertex program); with none, the tail adds it
+    if lights == 0:
+        for index, color in enumerate("rgb"):
+            op = fma(f"T.u_{color}", accumulator(f"A_{color}"), ONE, material(ROW_SCENE, index))
+            op.home = f"A_{color}"
+            ops.append(op)
     for index, color in enumerate("rgb"):
-        op = fma(f"T.u_{color}", accumulator(f"A_{color}"), ONE, material(ROW_SCENE, index))
-        op.home = f"A_{color}"
-        ops.append(op)
-    for index, color in enumerate("rgb"):
-        op = fma(f"T.pf_{color}", accumulator(f"Df_{color}"), ONE, reg(f"T.u_{color}"))
+        ambient = reg(f"T.u_{color}") if lights == 0 else accumulator(f"A_{color}")
+        op = fma(f"T.pf_{color}", accumulator(f"Df_{color}"), ONE, ambient)
         op.home = f"Df_{color}"
         ops.append(op)
-        op = fma(f"T.pb_{color}", accumulator(f"Db_{color}"), ONE, reg(f"T.u_{color}"))
+        op = fma(f"T.pb_{color}", accumulator(f"Db_{color}"), ONE, ambient)
         op.home = f"Db_{color}"
         ops.append(op)
     for index, color in enumerate("rgb"):

@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import oplist
 from oplist import ACCUMULATORS, INPUTS, NUM_LIGHTS, OUTPUTS, OUTPUT_HOME, TAIL
+from sched_placements import PLACEMENTS
 from sched_templates import TEMPLATES
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -122,13 +123,20 @@ class Scheduler:
     `pipes - patience` FMA ops; when no distance up to 7 does, the fullest step is taken.
     """
 
-    def __init__(self, pipes, pipes_of, stagger, patience):
+    def __init__(self, pipes, pipes_of, stagger, patience, bias=None, live_cap=None, grid=None):
         self.pipes = pipes
         self.pipes_of = pipes_of
         if isinstance(stagger, int):
             stagger = [light * stagger for light in range(NUM_LIGHTS)]
         self.release = stagger
         self.patience = patience
+        self.bias = bias or {}
+        self.live_cap = live_cap
+        self.capped = False
+        self.grid = grid
+        self.on_grid = False
+        self.unread = {}
+        self.live = set()
 
     def pipe_of(self, op):
         if op.home:
@@ -136,6 +144,7 @@ class Scheduler:
         return None
 
     def run(self, ops, ready, start_time, gate_tail):
+        self.on_grid = self.grid is not None and gate_tail
         self.ready = ready
         self.start_time = start_time
         self.gate_tail = gate_tail
@@ -149,7 +158,16 @@ class Scheduler:
             else:
                 base = start_time + self.release[op.light]
             urgency[id(op)] = base + critical - height[id(op)]
+            if op.light != TAIL:
+                urgency[id(op)] += self.bias.get(op.dst, self.bias.get(op.dst.split(".")[-1], 0))
 
+        # readers still to issue of each FMA temporary, and the temporaries written and not yet read out
+        self.unread = {}
+        for op in ops:
+            for name in op.reads():
+                if name in self.producer and self.temporary(self.producer[name]):
+                    self.unread[name] = self.unread.get(name, 0) + 1
+        self.live = set()
         state = State(start_time, sorted(ops, key=lambda op: urgency[id(op)]))
         while state.pending:
             dist, fma_ops, sfu_op, row = self.choose(state)
@@ -158,11 +176,136 @@ class Scheduler:
             for op in step.ops():
                 state.issue_time[id(op)] = state.time
                 state.pending.remove(op)
+                for name in op.reads():
+                    if name in self.unread:
+                        self.unread[name] -= 1
+                        if self.unread[name] == 0:
+                            self.live.discard(name)
+                if op.dst in self.unread:
+                    self.live.add(op.dst)
             state.steps.append(step)
+        if self.on_grid:
+            merged = []
+            for step in state.steps:
+                if merged and not merged[-1].ops() and merged[-1].dist + step.dist <= MAX_DIST:
+                    step.dist += merged.pop().dist
+                merged.append(step)
+            state.steps = merged
         return state.steps
 
+    def compact(self, steps, window=3):
+        """Removes steps whose ops all move to steps up to `window` places away at issue times that keep every
+        dependence, when the removed step's distance fits into the next step's. Issue times of the other steps
+        do not change. Only ops of the last light and the tail move later, so that the step after which a slot
+        with fewer lights leaves for its tail copy stays where it was or comes earlier."""
+        producer = {}
+        for step in steps:
+            for op in step.ops():
+                producer[op.dst] = op
+        readers = {}
+        for step in steps:
+            for op in step.ops():
+                for name in op.reads():
+                    readers.setdefault(name, []).append(op)
+        removed = True
+        while removed:
+            removed = False
+            time_of = {}
+            for step in steps:
+                for op in step.ops():
+                    time_of[id(op)] = step.time
+            for index in range(1, len(steps) - 1):
+                step = steps[index]
+                if step.dist + steps[index + 1].dist > MAX_DIST:
+                    continue
+                trial = [Step(dist=other.dist, time=other.time, fma=list(other.fma), sfu=other.sfu, row=other.row)
+                         for other in steps]
+                moved = {}
+                ok = True
+                for op in step.ops():
+                    earliest = max([self.start_time + 1] + [time_of[id(producer[name])] + latency(producer[name])
+                                                            for name in op.reads() if name in producer])
+                    latest = min([10 ** 9] + [(moved.get(id(reader)) or time_of[id(reader)]) - latency(op)
+                                              for reader in readers.get(op.dst, [])])
+                    for target in sorted(range(max(0, index - window), min(len(steps), index + window + 1)),
+                                         key=lambda item: abs(item - index)):
+                        if target == index or not earliest <= trial[target].time <= latest:
+                            continue
+                        if target > index and op.light not in (NUM_LIGHTS - 1, TAIL):
+                            continue
+                        if self.fits_step(trial[target], op):
+                            self.put(trial[target], op)
+                            moved[id(op)] = trial[target].time
+                            break
+                    else:
+                        ok = False
+                        break
+                if not ok:
+                    continue
+                trial[index + 1].dist += trial[index].dist
+                del trial[index]
+                steps[:] = trial
+                removed = True
+                break
+        return steps
+
+    def fits_step(self, step, op):
+        key = self.row_key(op)
+        if key is not None and step.row is not None and step.row != key:
+            return False
+        names = set(op.reads())
+        for other in step.ops():
+            names |= set(other.reads())
+        if len(names) > READ_PORTS:
+            return False
+        if op.unit == "sfu":
+            return step.sfu is None
+        pipe = self.pipe_of(op)
+        if pipe is not None:
+            return step.fma[pipe] is None
+        return any(step.fma[free] is None for free in range(self.pipes))
+
+    def put(self, step, op):
+        if op.unit == "sfu":
+            step.sfu = op
+        else:
+            pipe = self.pipe_of(op)
+            if pipe is None:
+                pinned = {self.pipe_of(other) for other in step.fma if other is not None}
+                pipe = next(free for free in range(self.pipes) if step.fma[free] is None)
+            step.fma[pipe] = op
+        key = self.row_key(op)
+        if key is not None:
+            step.row = key
+
+    @staticmethod
+    def temporary(op):
+        """A value held in a pipe bank between its write and its last read: an FMA result that is not an
+        accumulator."""
+        return op.unit == "fma" and not op.home
+
+    def growth(self, op, reads_in_step):
+        """Change in held temporaries if `op` issues, its step already reading `reads_in_step`."""
+        grow = 1 if op.dst in self.unread else 0
+        for name in set(op.reads()):
+            if name in self.live and self.unread[name] == 1 + reads_in_step.get(name, 0):
+                grow -= 1
+        return grow
+
     def choose(self, state):
-        """The next step as (distance, FMA ops, special op, row)."""
+        """The next step as (distance, FMA ops, special op, row).
+
+        With a cap on held temporaries, an FMA op that would raise them above it waits; should that leave no op
+        to issue within the longest distance, the step is chosen without the cap.
+        """
+        self.capped = self.live_cap is not None
+        dist, fma_ops, sfu_op, row = self.choose_step(state)
+        if self.capped and not fma_ops and sfu_op is None:
+            self.capped = False
+            dist, fma_ops, sfu_op, row = self.choose_step(state)
+        return dist, fma_ops, sfu_op, row
+
+    def choose_step(self, state):
         producer = self.producer
         ready_at = {}
         lights_left = set(op.light for op in state.pending)
@@ -177,7 +320,10 @@ class Scheduler:
                                        for name in op.reads() if name in producer):
                 frontier[key] = frontier.get(key, 0) + 1
         found = []
-        for dist in range(1, MAX_DIST + 1):
+        distances = range(1, MAX_DIST + 1)
+        if self.on_grid:
+            distances = [self.grid[len(state.steps) % len(self.grid)] if state.steps else 1]
+        for dist in distances:
             at = state.time + dist
             candidates = [op for op in state.pending if ready_at.get(id(op), at + 1) <= at]
             if not candidates:
@@ -189,7 +335,7 @@ class Scheduler:
                 found.append((goodness, dist, fma_ops, sfu_op, row))
         if not found:
             # nothing is ready within the longest distance: an empty step carries the wait
-            return MAX_DIST, [], None, None
+            return (distances[0] if self.on_grid else MAX_DIST), [], None, None
 
         # greedy preference: the first distance with a whole row and full pipes, else the best goodness
         def preference(item):
@@ -248,10 +394,17 @@ class Scheduler:
         reads = set()
         ordered = [op for op in candidates if row is not None and self.row_key(op) == row]
         ordered += [op for op in candidates if self.row_key(op) is None]
+        held = len(self.live)
+        step_reads = {}
         for op in ordered:
             extra = set(op.reads()) - reads
             if len(reads) + len(extra) > READ_PORTS:
                 continue
+            grow = 0
+            if self.capped and op.unit == "fma":
+                grow = self.growth(op, step_reads)
+                if grow > 0 and held + grow > self.live_cap:
+                    continue
             if op.unit == "sfu":
                 if sfu_op is not None:
                     continue
@@ -267,6 +420,9 @@ class Scheduler:
                 else:
                     unpinned += 1
                 fma_ops.append(op)
+            held += grow
+            for name in op.reads():
+                step_reads[name] = step_reads.get(name, 0) + 1
             reads |= extra
         return fma_ops, sfu_op
 
@@ -445,9 +601,11 @@ def step_times(steps, start):
 class ModuloScheduler:
     """Places light k's ops at step k x interval + their template offsets, with the template's pipes.
 
-    Every step of the 8-light program is GRID cycles after the one before (the first 1 cycle after the vertex
-    load), the empty ones too. Under fixed priority, four slots issuing every 4 cycles then fill every issue
-    cycle, where an uneven pattern leaves the last slot of a round running alone. A dependence takes two steps.
+    The template gives the distance of each step from the one before by its place in the interval (the first step
+    1 cycle after the vertex load); a template without distances puts every step GRID cycles after the one before.
+    Under fixed priority, four slots issuing every 4 cycles then fill every issue cycle, where an uneven pattern
+    leaves the last slot of a round running alone. A template that merges empty steps drops each step that holds
+    no op when its distance and the next step's fit in one distance, which keeps every issue time.
     """
 
     def __init__(self, pipes, pipes_of, template):
@@ -456,11 +614,9 @@ class ModuloScheduler:
         self.interval = template["interval"]
         self.offsets = template["offsets"]
         self.op_pipes = template["pipes"]
+        self.distances = template.get("distances", [GRID] * self.interval)
+        self.merge = template.get("merge", False)
         self.vertex_pipes = {}
-
-    @staticmethod
-    def gap(op):
-        return -(-latency(op) // GRID)
 
     def pipe_of(self, op):
         if op.home:
@@ -497,13 +653,46 @@ class ModuloScheduler:
         if key is not None:
             step.row = key
 
+    def new_step(self, steps):
+        """The next step of the pattern, with its issue time."""
+        index = len(steps)
+        dist = self.distances[index % self.interval] if steps else 1
+        time = (steps[-1].time if steps else LOAD_TIME) + dist
+        return Step(dist=dist, time=time, fma=[None] * 6)
+
+    @staticmethod
+    def ready_time(op, placed, steps):
+        """Cycle from which every operand of `op` is written."""
+        return max([LOAD_TIME + 1] + [steps[placed[name][0]].time + latency(placed[name][1])
+                                       for name in op.reads() if name in placed])
+
+    def first_fit(self, op, placed, steps):
+        """Index of the first step at which `op` is ready and fits, extending the pattern as needed. A vertex value
+        of an FMA takes the lowest free pipe of the step."""
+        ready = self.ready_time(op, placed, steps)
+        index = 0
+        while True:
+            while len(steps) <= index:
+                steps.append(self.new_step(steps))
+            step = steps[index]
+            if step.time >= ready:
+                if op.dst in oplist.VERTEX_VALUES and op.unit == "fma" and not op.home:
+                    free = [pipe for pipe in range(self.pipes) if step.fma[pipe] is None]
+                    if free:
+                        self.vertex_pipes[op.dst] = free[0]
+                        if self.fits(step, op):
+                            return index
+                elif self.fits(step, op):
+                    return index
+            index += 1
+
     def run(self, ops):
         steps = []
         issued = {}
 
         def step_at(index):
             while len(steps) <= index:
-                steps.append(Step(dist=GRID if steps else 1, time=0, fma=[None] * 6))
+                steps.append(self.new_step(steps))
             return steps[index]
 
         for op in ops:
@@ -518,42 +707,73 @@ class ModuloScheduler:
         for op in ops:
             if op.dst not in oplist.VERTEX_VALUES:
                 continue
-            index = max([0] + [issued[name][0] + self.gap(issued[name][1]) for name in op.reads() if name in issued])
-            while True:
-                step = step_at(index)
-                if op.unit == "fma":
-                    free = [pipe for pipe in range(self.pipes) if step.fma[pipe] is None]
-                    if free:
-                        self.vertex_pipes[op.dst] = free[0]
-                if self.fits(step, op):
-                    break
-                index += 1
-            self.place(step, op)
+            index = self.first_fit(op, issued, steps)
+            self.place(steps[index], op)
             issued[op.dst] = (index, op)
-        # the tail on the same grid, in the order of several tried that ends first
+        # the tail on the same pattern, in the order of several tried that ends first
         tail = [op for op in ops if op.light == TAIL]
         orders = [tail] + [random_order(tail, random.Random(seed)) for seed in range(TAIL_ORDERS)]
         best = None
         for order in orders:
-            trial = [Step(dist=step.dist, time=0, fma=list(step.fma), sfu=step.sfu, row=step.row) for step in steps]
+            trial = [Step(dist=step.dist, time=step.time, fma=list(step.fma), sfu=step.sfu, row=step.row)
+                     for step in steps]
             placed = dict(issued)
             for op in order:
-                index = max(placed[name][0] + self.gap(placed[name][1]) for name in op.reads() if name in placed)
-                while index < len(trial) and not self.fits(trial[index], op):
-                    index += 1
-                while len(trial) <= index:
-                    trial.append(Step(dist=GRID, time=0, fma=[None] * 6))
+                index = self.first_fit(op, placed, trial)
                 self.place(trial[index], op)
                 placed[op.dst] = (index, op)
-            if best is None or len(trial) < len(best[0]):
+            if best is None or trial[-1].time < best[0][-1].time or (
+                    trial[-1].time == best[0][-1].time and len(trial) < len(best[0])):
                 best = (trial, placed)
         steps, issued = best
         for op in ops:
             index, _ = issued[op.dst]
             for name in op.reads():
                 if name in issued:
-                    assert issued[name][0] + self.gap(issued[name][1]) <= index, f"{op.dst} too close to {name}"
+                    producer_index, producer = issued[name]
+                    assert steps[producer_index].time + latency(producer) <= steps[index].time, \
+                        f"{op.dst} too close to {name}"
+        if self.merge:
+            merged = []
+            for step in steps:
+                if merged and not merged[-1].ops() and merged[-1].dist + step.dist <= MAX_DIST:
+                    step.dist += merged.pop().dist
+                merged.append(step)
+            steps = merged
         return steps
+
+
+def place_steps(pipes, pipes_of, ops, placement):
+    """Main program steps from a stored placement: each entry is a step's distance, the names of its FMA ops by pipe
+    (None where a pipe is idle) and the name of its special op or None. Every dependence and resource is checked."""
+    by_name = {op.dst: op for op in ops}
+    steps = []
+    time = LOAD_TIME
+    issued = {}
+    for dist, fma_names, sfu_name in placement:
+        time += dist
+        step = Step(dist=dist, time=time, fma=[None] * 6)
+        for pipe, name in enumerate(fma_names):
+            if name is not None:
+                op = by_name.pop(name)
+                assert op.unit == "fma" and (not op.home or pipes_of[op.home] == pipe), f"{name} on pipe {pipe}"
+                step.fma[pipe] = op
+        if sfu_name is not None:
+            step.sfu = by_name.pop(sfu_name)
+            assert step.sfu.unit == "sfu"
+        rows = {Scheduler.row_key(op) for op in step.ops()} - {None}
+        assert len(rows) <= 1, f"two parameter rows at step {len(steps)}"
+        step.row = rows.pop() if rows else None
+        assert len({name for op in step.ops() for name in op.reads()}) <= READ_PORTS, "read ports"
+        for op in step.ops():
+            issued[op.dst] = (time, op)
+        steps.append(step)
+    assert not by_name, f"ops left out of the placement: {sorted(by_name)[:4]}"
+    for time, op in issued.values():
+        for name in op.reads():
+            if name in issued:
+                assert issued[name][0] + latency(issued[name][1]) <= time, f"{op.dst} too close to {name}"
+    return steps
 
 
 def random_order(ops, generator):
@@ -581,13 +801,21 @@ def build(pipes, family, settings):
         main = ModuloScheduler(pipes, pipes_of, template).run(oplist.main_ops(family))
         tails = Scheduler(pipes, pipes_of, 0, 0)
     else:
-        tails = Scheduler(pipes, pipes_of, settings["stagger"], settings["patience"])
-        ready = {name: LOAD_TIME + 1 for name in INPUTS}
-        main = tails.run(oplist.main_ops(family), ready, LOAD_TIME, gate_tail=True)
+        tails = Scheduler(pipes, pipes_of, settings["stagger"], settings["patience"], settings.get("bias"),
+                          settings.get("live_cap"), settings.get("grid"))
+        if settings.get("placement"):
+            main = place_steps(pipes, pipes_of, oplist.main_ops(family),
+                               PLACEMENTS[(oplist.FAMILY_NAMES[family], pipes)])
+        else:
+            ready = {name: LOAD_TIME + 1 for name in INPUTS}
+            main = tails.run(oplist.main_ops(family), ready, LOAD_TIME, gate_tail=True)
+            if settings.get("compact"):
+                main = tails.compact(main)
     main[-1].last = True
 
     allocator = Allocator(pipes, pipes_of, settings.get("caps"))
-    registers, bank_sizes, home_index = allocator.run(main, keep_pipes="template" in settings)
+    registers, bank_sizes, home_index = allocator.run(main, keep_pipes="template" in settings or
+                                                      settings.get("placement", False))
 
     # tail copies
     steps = list(main)
@@ -1086,11 +1314,11 @@ def summary(program):
 
 
 # Settings by pipe count, as (uniform, point). At 4 pipes the point family runs a template of the modulo scheduler
-# (its cycles per vertex matter); elsewhere both families run the list scheduler with its light release spacing
-# in cycles and step fill patience. The point settings are the leanest in registers, and the uniform ones the
-# fewest steps that fit the point family's register banks.
+# (its cycles per vertex matter) and the uniform family the stored placement of model/uniform_search.py, whose tail
+# copies the list scheduler places with the settings given; elsewhere both families run the list scheduler with its
+# light release spacing in cycles and step fill patience. The point settings are the leanest in registers.
 SETTINGS = {3: ({"stagger": 50, "patience": 1}, {"stagger": 40, "patience": 0}),
-            4: ({"stagger": 51, "patience": 0}, {"template": True}),
+            4: ({"stagger": 44, "patience": 2, "placement": True}, {"template": True}),
             5: ({"stagger": 75, "patience": 0}, {"stagger": 50, "patience": 1}),
             6: ({"stagger": 70, "patience": 0}, {"stagger": 40, "patience": 0})}
 

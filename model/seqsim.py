@@ -162,8 +162,8 @@ def saturation_edge(table, family, lights, light):
     """Core edges from the link transfer of a vertex alone to the edge at which eco_b sets SATURATED for the
     attenuation reciprocal of program light `light`, or None when that program issues no written RCP for it.
 
-    The attenuation reciprocal is the light's last RCP: the distance d = RCP(ri) comes before it, and light 0's
-    vertex program (RCP of 2) first of all.
+    The attenuation reciprocal is the light's last RCP: the only one of a light, after light 0's vertex program's
+    RCP of 2.
     """
     cycles = 0
     found = None

@@ -19,10 +19,14 @@ GAP = 2
 
 # One search per family and pipe count. `span` bounds the steps from a light's first op to its last, `caps` the
 # temporaries live at once in each FMA bank (the accumulators come on top), `special` those in the special result
-# bank. `tail` is "inside" when the 8-light tail must end inside the last light's span too, or "after" when the
-# scheduler places it after.
+# bank. `tail` is "inside" when the 8-light tail must end inside the last light's span too, "after" when the
+# scheduler places it after, or "free" when it does so with no bound on the accumulators' steps. A search with a
+# `period` is timed: the distances of the interval's steps are unknowns that sum to the period, each from 1 to 7
+# cycles, a dependence spans the producer's latency in cycles (5 for an FMA, 7 for a special op) in place of two
+# steps, `limits` bounds the issue cycle of the ops whose names start with each key, and the template keeps the
+# distances and merges empty steps.
 SEARCHES = [
-    {"family": "point", "pipes": 4, "interval": 9, "span": 28, "caps": [3, 3, 3, 3], "special": 4, "tail": "after",
+    {"family": "point", "pipes": 4, "interval": 9, "span": 28, "caps": [3, 3, 3, 3], "special": 3, "tail": "after",
      "seed": 0},
 ]
 
@@ -55,7 +59,17 @@ def encode(search):
             if name in producer:
                 readers.setdefault(name, []).append(op)
     stages = (span - 1) // interval
+    timed = "period" in search
     lines = ["(set-option :produce-models true)", f"(set-option :smt.random_seed {search['seed']})"]
+
+    # cycle of each step of the interval from its first, in a timed search
+    if timed:
+        period = search["period"]
+        lines.append("(declare-const C0 Int)(assert (= C0 0))")
+        for residue in range(1, interval):
+            lines.append(f"(declare-const C{residue} Int)(assert (and (>= (- C{residue} C{residue - 1}) 1) "
+                         f"(<= (- C{residue} C{residue - 1}) 7)))")
+        lines.append(f"(assert (and (>= (- {period} C{interval - 1}) 1) (<= (- {period} C{interval - 1}) 7)))")
 
     # offsets, residues and stages
     for op in ops:
@@ -63,6 +77,14 @@ def encode(search):
         lines.append(f"(declare-const t_{name} Int)(declare-const r_{name} Int)(declare-const s_{name} Int)")
         lines.append(f"(assert (and (>= r_{name} 0) (< r_{name} {interval}) (>= s_{name} 0) (<= s_{name} {stages}) "
                      f"(= t_{name} (+ (* {interval} s_{name}) r_{name})) (< t_{name} {span})))")
+        if timed:
+            cycle = "0"
+            for residue in reversed(range(interval)):
+                cycle = f"(ite (= r_{name} {residue}) C{residue} {cycle})"
+            lines.append(f"(declare-const c_{name} Int)(assert (= c_{name} (+ (* {period} s_{name}) {cycle})))")
+            for prefix, limit in search.get("limits", {}).items():
+                if name.startswith(prefix):
+                    lines.append(f"(assert (<= c_{name} {limit}))")
     fma = [op for op in ops if op.unit == "fma"]
     pipe = {}
     for op in fma:
@@ -78,7 +100,11 @@ def encode(search):
             lines.append(f"(assert (= t_{op.dst} 0))")
         for name in op.reads():
             if name in producer:
-                lines.append(f"(assert (>= t_{op.dst} (+ t_{name} {GAP})))")
+                if timed:
+                    latency = 5 if producer[name].unit == "fma" else 7
+                    lines.append(f"(assert (>= c_{op.dst} (+ c_{name} {latency})))")
+                else:
+                    lines.append(f"(assert (>= t_{op.dst} (+ t_{name} {GAP})))")
 
     # resources per residue
     specials = [op for op in ops if op.unit == "sfu"]
@@ -191,6 +217,13 @@ def solve(search, timeout):
     for name, value in re.findall(r"define-fun x_T_(\S+) \(\) Int\s+(\d+)", model):
         offsets[f"T.{name}"] = int(value)
     pipes = {name: int(value) for name, value in re.findall(r"define-fun p_(\S+) \(\) Int\s+(\d+)", model)}
+    if "period" in search:
+        found = re.findall(r"define-fun C(\d+) \(\) Int\s+(\d+)", model)
+        cycles = {int(residue): int(value) for residue, value in found}
+        cycles[0] = 0
+        interval = search["interval"]
+        search["distances"] = [search["period"] - cycles[interval - 1]] + [cycles[residue] - cycles[residue - 1]
+                                                                         for residue in range(1, interval)]
     return offsets, pipes
 
 
@@ -198,8 +231,11 @@ def template_text(search, offsets, pipes):
     ops = light_ops(search["family"]) + oplist.tail_ops(NUM_LIGHTS)
     order = [op.dst.replace("L7.", "") if op.dst.startswith("L7.") else op.dst for op in ops]
     lines = [f"    (\"{search['family']}\", {search['pipes']}): {{",
-             f"        \"interval\": {search['interval']},",
-             "        \"offsets\": {"]
+             f"        \"interval\": {search['interval']},"]
+    if "distances" in search:
+        lines.append(f"        \"distances\": {search['distances']},")
+        lines.append("        \"merge\": True,")
+    lines.append("        \"offsets\": {")
     names = [name for name in order if name in offsets]
     for start in range(0, len(names), 6):
         lines.append("            " + " ".join(f"\"{name}\": {offsets[name]}," for name in names[start:start + 6]))

@@ -454,11 +454,11 @@ def test_round_robin_select():
     assert fixed.select([0, 5]) == 0
 
     # the bounds of the specification, section Throughput and latency
-    assert seqsim.round_robin_bound(table, oplist.POINT)[0] == 369 + 9 + 7 * 93 == 1029
-    assert seqsim.round_robin_bound(table, oplist.UNIFORM)[0] == 467 + 9 + 7 * 103 == 1197
-    assert seqsim.starvation_bound(table, oplist.UNIFORM)[0] == 1918
-    assert seqsim.latency_bound(table, oplist.UNIFORM, "eco_b") == 1197
-    assert seqsim.latency_bound(table, oplist.UNIFORM, "base") == 1918
+    assert seqsim.round_robin_bound(table, oplist.POINT)[0] == 365 + 9 + 7 * 92 == 1018
+    assert seqsim.round_robin_bound(table, oplist.UNIFORM)[0] == 394 + 9 + 7 * 102 == 1117
+    assert seqsim.starvation_bound(table, oplist.UNIFORM)[0] == 1831
+    assert seqsim.latency_bound(table, oplist.UNIFORM, "eco_b") == 1117
+    assert seqsim.latency_bound(table, oplist.UNIFORM, "base") == 1831
 
     # Sustained streams: a ready slot waits at most 7 cycles under round robin, and the uniform program at eight
     # lights reaches 7; fixed priority makes slots wait far longer
@@ -527,7 +527,7 @@ def test_saturated_flag():
 
     # the edge at which a vertex alone sets the flag, as the specification states it
     table = schedule.read_generated(os.path.join(REPO, "rtl"))[4]
-    assert seqsim.saturation_edge(table, oplist.POINT, 1, 0) == 5 + 69 + 3 == 77
+    assert seqsim.saturation_edge(table, oplist.POINT, 1, 0) == 5 + 61 + 3 == 69
     assert seqsim.saturation_edge(table, oplist.POINT, 1, 1) is None
 
 

@@ -40,23 +40,27 @@ module vle_tb;
     localparam int UNLIMITED = 32'h7FFF_FFFF;
 
     // Fixed-priority latency bound at eight lights for any mix of the two programs, from the specification,
-    // section Throughput and latency: 1,918 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
+    // section Throughput and latency: 1,831 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
     // from done to the color link
-    localparam int LATENCY_BOUND = 1918 + 11;
+    localparam int LATENCY_BOUND = 1831 + 11;
 
     // A vertex alone in the engine with eight point lights, from the specification, section Throughput and latency:
-    // 5 cycles from the link to bank 0, 369 of program, 9 to done and 6 to the color link
-    localparam int ISOLATED_LATENCY_POINT_8L = 5 + 369 + 9 + 6;
+    // 5 cycles from the link to bank 0, 365 of program, 9 to done and 6 to the color link
+    localparam int ISOLATED_LATENCY_POINT_8L = 5 + 365 + 9 + 6;
 
     // Steps of the point program at eight lights, from the specification, section Throughput and latency. One step
     // issues per cycle, so no sustained stream can take fewer cycles per vertex.
-    localparam int POINT_STEPS_8L = 93;
+    localparam int POINT_STEPS_8L = 92;
+
+    // Cycles a vertex of the uniform program at eight lights in a sustained stream, in tenths, from the
+    // specification, section Throughput and latency, under the select of this revision
+    localparam int UNIFORM_TENTHS_8L = 1235;
 
     // Cycles from the bank 0 write to the last issue of a vertex alone in the engine, by program and number of
     // enabled lights, from the specification, section Throughput and latency. Its latency at the ports adds 5, 9
     // and 6 cycles as above.
-    localparam int ALONE_PROGRAM_POINT [9] = '{18, 122, 158, 194, 230, 266, 302, 338, 369};
-    localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 102, 155, 208, 261, 316, 369, 423, 467};
+    localparam int ALONE_PROGRAM_POINT [9] = '{18, 113, 149, 185, 221, 257, 293, 329, 365};
+    localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 90, 136, 180, 224, 268, 312, 352, 394};
 
     // Fixed-priority issue, slot 0 first (specification, section Issue select): a vertex that came into an empty
     // engine keeps its exact latency while the vertices after it sit in slots of higher numbers
@@ -583,6 +587,9 @@ module vle_tb;
     int alone_checked [2];
     int alone_checked_short [2];
 
+    // the same vertices by program and number of enabled lights
+    int alone_by_lights [2][9];
+
     // core reset pulses of 2 to 6 reset edges, by length
     int pulse_count [5];
 
@@ -615,6 +622,9 @@ module vle_tb;
         end
         alone_checked = '{0, 0};
         alone_checked_short = '{0, 0};
+        foreach (alone_by_lights[i, j]) begin
+            alone_by_lights[i][j] = 0;
+        end
         first_checked = '{0, 0};
         model_version = 0;
         model_armed = 1'b0;
@@ -869,6 +879,7 @@ module vle_tb;
                         spot = int'(state_model[item.state][1]);
                         if (expect_queue.size() == 0) begin
                             alone_checked[spot]++;
+                            alone_by_lights[spot][$countones(state_mask[item.state])]++;
                             if ($countones(state_mask[item.state]) < 8) begin
                                 alone_checked_short[spot]++;
                             end
@@ -1615,6 +1626,26 @@ module vle_tb;
             isolated_latency = ISOLATED_LATENCY_POINT_8L;
             release_limit = release_limit + 8;
             run_end();
+
+            // The same lights with SPOT set (state B), sustained, run the uniform program. The window spans whole
+            // rounds of eight color words as above, and its cycles a vertex must not exceed the specification's.
+            inflight_limit = UNLIMITED;
+            isolated_latency = 0;
+            first = release_limit + 24;
+            draw(2 * number + 1, length, 0);
+            while (accepted < release_limit) begin
+                repeat (500) @(posedge core_clk);
+            end
+            stream_drain(60000);
+            last = first + (length - 9 - 24) / 8 * 8;
+            cycles = output_cycle_of[last % 65536] - output_cycle_of[first % 65536];
+            $display("workload: uniform program, vertices %0d to %0d took %0d core cycles", first, last, cycles);
+            $display("FIGURE vertex_cycles_8l_spot %0d", (cycles + (last - first) - 1) / (last - first));
+            if (cycles * 10 > longint'(UNIFORM_TENTHS_8L) * (last - first)) begin
+                fail($sformatf("workload: uniform program, %0d core cycles for %0d vertices, over %0d.%0d a vertex",
+                               cycles, last - first, UNIFORM_TENTHS_8L / 10, UNIFORM_TENTHS_8L % 10));
+            end
+            run_end();
         endtask
 
         static task automatic run_lightmix();
@@ -2318,6 +2349,8 @@ module vle_tb;
         static task automatic run_starvation();
             int number;
             int bound;
+            string alone_names [5];
+            alone_names = '{"alone_spot_0_1", "alone_spot_2_3", "alone_spot_4_5", "alone_spot_6_7", "alone_spot_8"};
             if (!$value$plusargs("latency_bound=%d", bound)) begin
                 bound = LATENCY_BOUND;
             end
@@ -2344,6 +2377,28 @@ module vle_tb;
                 fail("starvation: no latency bound given");
             end else if (worst_latency > bound) begin
                 fail($sformatf("starvation: latency %0d over the bound %0d", worst_latency, bound));
+            end
+
+            // Then spot lights at every count from 0 to 8 (the uniform program), eight vertices of each and three
+            // more, one at a time, so that each is alone in the engine and must take its exact latency.
+            foreach (alone_names[i]) begin
+                int alone;
+                load_case(alone_names[i], alone);
+                for (int state = 2 * alone; state <= 2 * alone + 1; state++) begin
+                    if (state_present[state]) begin
+                        inflight_limit = 1;
+                        draw(state, case_vertex_count[alone] + 3, 0);
+                    end
+                end
+            end
+            run_end();
+            for (int lights = 0; lights <= 8; lights++) begin
+                $display("starvation: %0d uniform program vertices alone with %0d lights, %0d cycles each",
+                         alone_by_lights[1][lights], lights, 5 + ALONE_PROGRAM_UNIFORM[lights] + 9 + 6);
+                if (alone_by_lights[1][lights] < 8) begin
+                    fail($sformatf("starvation: %0d uniform program vertices alone with %0d lights, expected 8",
+                                   alone_by_lights[1][lights], lights));
+                end
             end
         endtask
 
