@@ -927,8 +927,8 @@ placement in run place-1 the design holds 72,782 cells and 5,566 taps with 11,00
 and macros then fill 47.3% of the core, and the cell density outside the macros is 39.3%.
 
 The outline was fixed at RTL freeze. The present schedule (run hv-2) needs 40 registers a slot, and with it
-synthesis gives 75,287 standard cells, which fill 47.2% of the fixed core at the floorplan with taps and macros,
-within the 46% and 1.5 points that the floorplan check holds it to.
+synthesis gives 75,287 standard cells, which fill 47.7% of the fixed core at the floorplan with taps and macros,
+0.2 points above the 46% and 1.5 points that the floorplan check holds it to.
 
 The north edge carries 226 pins of the vertex link on its west half and 130 of the color link on its east half, on
 M5. Each link's pins follow the abutting neighbor's order with bit 0 westmost, then valid and ready. The west edge

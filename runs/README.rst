@@ -568,7 +568,8 @@ so-13's, eco-7, eco-8, so-15 and so-16 in rebuild-2's, and so-17 in eco-9's.
      - 253.3 x 126.6
    * - hv-2
      - ``make floorplan`` of the RTL of hv-2 (40 registers a slot) in a flow folder of its own
-     - floorplan and scan insertion; utilization 47.2% at the floorplan, within the plan's 46% and 1.5 points
+     - floorplan and scan insertion; utilization 47.7% at the floorplan with taps (CI on hv-2's commit), 0.2 points
+       over the plan's 46% and 1.5 points
      - not timed
      - not timed
      - not timed

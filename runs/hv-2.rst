@@ -101,8 +101,10 @@ registers would need both at 27, which no point template found and no window of 
 trial, 120 s a window).
 
 Synthesis and floorplan of the changed RTL in a flow folder of their own (``make floorplan`` with its own
-``FLOW_OUT``): 75,287 standard cells, 13,137 flops, 47.2% of the fixed core at the floorplan with taps and macros,
-within the plan's 46% and 1.5 points (hv-1's 41 registers gave 47.9%).
+``FLOW_OUT``): 75,287 standard cells and 13,137 flops, whose cells and macros fill 47.2% of the fixed core at the
+floorplan, before taps. The floorplan check and the design metrics count the taps too, and in CI on the commit of
+this change they read 47.7% on the scan-inserted floorplan, 0.2 points over the plan's 46% and 1.5 points (hv-1's
+41 registers gave 47.9%, release 1.0's 38 gave 46.7%). The utilization stays open in the pending list.
 
 Log of ``python3 model/uniform_search.py``::
 

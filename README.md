@@ -29,7 +29,7 @@ work (Status).
 | throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 94 (`FIGURE vertex_cycles_8l`, over 15 whole rounds of eight color words); 93 on the ECO revisions; the run fails below the program's 92 steps. With SPOT set (the uniform program) 123 on base and 103 on the ECO revisions, against the 123.5 and 103.6 stated before the half vector, which the run holds them to | fn-9 |
 | color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50 and 4 at 128 near a highlight, both programs, specular products below 0.6; lights 0.05 to 4.5 degrees behind the vertex within those figures in the bench; with a specular product from 0.6 up to 1, within 2 steps up to exponent 50 and 7 at 128 (the table's interpolation) | hv-2, fn-9 |
 | size | about 50,000 placed cells, 14 macros, corrected to the measured count | 76,704 placed cells after clock trees and repair, 14 macros; four pipes are the fewest that meet 99 cycles a vertex | so-8, synth-2 |
-| utilization at floorplan | 46% | 47.2% of the fixed core with the present schedule's 40 registers a slot (47.9% with hv-1's 41, 46.7% in release 1.0) | hv-2 |
+| utilization at floorplan | 46% | 47.7% of the fixed core (cells, taps and macros, the floorplan check's measure) with the present schedule's 40 registers a slot, 0.2 points over the window, open in `signoff/pending` (47.9% with hv-1's 41, 46.7% in release 1.0) | hv-2 |
 | outline | 2:1 rectangle, long edge north, die at most 32,896 um2 | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um (32,896 um2), fixed by the floorplan | so-8 |
 | pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | so-8 |
 | SLVT share | at most 25% of cells | 10.5% | so-8 |
@@ -53,7 +53,7 @@ attenuation take fewer steps after RSQ(dd), S.VP reads its parameter row in two 
 starts at Acs, and the uniform program's steps are placed by the z3 solver. The half vector and its accuracy stay,
 and the figures that the uniform program had before 2f9705f are back or better, but for the sustained rates with
 one, two and four lights (Open). The schedule needs 40 registers a slot, and the floorplan of the present RTL fills
-47.2% of the fixed core (hv-2). The bench checks the uniform program's latency alone at every light count and its
+47.7% of the fixed core, still 0.2 points over the plan's window (Open, hv-2). The bench checks the uniform program's latency alone at every light count and its
 sustained rate at eight lights (fn-9). Release 1.0 (the design, flow and sign-off files of commit 912e067) has the
 operation list of before 2f9705f and is superseded. No revision has been laid out from the present RTL:
 
@@ -93,7 +93,7 @@ read data hold, the reopening wait state, the SWAP index kept through a FLAGS wr
 boundary in the bench (fn-7); the half vector without cancellation in the operation list and the model (hv-1), and
 the bench's vertices with the light behind them, short core reset pulses and the workload figure over whole rounds
 (fn-8); the operation list and schedules that bring back the uniform program's latencies, eight-light rates and
-bounds with 40 registers a slot and 47.2% utilization at the floorplan (hv-2), and the bench's checks of them (fn-9);
+bounds with 40 registers a slot (hv-2), and the bench's checks of them (fn-9);
 the ECO stage of eco_a placing its patch and routing the block again without a violation (eco-3), and eco_a's
 sign-off, SIGNOFF PASS (so-14, and so-16 on its rebuild eco-7), with its hand-off views built and read back
 (views-5); eco_b's ECO stage (eco-8) and routed ECO (eco-9), its sign-off, SIGNOFF PASS (so-17), and its hand-off
@@ -169,6 +169,12 @@ Open, each with its reason:
   that costs a cycle a vertex (only timing, within the goal), status registers that follow the snapshot's data
   lines before the capture, and a core-reset acknowledge beside an open snapshot handshake, which was not
   analysed.
+- Utilization at the floorplan: 47.7% of the fixed core (cells, taps and macros) against the plan's 46% within 1.5
+  points, listed in `signoff/pending`, where the floorplan check and the design metrics read it as open (CI on the
+  commit of hv-2). The outline was fixed at RTL freeze and the die is at its locked 32,896 um2. hv-2's schedule
+  needs 40 registers a slot, where hv-1's needed 41 (47.9%) and release 1.0's 38 (46.7%). 39 would need both
+  programs to hold at most 27 values in the pipe banks; no point template was found with that (searches unsat or
+  stopped undecided at spans 28 to 30), and one trial on the uniform program's windows placed none (hv-2).
 - Spot draws: with SPOT set the uniform program takes 122.5 cycles per vertex at eight lights under base's fixed
   priority and 102.6 under round robin (sequencer model, hv-2; the bench's workload run measures 123 and 103), so
   the 99-cycle goal holds for point and directional lights only. Its sustained rates with one, two and four lights
@@ -176,7 +182,7 @@ Open, each with its reason:
   42.5 and 69.6, and 26.6 against 23.6 under round robin with one light (also worse than hv-1's 30.5 and 23.6 with
   one light). Light 0's chain is one multiply-add longer (zd before hh), so a slot with one light runs 26 steps where
   it ran 23; a solver pass that tried to end each light count's steps earlier found no placement (hv-2).
-- CI passed on commit 9c79c77 (clean clone, empty HOME, 14 of 14 checks, 45.3 minutes beside the base's routed ECO); the later commits change run records and documents only. CI on commit c505451 (clean clone, empty HOME, beside route-11's detailed routing) passed model, unit benches, four-state reset and its bad input, `signoff_function`, `eco_lint` and `eco_bench`, and was stopped in `flow_stitch` to give the router the cores; on be6a378 the whole run failed only the floorplan check and the design metrics, on the utilization that c505451 lists as open (both read it as open on route-11's floorplan database). CI took 23.6 minutes on commit ba8cb74 (clean clone, empty HOME, 14 of 14 checks, beside eco_b's whole-block routing; the commits after it change run records and documents only), 21.1 on 35b57ec and 23.8 on 0024d44 (beside so-19's sign-offs and routing), and 21.5 minutes on commit b1076c0 (clean clone, empty HOME, 14 of 14 checks, beside the base's detailed routing on 12 threads). On commit 8505d29 it failed once, beside the base's placement: the sign-off's mutants check could not start one bench run (`prlimit: failed to execute ... Text file busy`, the tool executing a script that it had just written), so `signoff_function` failed and the other 13 checks passed. That run failed in starting a bench, not in a bench's verdict; it is listed here as a weakness of the sign-off tool under load, and it did not recur on b1076c0. It took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
+- CI on commit ca03b70 (hv-2; clean clone, empty HOME, 42.9 minutes beside the base flow's placement) passed 12 of 14 checks, among them the model, the unit benches, `signoff_function` (bench, coverage and mutants, survivor 7 alone) and the ECO revisions' lint and benches, and failed the floorplan check and the design metrics on the utilization, 47.7%, which hv-2 had expected within the window from a count without taps. The next commit lists it in `signoff/pending`; both checks, run again on that CI run's databases, read it as open and pass. CI passed on commit 9c79c77 (clean clone, empty HOME, 14 of 14 checks, 45.3 minutes beside the base's routed ECO). CI on commit c505451 (clean clone, empty HOME, beside route-11's detailed routing) passed model, unit benches, four-state reset and its bad input, `signoff_function`, `eco_lint` and `eco_bench`, and was stopped in `flow_stitch` to give the router the cores; on be6a378 the whole run failed only the floorplan check and the design metrics, on the utilization that c505451 lists as open (both read it as open on route-11's floorplan database). CI took 23.6 minutes on commit ba8cb74 (clean clone, empty HOME, 14 of 14 checks, beside eco_b's whole-block routing; the commits after it change run records and documents only), 21.1 on 35b57ec and 23.8 on 0024d44 (beside so-19's sign-offs and routing), and 21.5 minutes on commit b1076c0 (clean clone, empty HOME, 14 of 14 checks, beside the base's detailed routing on 12 threads). On commit 8505d29 it failed once, beside the base's placement: the sign-off's mutants check could not start one bench run (`prlimit: failed to execute ... Text file busy`, the tool executing a script that it had just written), so `signoff_function` failed and the other 13 checks passed. That run failed in starting a bench, not in a bench's verdict; it is listed here as a weakness of the sign-off tool under load, and it did not recur on b1076c0. It took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
   minutes on commit 0f993a8 (clean clone, empty HOME, beside eco_b's ECO stage on the machine of
   rebuild-2), 23.1 minutes on commit facc0a5 (beside the base flow's placement), 34.1 minutes on commit 219106d (clean clone, empty HOME, beside the base flow's placement on the
   machine of rebuild-1), 24.4 minutes on commit cf6f0fa (clean clone, empty HOME, beside the base flow) and 27.1 on ca68582
