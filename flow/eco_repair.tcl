@@ -8,6 +8,7 @@ source flow/load.tcl
 source flow/checks.tcl
 source flow/eco_route.tcl
 source flow/eco_wires.tcl
+source flow/clock_tt_repair.tcl
 
 # Like detailed routing, the routed ECO runs alone and takes 12 of the machine's 15 cores, a fixed count
 set_thread_count 12
@@ -266,12 +267,18 @@ proc time_now {tag} {
     return [list $setup $hold $electrical]
 }
 
-proc eco_round {round setup hold electrical} {
+proc eco_round {round setup hold electrical clock_nets} {
     global hold_cells filler_cells report_dir
     set block [ord::get_db_block]
     set before [masters]
     global_route -start_incremental
     set kept_wires [detach_wires]
+
+    # Slow clock leaves at typical first (flow/clock_tt_repair.tcl): the twins and the moved drivers
+    set moved {}
+    if {[llength $clock_nets]} {
+        set moved [twin_clock_leaves $clock_nets $round]
+    }
 
     # Threshold-voltage swaps first, on the extracted parasitics: slow nets' drivers, then the setup paths to a
     # margin of 20 ps (eco-3's misses lay on R cells). Only where setup is missed, so that a start that meets it
@@ -309,7 +316,7 @@ proc eco_round {round setup hold electrical} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
-        if {![dict exists $before $name]} {
+        if {![dict exists $before $name] || $inst in $moved} {
             lappend changed $inst
         } elseif {[dict get $before $name] ne $master} {
             if {[same_footprint [dict get $before $name] $master]} {
@@ -410,14 +417,16 @@ if {[info exists ::env(ROUTE_ECO_ROUNDS)] && $::env(ROUTE_ECO_ROUNDS) ne ""} {
     set eco_rounds $::env(ROUTE_ECO_ROUNDS)
 }
 lassign [extract_and_time 0 $stage_input] setup hold electrical
+set clock_nets [clock_slew_tt 0 $stage_input]
 set round 0
-while {($setup < 0 || $hold < 0 || $electrical > 0) && $round < $eco_rounds} {
+while {($setup < 0 || $hold < 0 || $electrical > 0 || [llength $clock_nets]) && $round < $eco_rounds} {
     incr round
-    if {[eco_round $round $setup $hold $electrical] == 0} {
+    if {[eco_round $round $setup $hold $electrical $clock_nets] == 0} {
         puts "routed ECO round $round changed no cell"
         break
     }
     lassign [extract_and_time $round $out_dir/5_2_eco_round$round.odb] setup hold electrical
+    set clock_nets [clock_slew_tt $round $out_dir/5_2_eco_round$round.odb]
 }
 
 # The router's markers after the last round
@@ -433,6 +442,7 @@ if {$round > 0 && $::eco_round_routed} {
 set channel [open $report_dir/eco_summary.txt w]
 puts $channel [format "rounds %d, setup WNS %.1f ps, hold WNS %.1f ps, electrical violations %d (extracted),\
     router violations %d" $round $setup $hold $electrical $violations]
+puts $channel "typical clock slew: $::clock_tt_summary, [llength $clock_nets] nets from the repair threshold"
 close $channel
 # The routed database of the last round is the stage's result; without a round the start is, with its antenna
 # check here (a round's routing session makes its own)

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/checks.tcl
 source flow/eco_route.tcl
+source flow/clock_tt_repair.tcl
 
 # Like detailed routing, the routed ECO runs alone and takes 12 of the machine's 15 cores, a fixed count
 set_thread_count 12
@@ -148,12 +149,16 @@ proc split_slow_nets {nets round} {
     return $count
 }
 
-proc eco_round {round setup hold electrical} {
+proc eco_round {round setup hold electrical clock_nets} {
     global hold_cells filler_cells report_dir
     set block [ord::get_db_block]
     remove_fillers
     set before [masters]
     global_route -start_incremental
+    set moved {}
+    if {[llength $clock_nets]} {
+        set moved [twin_clock_leaves $clock_nets $round]
+    }
     if {$electrical > 0} {
         split_slow_nets [electrical_nets $report_dir/eco_electrical_[expr {$round - 1}].txt] $round
     }
@@ -171,7 +176,8 @@ proc eco_round {round setup hold electrical} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+            $inst ni $moved} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
                 lappend locked $inst
@@ -224,14 +230,16 @@ if {[info exists ::env(ROUTE_ECO_ROUNDS)] && $::env(ROUTE_ECO_ROUNDS) ne ""} {
     set eco_rounds $::env(ROUTE_ECO_ROUNDS)
 }
 lassign [extract_and_time 0 $stage_input] setup hold electrical
+set clock_nets [clock_slew_tt 0 $stage_input]
 set round 0
-while {($setup < 0 || $hold < 0 || $electrical > 0) && $round < $eco_rounds} {
+while {($setup < 0 || $hold < 0 || $electrical > 0 || [llength $clock_nets]) && $round < $eco_rounds} {
     incr round
-    if {[eco_round $round $setup $hold $electrical] == 0} {
+    if {[eco_round $round $setup $hold $electrical $clock_nets] == 0} {
         puts "routed ECO round $round changed no cell"
         break
     }
     lassign [extract_and_time $round $out_dir/5_2_eco_round$round.odb] setup hold electrical
+    set clock_nets [clock_slew_tt $round $out_dir/5_2_eco_round$round.odb]
 }
 
 # The router's markers after the last round
@@ -247,6 +255,7 @@ if {$round > 0} {
 set channel [open $report_dir/eco_summary.txt w]
 puts $channel [format "rounds %d, setup WNS %.1f ps, hold WNS %.1f ps, electrical violations %d (extracted),\
     router violations %d" $round $setup $hold $electrical $violations]
+puts $channel "typical clock slew: $::clock_tt_summary, [llength $clock_nets] nets from the repair threshold"
 close $channel
 # The routed database of the last round is the stage's result; without a round the start is, with its antenna
 # check here (a round's routing session makes its own)
