@@ -71,7 +71,7 @@ ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl flow/eco_netlist.tcl flow/eco_reroute.
 # The revisions' routed ECO: the base's scripts but for its own top-level script
 ECO_REPAIR_INPUTS := $(FLOW_COMMON) flow/eco_repair.tcl flow/route_eco_extract.tcl flow/eco_route.tcl \
 	flow/eco_drt.tcl flow/eco_check.tcl flow/eco_reroute.tcl flow/eco_wires.tcl flow/clock_slew_tt.tcl \
-	flow/clock_tt_repair.tcl
+	flow/clock_tt_repair.tcl flow/eco_sizing.tcl
 ECO_THREADS ?= 8
 export ECO_THREADS
 

@@ -7,6 +7,7 @@ source flow/load.tcl
 source flow/checks.tcl
 source flow/eco_route.tcl
 source flow/clock_tt_repair.tcl
+source flow/eco_sizing.tcl
 
 # Like detailed routing, the routed ECO runs alone and takes 12 of the machine's 15 cores, a fixed count
 set_thread_count 12
@@ -98,17 +99,21 @@ proc split_groups {loads max_loads} {
 # the group's centre and driven by the net's driver. route-9's 46 slew misses lay on two nets of 67 and 68 loads
 # over 23 by 21 and 49 by 40 um, whose drivers had 16 to 33 ps of slew while their far loads saw up to 397 ps: the
 # wire's resistance, which the placement estimate that sized those nets leaves out. A buffer is a BUFx4f of the
-# driver's threshold voltage, and a group holds at most 20 loads.
+# driver's threshold voltage, and a group holds at most 20 loads. A net with too few loads to split has its driver
+# swapped to SL, or where it is SL already, upsized (flow/eco_sizing.tcl): route-12's 10 slew misses, 320.1 to
+# 330.1 ps against 320 at SS, lay on three nets of 2 to 6 loads, each driven by an SDFHx1 scan flop of L.
 proc split_slow_nets {nets round} {
     set block [ord::get_db_block]
     set count 0
     foreach net $nets {
         set loads {}
         set flavor R
+        set driver ""
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
             if {[$iterm isOutputSignal]} {
                 regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor
+                set driver [$iterm getInst]
                 continue
             }
             if {![$iterm isInputSignal]} {
@@ -124,6 +129,9 @@ proc split_slow_nets {nets round} {
         set groups [split_groups $loads 20]
         if {[llength $groups] < 2} {
             puts "routed ECO: [$net getName] has [llength $loads] loads, too few to split"
+            if {$driver eq "" || ![swap_to_slvt $driver]} {
+                upsize_driver $net [llength $loads]
+            }
             continue
         }
         set sta_net [get_nets [string map {\\ {}} [$net getName]]]
