@@ -577,11 +577,37 @@ so-13's, eco-7, eco-8, so-15 and so-16 in rebuild-2's, and so-17 in eco-9's.
      - not routed
      - 75,287
      - 253.3 x 126.6
+   * - route-12
+     - ``make final`` of the RTL of commit ca03b70 (hv-2, 40 registers a slot), from the stamps at global routing;
+       routed ECO with the scripts of commit 8a2c71e
+     - detailed routing without violations (30,856, 5,723, 4,341, 114, 3, 1, 1 and 0 after each iteration, 3 h
+       32 min); typical clock slew at most 39.6 ps; routed ECO of 31 hold buffers (62 nets routed alone, 3
+       attempts) and final stage, 10 slew misses at SS left on three nets too small to split; utilization 47.7%
+       at the floorplan; picture ``img/route-12.png``
+     - +37.4 (extracted)
+     - 0
+     - +3.0 (extracted)
+     - 0
+     - 0 after 8 iterations, 0 markers after the routed ECO
+     - 78,735 after global routing repair
+     - 253.3 x 126.6
+   * - so-21
+     - ``tests/signoff_all.sh base`` of commit 3f44574 on route-12's final database
+     - SIGNOFF FAIL vle, 27 passed, electrical failed (slew at SS up to 330.1 ps on 10 pins of three nets, limit
+       320); clocks passed (typical clock slew at most 39.6 ps)
+     - +37.4 (extracted)
+     - 0
+     - +3.0 (extracted)
+     - 0
+     - 0
+     - 78,766
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), ``fn-6`` (the exact latency of every vertex alone, and the two control survivors), ``fn-7`` (two review draws of mutants, the read data hold and the channel's reopening wait state), ``hv-1`` (the half vector without cancellation, its schedule and accuracy), ``fn-8`` (the light behind the vertex, short core reset pulses and the workload figure over whole rounds),
 ``hv-2`` (the operation list and schedules that restore the uniform program's figures), ``fn-9`` (the bench's
-uniform program alone at every light count and its sustained rate), and
+uniform program alone at every light count and its sustained rate), ``sched-2`` (a point template for 39
+registers, found at span 31 and not adopted), and
 of the sign-off, ``so-1`` (the checks that need no routed layout), ``so-2`` (the final stage and the sign-off's
 layout, deck, function and logic checks on a global-route database) ``so-3`` (the whole sign-off run on
 route-6's views, both modes), ``so-4`` (the whole run on route-9's views, with the figures of ``signoff.csv``) and
@@ -593,7 +619,8 @@ route-10's views), ``so-7`` (the whole run after reco-2's first routing, failed 
 ``so-13`` and ``so-14`` (the base and eco_a rebuilt from a clean build folder and signed off) and ``so-15`` and
 ``so-16`` (the same again, in rebuild-2's record) and ``so-17`` (``make signoff`` over the three built revisions,
 in eco-9's record) and ``so-18`` (``make signoff`` of release 1.0 from an empty build folder, base only) and ``so-19`` (the same on
-a new machine, base and eco_a) and ``so-20`` (route-11's sign-off, failed on clock slew at TT, and eco_a's ECO stage stopped); the hand-off
+a new machine, base and eco_a) and ``so-20`` (route-11's sign-off, failed on clock slew at TT, and eco_a's ECO stage stopped) and ``so-21``
+(route-12's sign-off, failed on slew at SS on three nets); the hand-off
 views have ``views-1`` (the base views of route-9's final database, read back) ``views-2`` (the signed-off
 base views, read back, and the readback failing on damaged copies), ``views-3`` (the same, rebuilt by so-9),
 ``views-4`` (the same, rebuilt by rebuild-1), ``views-5`` (eco_a's views of eco-7's database, read back) and

@@ -1,20 +1,21 @@
 name,figure,value
-vle,bench_vertex_cycles_8l,95
-vle,bench_workload_from_ns,15499
-vle,bench_workload_to_ns,28048
-vle,cell_area_um2,11982.2
+vle,bench_vertex_cycles_8l,94
+vle,bench_vertex_cycles_8l_spot,123
+vle,bench_workload_from_ns,15468
+vle,bench_workload_to_ns,27883
+vle,cell_area_um2,11850.7
 vle,core_area_um2,32070.3
 vle,die_area_um2,32895.5
 vle,excepted_endpoints,828
 vle,exceptions,23
-vle,hold_slack_ns,0.003173
+vle,hold_slack_ns,0.003041
 vle,max_delays_ns,1.111
 vle,period_ns,1.111
-vle,power_mw,98.8797
-vle,setup_slack_ns,0.035304
-vle,synth_cells,75709
-vle,timed_endpoints,56308
-vle,wire_length_um,692078
+vle,power_mw,99.244
+vle,setup_slack_ns,0.037355
+vle,synth_cells,75287
+vle,timed_endpoints,55510
+vle,wire_length_um,663254
 vle_eco_a,bench_vertex_cycles_8l,89
 vle_eco_a,bench_workload_from_ns,15883
 vle_eco_a,bench_workload_to_ns,28373

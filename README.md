@@ -12,36 +12,36 @@ flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 ## Targets and measured figures
 
 Figures come from the runs named in the last column (records in `runs/`). The operation list changed at commit
-2f9705f (the half vector, hv-1) and again with hv-2, which brings back the uniform program's figures, so none of the
-three revisions has been laid out from the present RTL. The base's timing, power, IR drop, clock and sign-off rows
-still come from release 1.0's layout (so-8 and its rebuilds), which has the old operation list and is signed off;
-route-11, the layout of hv-1's netlist, failed its sign-off on clock slew at TT (so-20) and is superseded. Timing is
-at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops, clock gates, 5%
-derates, the locked uncertainty and propagated clocks. The layouts and sign-offs of the present RTL are the next
-work (Status).
+2f9705f (the half vector, hv-1) and again with hv-2, which brings back the uniform program's figures. route-12 laid
+out the base from the present RTL (commit ca03b70), and its sign-off (so-21) passed every check but one: slew at
+SS on 10 pins of three nets, up to 330.1 ps against 320. So the base is not signed off from the present RTL, and
+eco_a and eco_b are not laid out from it (Status). The timing, power, IR drop and clock rows give route-12's
+figures as so-21 measured them, with release 1.0's signed-off layout (so-8, the old operation list) in brackets.
+Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops,
+clock gates, 5% derates, the locked uncertainty and propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz at sign-off, both modes, every corner | +49.8 ps setup at SS (sign-off's timing of the routed design); shift mode +839 ps | so-8 |
-| hold | no negative slack at FF | +0.8 ps at FF (a register-file write), +6.4 ps at SS | so-8 |
+| core clock | 900 MHz at sign-off, both modes, every corner | +37.4 ps setup at SS (sign-off's timing of the routed design) [+49.8 ps]; shift mode +842.9 ps [+839 ps] | so-21 [so-8] |
+| hold | no negative slack at FF | +3.0 ps at FF (a write of an input FIFO macro), +7.9 ps at SS [+0.8 and +6.4 ps] | so-21 [so-8] |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
-| issue select slack kept for round robin | at least 120 ps | 272.4 ps at global routing in route-11 (220.5 ps in release 1.0's route-10, of which eco_a's round-robin select took about 212 ps and kept 8.7 ps, extracted) | route-11, route-10, eco-3 |
+| issue select slack kept for round robin | at least 120 ps | 304.0 ps at global routing in route-12 (272.4 ps in route-11; 220.5 ps in release 1.0's route-10, of which eco_a's round-robin select took about 212 ps and kept 8.7 ps, extracted) | route-12, route-11, route-10, eco-3 |
 | throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 94 (`FIGURE vertex_cycles_8l`, over 15 whole rounds of eight color words); 93 on the ECO revisions; the run fails below the program's 92 steps. With SPOT set (the uniform program) 123 on base and 103 on the ECO revisions, against the 123.5 and 103.6 stated before the half vector, which the run holds them to | fn-9 |
 | color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50 and 4 at 128 near a highlight, both programs, specular products below 0.6; lights 0.05 to 4.5 degrees behind the vertex within those figures in the bench; with a specular product from 0.6 up to 1, within 2 steps up to exponent 50 and 7 at 128 (the table's interpolation) | hv-2, fn-9 |
-| size | about 50,000 placed cells, 14 macros, corrected to the measured count | 76,704 placed cells after clock trees and repair, 14 macros; four pipes are the fewest that meet 99 cycles a vertex | so-8, synth-2 |
-| utilization at floorplan | 46% | 47.7% of the fixed core (cells, taps and macros, the floorplan check's measure) with the present schedule's 40 registers a slot, 0.2 points over the window, open in `signoff/pending` (47.9% with hv-1's 41, 46.7% in release 1.0) | hv-2 |
+| size | about 50,000 placed cells, 14 macros, corrected to the measured count | 78,766 cells in the final database (design metrics, without taps and fill) [76,704 placed cells after clock trees and repair], 14 macros; four pipes are the fewest that meet 99 cycles a vertex | so-21 [so-8], synth-2 |
+| utilization at floorplan | 46% | 47.7% of the fixed core (cells, taps and macros, the floorplan check's measure) with the present schedule's 40 registers a slot, 0.2 points over the window, open in `signoff/pending` (47.9% with hv-1's 41, 46.7% in release 1.0); the only point template found for 39 registers takes 96.12 cycles a vertex against 93.12, and is not adopted | hv-2, route-12, sched-2 |
 | outline | 2:1 rectangle, long edge north, die at most 32,896 um2 | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um (32,896 um2), fixed by the floorplan | so-8 |
 | pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | so-8 |
-| SLVT share | at most 25% of cells | 10.5% | so-8 |
-| signal layers | M1 to M7 | global routing on M2 to M7 (clocks on M4 to M7) without overflow; detailed routing without violations in 1 h 25.8 min on 12 threads; the routed ECO's change routed in two attempts of under a minute each | route-10, reco-2 |
-| clock skew | balanced branches | 42.2 ps over the flops of `core_clk` with 384.2 ps of insertion at SS on the extracted routed design (project clock report, no derate); 33.3 ps at the clock tree stage against 83.9 ps before the gate balancing | so-8, grt-8 |
-| scan | eight chains, seven on core_clk and one on hclk | 5 x 1,793 and 2 x 1,792 flops on core_clk, 188 on hclk, a clock gate's flops together; shift simulation through every chain of the final netlist passed | route-10, so-8 |
-| power | from the workload run | 98.4 mW at TT over the sustained stream's window, macros at the locked figures | so-8 |
-| static IR drop | 3% per rail | 1.18% (8.3 mV) on the worse rail, supply at every M7 strap | so-8 |
+| SLVT share | at most 25% of cells | 10.1% [10.5%] | so-21 [so-8] |
+| signal layers | M1 to M7 | global routing on M2 to M7 (clocks on M4 to M7) without overflow; detailed routing without violations in 3 h 32 min on 12 threads [1 h 25.8 min in route-10]; the routed ECO's 62 changed nets routed alone in three attempts | route-12 [route-10, reco-2] |
+| clock skew | balanced branches | 43.6 ps over the flops of `core_clk` with 383.1 ps of insertion at SS on the extracted routed design (project clock report, no derate) [42.2 and 384.2 ps]; 33.3 ps at the clock tree stage against 83.9 ps before the gate balancing (grt-8); clock slew at typical at most 39.6 ps against 60 | so-21 [so-8], grt-8, route-12 |
+| scan | eight chains, seven on core_clk and one on hclk | 3 x 1,847 and 4 x 1,848 flops on core_clk, 188 on hclk, a clock gate's flops together; shift simulation through every chain of the final netlist passed | route-12, so-21 |
+| power | from the workload run | 99.2 mW at TT over the sustained stream's window, macros at the locked figures [98.4 mW] | so-21 [so-8] |
+| static IR drop | 3% per rail | 1.18% (8.28 mV) on VSS, supply at every M7 strap [1.18%, 8.3 mV] | so-21 [so-8] |
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions, on every revision | fn-3, fn-5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 on every revision; 19 of 20 control mutants on every revision (18 of 20 before fn-6; eco_a 20 of 20 where the check's proof decided the fetch valid reset); review draws on base: 27 of 30 and 20 of 20 (`--seed 2`), 27 of 30 and 17 of 20 (`--seed 3`, bench of 35b57ec) | fn-4 to fn-7 |
-| RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-8 |
-| sign-off | SIGNOFF PASS in both modes at every corner | base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commits 22aadb1 (so-13) and 0f993a8 (so-15); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14, and so-16 at commit 0f993a8); eco_b: SIGNOFF PASS, 29 checks passed, frozen, equivalence and the goal among them (19 instances added, none moved), setup +20.4 ps, hold +1.6 ps; all three again under `make signoff` of commit 912e067 (so-17) | so-8, so-9, so-13, so-14, so-15, so-16, so-17 |
+| RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-21, so-8 |
+| sign-off | SIGNOFF PASS in both modes at every corner | present RTL: base SIGNOFF FAIL, 27 checks passed, electrical failed on slew at SS (10 pins of three nets, up to 330.1 ps against 320; so-21); eco_a and eco_b not laid out. Release 1.0: base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commits 22aadb1 (so-13) and 0f993a8 (so-15); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14, and so-16 at commit 0f993a8); eco_b: SIGNOFF PASS, 29 checks passed, frozen, equivalence and the goal among them (19 instances added, none moved), setup +20.4 ps, hold +1.6 ps; all three again under `make signoff` of commit 912e067 (so-17) | so-21; so-8, so-9, so-13, so-14, so-15, so-16, so-17 |
 
 ## Status
 
@@ -55,18 +55,19 @@ and the figures that the uniform program had before 2f9705f are back or better, 
 one, two and four lights (Open). The schedule needs 40 registers a slot, and the floorplan of the present RTL fills
 47.7% of the fixed core, still 0.2 points over the plan's window (Open, hv-2). The bench checks the uniform program's latency alone at every light count and its
 sustained rate at eight lights (fn-9). Release 1.0 (the design, flow and sign-off files of commit 912e067) has the
-operation list of before 2f9705f and is superseded. No revision has been laid out from the present RTL:
+operation list of before 2f9705f and is superseded. The base is laid out from the present RTL (route-12) and fails
+its sign-off on one check; eco_a and eco_b are not laid out from it:
 
 | revision | layout | sign-off | setup (SS) | hold (FF) |
 |---|---|---|---|---|
-| base | not laid out from the present RTL; route-11 (hv-1's netlist) routed and through its final stage, superseded | so-20 on route-11: SIGNOFF FAIL, 27 checks passed, clock slew at TT 68.7 ps on 13 of 13,331 clock pins against 60 | - | - |
+| base | route-12: routed without violations, routed ECO and final stage; the routed ECO's repair of commit 3f44574 for its 10 slew misses was running when the work landed | so-21 on route-12: SIGNOFF FAIL, 27 checks passed, electrical failed (slew at SS up to 330.1 ps on 10 pins of three nets driven by SDFHx1 scan flops of L, limit 320); clocks passed | +37.4 ps | +3.0 ps |
 | eco_a | not laid out from the present RTL | not run | - | - |
 | eco_b | not laid out from the present RTL | not run | - | - |
 
 The ECO patches apply to the present RTL, with their bench sections carried over (the round-robin bound and rate
 in eco_a, the saturation edge in eco_b) and their RTL hunks as they were, and all three revisions' benches pass
-(fn-9). The next work is the base's layout and sign-off from the present RTL, then the revisions' ECO stages on its
-database, their routed ECOs and their sign-offs (Open). Until `eco/frozen_except.py` writes them from those stages,
+(fn-9). The next work is the base's routed ECO with the repair of commit 3f44574, its final stage and sign-off,
+then the revisions' ECO stages on its database, their routed ECOs and their sign-offs (Open). Until `eco/frozen_except.py` writes them from those stages,
 the frozen exception lists of `signoff/vle_eco_a.toml` and `signoff/vle_eco_b.toml` name release 1.0's instances.
 The ECO layouts of release 1.0 (eco-7, eco-8 and eco-9) and the hand-off views of views-4 to views-6 carry the old
 operation list.
@@ -101,13 +102,18 @@ views built and read back (views-6); `make signoff` over the three built revisio
 
 Open, each with its reason:
 
-- The layouts from the present RTL: none of the three revisions is laid out or signed off from it. route-11, the
-  layout of hv-1's netlist, passed every sign-off check but the clock slew at TT (so-20: 68.7 ps on 13 of 13,331
-  clock pins, one register's flops in the register file, against a limit of 60; the flow's tree and repair judge
-  clock slew at SS and FF only, and the leaf's cause was not traced). hv-2 changed the netlist, so that layout is
-  superseded rather than repaired, and the next base layout must check clock slew at TT too. Whole-block detailed
-  routing of hv-1's netlist ran about 4 h (route-11), against 60.5 minutes for release 1.0's in so-19; the cause
-  was not traced, so a layout and each ECO stage may need a session of their own.
+- The layouts from the present RTL. The base (route-12) passed every sign-off check but electrical (so-21): 10
+  pins over the Liberty slew limit at SS, 320.1 to 330.1 ps against 320, on three nets of 2 to 6 loads driven by
+  SDFHx1 scan flops of L. The base's routed ECO could only split a slow net, and these have too few loads; commit
+  3f44574 swaps such a driver to SL in its footprint, or upsizes it. `make final` was running that routed ECO
+  again when the work landed; its result, the final stage and the sign-off are still to run, so the base is not
+  signed off from the present RTL. eco_a and eco_b are not laid out from it. route-11's miss, clock slew at
+  typical on register-file leaves (so-20), did not recur: the routed ECO now times clock slew at typical on the
+  extracted wires and splits a slow leaf between its buffer and a twin (commit 8a2c71e), and route-12's worst clock
+  pin was at 39.6 ps, so no leaf was split; that repair has not yet run on a design that needs it. Whole-block
+  detailed routing of the netlists since hv-1 takes 3.5 to 4 h (route-11, route-12), against about an hour for release
+  1.0's in so-19; the cause was not traced, so a layout and each ECO stage that routes the whole block may need a
+  session of its own.
 - `make signoff` has not rebuilt the three revisions from an empty build folder within one session. so-9 ran it
   from a clean checkout and an empty build folder: the base flow took 2 hours to GDS and its sign-off 45 minutes,
   both SIGNOFF PASS, but the ECO stage of eco_a beside that sign-off was killed for memory, so the ECO revisions
