@@ -73,3 +73,14 @@ Stage summary (``reports/eco_summary.txt``)::
     typical clock slew: clock pins 13457, worst 39.6 ps, over 60 ps 0, 0 nets from the repair threshold
 
 Picture: ``img/route-12.png`` (the final stage's layout picture, supply nets hidden).
+
+The routed ECO again, with commit 3f44574
+-----------------------------------------
+
+``make final`` started the stage again from ``5_route.odb`` at 01:39. Its round swapped the three scan flops to
+SDFHx1 of SL (``u_orf.g_slot[0].g_bank[4].g_register[0].g_present.value[19]_reg``,
+``u_orf.g_slot[3].g_bank[4].g_register[0].g_present.value[6]_reg`` and ``u_orf.port_value[110]_reg``) and added the
+31 hold buffers: 34 new or resized cells, 77 nets changed. Their routing alone beside the held wiring left 10
+markers (9 of them the checker's) in attempt 1 and 4 (all the checker's) in attempt 2. Attempt 3 was running at
+02:24, when the work had to land, so the stage has no result yet, and neither the final stage nor a sign-off has run
+on it.

@@ -24,4 +24,5 @@ insertion up to 383.1 ps at SS).
 The miss: the 10 slew misses that route-12's routed ECO left, on three nets of 2 to 6 loads driven by SDFHx1 scan
 flops of L (route-12). The sign-off's figures are the flow's own, 320.1 to 330.1 ps against the Liberty limit of
 320 ps at SS, in both modes. The base is not signed off. Commit 3f44574 swaps such a driver to SL in its footprint;
-``make final`` started the routed ECO again with it at 01:39, and its result has not been signed off.
+``make final`` started the routed ECO again with it at 01:39; it was in its third routing attempt when the work
+landed (route-12), and no sign-off has run on it.
