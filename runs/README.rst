@@ -607,7 +607,8 @@ Runs of the models and of the testbench that decided something have records of t
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), ``fn-6`` (the exact latency of every vertex alone, and the two control survivors), ``fn-7`` (two review draws of mutants, the read data hold and the channel's reopening wait state), ``hv-1`` (the half vector without cancellation, its schedule and accuracy), ``fn-8`` (the light behind the vertex, short core reset pulses and the workload figure over whole rounds),
 ``hv-2`` (the operation list and schedules that restore the uniform program's figures), ``fn-9`` (the bench's
 uniform program alone at every light count and its sustained rate), ``sched-2`` (a point template for 39
-registers, found at span 31 and not adopted), and
+registers, found at span 31 and not adopted), ``pace-1`` (release 1.0's synthesis timed again on the present
+machine, against so-19's stage times), and
 of the sign-off, ``so-1`` (the checks that need no routed layout), ``so-2`` (the final stage and the sign-off's
 layout, deck, function and logic checks on a global-route database) ``so-3`` (the whole sign-off run on
 route-6's views, both modes), ``so-4`` (the whole run on route-9's views, with the figures of ``signoff.csv``) and

@@ -112,8 +112,9 @@ Open, each with its reason:
   extracted wires and splits a slow leaf between its buffer and a twin (commit 8a2c71e), and route-12's worst clock
   pin was at 39.6 ps, so no leaf was split; that repair has not yet run on a design that needs it. Whole-block
   detailed routing of the netlists since hv-1 takes 3.5 to 4 h (route-11, route-12), against about an hour for release
-  1.0's in so-19; the cause was not traced, so a layout and each ECO stage that routes the whole block may need a
-  session of its own.
+  1.0's in so-19. Most of that is the machine's pace: release 1.0's own synthesis took 290 s here against 113 s in
+  so-19, and every stage of route-12 but the final one took 2.2 to 2.8 times so-19's time (pace-1). The router's
+  3.4 times was not traced further. A layout and each ECO stage that routes the whole block need most of a session.
 - `make signoff` has not rebuilt the three revisions from an empty build folder within one session. so-9 ran it
   from a clean checkout and an empty build folder: the base flow took 2 hours to GDS and its sign-off 45 minutes,
   both SIGNOFF PASS, but the ECO stage of eco_a beside that sign-off was killed for memory, so the ECO revisions
