@@ -341,13 +341,15 @@ operation list together with the tail. Both sit in one step table, and a slot ta
 bit when it loads and starts at that family's first step. At four pipes the point program places every light from
 one fixed pattern (section Throughput and latency), and the uniform program starts from list scheduling, whose steps
 are then placed again window by window, each window of consecutive steps in one step fewer where the z3 solver finds
-such a placement with no operation issued later than before; the placement is stored with the generator, and its
-registers are fitted into the point program's banks. At three, five and six pipes both programs come from list
-scheduling. The register banks are sized for the larger of the two. Each step holds at most ``NUM_PIPES``
-multiply-adds, one special operation, eight distinct register reads and one parameter row. A step also carries the
-least number of cycles since the slot's previous step, from 1 to 7. That distance covers every producer of the
-step's operands. A step that issues later than its distance cannot break a dependence, and the hardware needs no
-scoreboard.
+such a placement with no operation issued later than before. The first 32 steps, where lights 0 to 2 overlap, are
+then placed again as one block in two steps fewer, each at most 5 cycles after the one before, with light 0 done
+by step 18 and cycle 78 and light 1 by step 28 and cycle 124, so that slots with one and two lights leave for their
+tail copies early. The placement is stored with the generator, and its registers are fitted into the point
+program's banks. At three, five and six pipes both programs come from list scheduling. The register banks are sized
+for the larger of the two. Each step holds at most ``NUM_PIPES`` multiply-adds, one special operation, eight
+distinct register reads and one parameter row. A step also carries the least number of cycles since the slot's
+previous step, from 1 to 7. That distance covers every producer of the step's operands. A step that issues later
+than its distance cannot break a dependence, and the hardware needs no scoreboard.
 
 Each operation carries the program light it belongs to, or the tail. With n enabled lights, program light k is the
 k-th enabled physical light, counting from light 0. Operations of program lights n and above write nothing, but
@@ -370,8 +372,8 @@ allocates registers per bank by linear scan and pins each of the fifteen accumul
 whole vertex.
 
 At four pipes the present schedule needs 9 registers in bank 0, 3 in bank 1 and 8, 7, 7 and 6 in the pipe banks,
-40 a slot and 320 in all. The main programs have 92 steps (point) and 102 (uniform), and with their tail copies
-for zero to seven lights the step table holds 208 entries.
+40 a slot and 320 in all. The main programs have 92 steps (point) and 100 (uniform), and with their tail copies
+for zero to seven lights the step table holds 210 entries.
 
 Issue pipeline
 ~~~~~~~~~~~~~~
@@ -462,27 +464,33 @@ cycles, which covers both producer latencies. Four slots take the issue cycles i
 only about one cycle a vertex against the step count. The uniform program's steps are placed by the z3 solver
 (section Schedule) and need not keep a pattern. The final schedule needs 40 registers a slot, 9, 3, 8, 7, 7 and 6 in
 banks 0 to 5, and the uniform program's registers are fitted into the same banks. The model gives the following
-cycles per vertex (run hv-2).
+cycles per vertex (run sched-3).
 
 ======  ===========  ==============  ===========  =============  ==============  ===========
 Lights  Point steps  Fixed priority  Round-robin  Uniform steps  Fixed priority  Round-robin
 ======  ===========  ==============  ===========  =============  ==============  ===========
-1       30           32.4            30.6         26             31.8            26.6
-2       39           41.4            39.6         35             44.0            35.6
-4       57           59.4            57.6         59             71.5            59.6
-8       92           93.1            92.6         102            122.5           102.6
+1       30           32.4            30.6         23             27.6            23.6
+2       39           41.4            39.6         32             39.5            32.6
+4       57           59.4            57.6         57             67.5            57.6
+8       92           93.1            92.6         100            118.9           100.6
 ======  ===========  ==============  ===========  =============  ==============  ===========
 
-With eight point lights the engine meets the goal of 99 cycles under fixed priority, at 93.1 cycles in the model,
-and the testbench's workload run on base prints ``FIGURE vertex_cycles_8l 94`` (run fn-9). The run takes the
-figure over whole rounds of eight color words, vertices 24 to 144 of its stream, and fails when it comes out below
-the point program's 92 steps, since one step issues a cycle. Draws with a spot light run the uniform program and take
-122.5 cycles a vertex at eight lights, or 102.6 with round-robin, which the goal does not cover. The workload
-run then streams the same lights with SPOT set, over the same window, prints ``FIGURE vertex_cycles_8l_spot``
-(123 on base, 103 on eco_a) and fails above 123.5 cycles a vertex under fixed priority and 103.6 under round robin,
-the uniform program's figures before the half vector without cancellation (run hv-1). At one and two lights the
-point program takes more steps than the uniform one, because its steps up to the last operation of the last
-enabled light stay on the 4-cycle pattern and still carry the predicated steps of the lights that follow.
+With eight point lights the engine meets the goal of 99 cycles under fixed priority, at 93.1 cycles in the model, and
+the testbench's workload run on base prints ``FIGURE vertex_cycles_8l 94`` (run fn-9). The run takes the figure over
+whole rounds of eight color words, vertices 24 to 144 of its stream, and fails when it comes out below the point
+program's 92 steps, since one step issues a cycle. Draws with a spot light run the uniform program and take 118.9
+cycles a vertex at eight lights, or 100.6 with round-robin, which the goal does not cover. The workload run then
+streams the same lights with SPOT set, over the same window, prints ``FIGURE vertex_cycles_8l_spot`` (119 on base and
+101 on eco_a, run sched-3) and fails above 123.5 cycles a vertex under fixed priority and 103.6 under round robin,
+the uniform program's figures before the half vector without cancellation (run hv-1). At one and two lights the point
+program takes more steps than the uniform one, because its steps up to the last operation of the last enabled light
+stay on the 4-cycle pattern and still carry the predicated steps of the lights that follow.
+Last, the run sends 400 vertices back to back with each of one, two and four lights, spot lights among point and
+directional ones, SPOT set, two-sided and both specular tables full. Each stream starts in an empty engine with
+``col_out_ready`` held high, and its rate is the core cycles from the transfer of its color word 40 to that of word
+392, divided by 352. The run prints these rates as ``FIGURE vertex_cycles_1l_spot``, ``vertex_cycles_2l_spot``
+and ``vertex_cycles_4l_spot`` and fails when a rate, rounded to a tenth, is above 29.8, 42.5 and 69.6 cycles a
+vertex under fixed priority or 23.6, 35.6 and 59.6 under round robin.
 
 Under fixed priority, in base, a slot waits for at most two vertices of every higher slot, its current one and the
 next. A higher slot gets a newer vertex only after its older one retires, and that newer vertex cannot retire before
@@ -490,7 +498,7 @@ the waiting slot does, because retirement is in order. Slot 7 therefore waits fo
 point program a vertex with eight lights then takes at most 365 + 9 + 14 × 92 = 1,662 cycles from its bank 0 write
 to done, which is its own program at the least distances, the done delay, and the issue cycles of the 14 vertices.
 Each step of a higher slot's vertex takes at most one issue cycle while the waiting vertex is ready, and cycles in
-which it is not ready cost it nothing. With the uniform program the bound is 394 + 9 + 14 × 102 = 1,831 cycles, and
+which it is not ready cost it nothing. With the uniform program the bound is 394 + 9 + 14 × 100 = 1,803 cycles, and
 this also covers any mix of the two programs, because the uniform program is the longer in both its length and its
 step count. The model's worst case in a sustained eight-light stream of the point program was 1,107 cycles.
 
@@ -503,8 +511,8 @@ latency stays within L, the bound from bank 0 write to done plus the fixed cycle
 
 The RTL takes 5 core edges from the edge at which the link transfers the vertex to the bank 0 write, and 6 from
 done to ``col_out_valid``, so 11 cycles are added to the bound. L is thus 1,673 cycles when every vertex runs the
-point program, and 1,842 cycles with the uniform program or any mix of the two. The testbench's starvation runs on
-base saw at most 1,000 cycles with the point program and 1,541 with the uniform program (run fn-9).
+point program, and 1,814 cycles with the uniform program or any mix of the two. The testbench's starvation runs on
+base saw at most 991 cycles with the point program and 1,476 with the uniform program (run sched-3).
 
 A vertex alone in the engine issues every step at its least distance, so its latency is exact: with eight lights
 and the point program it takes 5 + 365 + 9 + 6 = 385 cycles from the link transfer to the color word's transfer,
@@ -519,7 +527,7 @@ Lights  Point T      Point ports  Uniform T      Uniform ports
 ======  ===========  ===========  =============  =============
 0       18           38           18             38
 1       113          133          90             110
-2       149          169          136            156
+2       149          169          134            154
 3       185          205          180            200
 4       221          241          224            244
 5       257          277          268            288
@@ -541,19 +549,18 @@ checks that case as well, with pairs of single vertices across a draw boundary b
 second loaded while the first runs its main program. With round robin (eco_a and eco_b) only a vertex alone is
 held to it.
 
-Round robin from the last issued slot, which eco_a brings (section Issue select), lets a ready slot wait at most
-7 cycles, one issue of each other slot. A vertex with eight lights then takes at most its own program at the least
-distances, 7 cycles for each of its steps and the done delay, which is 365 + 7 × 92 + 9 = 1,018 cycles from its
-bank 0 write to done with the point program and 394 + 7 × 102 + 9 = 1,117 cycles with the uniform program or any
-mix. With the 11 cycles at the ports, L is 1,029 and 1,128 cycles. The bound no longer grows with the vertices that
-retire ahead of a slot, because it counts only the other slots' issues while the slot is ready. In the sequencer
-model's sustained eight-light streams the longest wait of a ready slot was 4 cycles with the point program and 7
-with the uniform program, and the longest bank 0 write to done 738 and 818 cycles. The testbench's starvation runs
-on eco_a (seeds 9 and 10, run fn-9) saw at most 831 cycles at the ports against L = 1,128. Before that, they send
-groups of eight and three vertices into empty slots and check that every color word leaves in the cycle that the
-rule gives.
-The model gives 92.6 cycles per vertex with eight point lights under round robin, and the workload run on eco_a
-prints ``FIGURE vertex_cycles_8l 93`` (run fn-9).
+Round robin from the last issued slot, which eco_a brings (section Issue select), lets a ready slot wait at most 7
+cycles, one issue of each other slot. A vertex with eight lights then takes at most its own program at the least
+distances, 7 cycles for each of its steps and the done delay, which is 365 + 7 × 92 + 9 = 1,018 cycles from its bank
+0 write to done with the point program and 394 + 7 × 100 + 9 = 1,103 cycles with the uniform program or any mix. With
+the 11 cycles at the ports, L is 1,029 and 1,114 cycles. The bound no longer grows with the vertices that retire
+ahead of a slot, because it counts only the other slots' issues while the slot is ready. In the sequencer model's
+sustained eight-light streams the longest wait of a ready slot was 4 cycles with the point program and 7 with the
+uniform program, and the longest bank 0 write to done 738 and 802 cycles. The testbench's starvation runs on eco_a
+(seeds 9 and 10, run sched-3) saw at most 815 cycles at the ports against L = 1,114. Before that, they
+send groups of eight and three vertices into empty slots and check that every color word leaves in the cycle that the
+rule gives. The model gives 92.6 cycles per vertex with eight point lights under round robin, and the workload run on
+eco_a prints ``FIGURE vertex_cycles_8l 93`` (run fn-9).
 
 Memories
 --------

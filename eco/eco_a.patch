@@ -81,12 +81,12 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      localparam int UNLIMITED = 32'h7FFF_FFFF;
  
 -    // Fixed-priority latency bound at eight lights for any mix of the two programs, from the specification,
--    // section Throughput and latency: 1,831 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
+-    // section Throughput and latency: 1,803 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
 +    // Round-robin latency bound at eight lights for any mix of the two programs, from the specification,
-+    // section Throughput and latency: 1,117 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
++    // section Throughput and latency: 1,103 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
      // from done to the color link
--    localparam int LATENCY_BOUND = 1831 + 11;
-+    localparam int LATENCY_BOUND = 1117 + 11;
+-    localparam int LATENCY_BOUND = 1803 + 11;
++    localparam int LATENCY_BOUND = 1103 + 11;
 +
 +    // program families, as in the step distance files
 +    localparam int PROGRAM_UNIFORM = 0;
@@ -94,18 +94,26 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
  
      // A vertex alone in the engine with eight point lights, from the specification, section Throughput and latency:
      // 5 cycles from the link to bank 0, 365 of program, 9 to done and 6 to the color link
-@@ -54,7 +58,7 @@
+@@ -54,12 +58,12 @@
  
      // Cycles a vertex of the uniform program at eight lights in a sustained stream, in tenths, from the
      // specification, section Throughput and latency, under the select of this revision
 -    localparam int UNIFORM_TENTHS_8L = 1235;
 +    localparam int UNIFORM_TENTHS_8L = 1036;
  
+     // The same with one, two and four lights, spot lights among them, over 400 vertices sent back to back
+-    localparam int UNIFORM_TENTHS_1L = 298;
+-    localparam int UNIFORM_TENTHS_2L = 425;
+-    localparam int UNIFORM_TENTHS_4L = 696;
++    localparam int UNIFORM_TENTHS_1L = 236;
++    localparam int UNIFORM_TENTHS_2L = 356;
++    localparam int UNIFORM_TENTHS_4L = 596;
+ 
      // Cycles from the bank 0 write to the last issue of a vertex alone in the engine, by program and number of
      // enabled lights, from the specification, section Throughput and latency. Its latency at the ports adds 5, 9
-@@ -62,9 +66,9 @@
+@@ -67,9 +71,9 @@
      localparam int ALONE_PROGRAM_POINT [9] = '{18, 113, 149, 185, 221, 257, 293, 329, 365};
-     localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 90, 136, 180, 224, 268, 312, 352, 394};
+     localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 90, 134, 180, 224, 268, 312, 352, 394};
  
 -    // Fixed-priority issue, slot 0 first (specification, section Issue select): a vertex that came into an empty
 -    // engine keeps its exact latency while the vertices after it sit in slots of higher numbers
@@ -116,7 +124,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
  
      // ports
      logic         core_clk;
-@@ -576,7 +580,8 @@
+@@ -581,7 +585,8 @@
  
      expect_t expect_queue [$];
  
@@ -126,7 +134,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      longint output_cycle_of [65536];
      longint worst_latency;
      int     worst_latency_index;
-@@ -711,9 +716,29 @@
+@@ -716,9 +721,29 @@
          item.alone_at_accept = (expect_queue.size() == 0);
          item.slot = (accepted - 1) % 8;
          expect_queue.push_back(item);
@@ -156,7 +164,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
      // Link ports around a core reset
      // ------------------------------------------------------------------
  
-@@ -1649,10 +1674,10 @@
+@@ -1689,10 +1714,10 @@
          endtask
  
          static task automatic run_lightmix();
@@ -169,7 +177,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
              gap_percent = 10;
              stall_percent = 10;
              foreach (names[i]) begin
-@@ -1662,13 +1687,14 @@
+@@ -1702,13 +1727,14 @@
              start_up();
  
              // Three vertices more than the case wraps round, so the vertices meet other slots from draw to draw.
@@ -186,7 +194,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
                  draw(2 * number, length, 0);
                  if (state_present[2 * number + 1]) begin
                      inflight_limit = (names[i] == "lightmix_point_2") ? 1 : UNLIMITED;
-@@ -2345,7 +2371,84 @@
+@@ -2385,7 +2411,84 @@
              end
          endtask
  
@@ -272,7 +280,7 @@ diff -ruN base/tb/vle_tb.sv eco_a/tb/vle_tb.sv
          static task automatic run_starvation();
              int number;
              int bound;
-@@ -2355,11 +2458,27 @@
+@@ -2395,11 +2498,27 @@
                  bound = LATENCY_BOUND;
              end
              load_case("starvation", number);

@@ -207,7 +207,7 @@ diff -ruN eco_a/tb/vle_tb.sv eco_b/tb/vle_tb.sv
      localparam int EXPECT_ERROR = 1;
 @@ -44,6 +47,10 @@
      // from done to the color link
-     localparam int LATENCY_BOUND = 1117 + 11;
+     localparam int LATENCY_BOUND = 1103 + 11;
  
 +    // A vertex alone in the engine whose first program light saturates under the point program, from the
 +    // specification, section Saturation flag: the flag is set at the 69th core edge after the link transfer
@@ -216,7 +216,7 @@ diff -ruN eco_a/tb/vle_tb.sv eco_b/tb/vle_tb.sv
      // program families, as in the step distance files
      localparam int PROGRAM_UNIFORM = 0;
      localparam int PROGRAM_POINT = 1;
-@@ -2448,6 +2455,156 @@
+@@ -2488,6 +2495,156 @@
                       first, first + count - 1, retired + 6);
          endtask
  
@@ -373,7 +373,7 @@ diff -ruN eco_a/tb/vle_tb.sv eco_b/tb/vle_tb.sv
          // at most eight vertices in flight, irregular traffic; the latency bound of round robin must hold
          static task automatic run_starvation();
              int number;
-@@ -2541,6 +2698,7 @@
+@@ -2581,6 +2738,7 @@
              "ahb": host::run_ahb();
              "numeric": host::run_numeric();
              "starvation": host::run_starvation();

@@ -79,6 +79,7 @@ class Case:
         # Cases checked against the double-precision reference write both tables in full, so that a datapath which
         # reads other entries than the model still finds the host's values there.
         self.references = False
+        self.full_tables = False
 
     def add_vertex(self, position, normal, color, note, raw=None):
         word = raw if raw is not None else model.make_word(position, normal, color)
@@ -92,7 +93,7 @@ class Case:
         for index, scene in enumerate(self.scenes):
             letter = chr(ord("a") + index)
             setup = "setup.hex" if index == 0 else f"setup_{letter}.hex"
-            writes, colors = setup_writes(scene, self.vertices, full_tables=self.references)
+            writes, colors = setup_writes(scene, self.vertices, full_tables=self.references or self.full_tables)
             write_lines(os.path.join(folder, setup), [f"{address:04X}{data:08X}" for address, data in writes],
                         END_SETUP)
             write_lines(os.path.join(folder, f"exp_{letter}.hex"), [f"{word:032X}" for word in colors], END_COLOR)
@@ -301,6 +302,32 @@ def workload_8l():
     uniform.spot = True
     case.scenes.append(uniform)
     for _ in range(160):
+        position, normal, color = model.random_vertex(generator)
+        case.add_vertex(position, normal, color, "random")
+    return case
+
+
+# light kind by slot in the uniform program's sustained streams with one, two and four lights
+STREAM_LIGHTS = {1: {3: "spot"}, 2: {1: "spot", 6: "directional"},
+                 4: {0: "point", 2: "spot", 5: "directional", 7: "spot"}}
+
+
+def workload_spot(counts):
+    """One state for each light count in `counts`, two-sided with SPOT set, with both specular tables written in full
+    and the same in every state; 80 random vertices, which the sustained streams send round and round."""
+    generator = random.Random(110 + counts[0])
+    case = Case("workload_spot_" + "_".join(str(count) for count in counts))
+    case.full_tables = True
+    for count in counts:
+        scene = model.random_scene(generator, 0)
+        for slot, kind in STREAM_LIGHTS[count].items():
+            scene.lights[slot] = model.random_light(generator, kind, max_exponent=32.0)
+        scene.two_sided = True
+        scene.spot = True
+        scene.shininess_front = 32.0
+        scene.shininess_back = 12.0
+        case.scenes.append(scene)
+    for _ in range(80):
         position, normal, color = model.random_vertex(generator)
         case.add_vertex(position, normal, color, "random")
     return case
@@ -840,6 +867,7 @@ CASES += [lambda kind=kind, count=count: light_mix(kind, count)
 CASES += [lambda first=first, second=second: alone_spot(first, second) for first, second in ((0, 1), (2, 3), (4, 5),
                                                                                         (6, 7), (8, 8))]
 CASES += [lambda: light_mix("spot", 2, spot=False)]
+CASES += [lambda: workload_spot((1, 2)), lambda: workload_spot((4,))]
 
 
 def main():

@@ -455,10 +455,10 @@ def test_round_robin_select():
 
     # the bounds of the specification, section Throughput and latency
     assert seqsim.round_robin_bound(table, oplist.POINT)[0] == 365 + 9 + 7 * 92 == 1018
-    assert seqsim.round_robin_bound(table, oplist.UNIFORM)[0] == 394 + 9 + 7 * 102 == 1117
-    assert seqsim.starvation_bound(table, oplist.UNIFORM)[0] == 1831
-    assert seqsim.latency_bound(table, oplist.UNIFORM, "eco_b") == 1117
-    assert seqsim.latency_bound(table, oplist.UNIFORM, "base") == 1831
+    assert seqsim.round_robin_bound(table, oplist.UNIFORM)[0] == 394 + 9 + 7 * 100 == 1103
+    assert seqsim.starvation_bound(table, oplist.UNIFORM)[0] == 1803
+    assert seqsim.latency_bound(table, oplist.UNIFORM, "eco_b") == 1103
+    assert seqsim.latency_bound(table, oplist.UNIFORM, "base") == 1803
 
     # Sustained streams: a ready slot waits at most 7 cycles under round robin, and the uniform program at eight
     # lights reaches 7; fixed priority makes slots wait far longer

@@ -7,9 +7,13 @@ eight register reads), with the values held in the pipe banks and the special ba
 with no op later than it was, so that no light count's break moves. The window that ends
 the program may move the last light and the tail later, up to a bound on the last issue. The windows of a round are
 solved side by side with a step between them, each round shifted by half a window, until two rounds in a row remove
-no step; a window that the solver does not place within its time limit stays as it was. The unpinned results are
-then fitted into the register banks that the point program needs. Because of the time limits, a run on a slower
-machine can end with more steps; the committed placement is the output of the run named in its record.
+no step; a window that the solver does not place within its time limit stays as it was. The first steps of the
+program, where lights 0 to 2 overlap, are then placed again as one block in fewer steps, with the last step of
+light 0 and of light 1 bounded in place and cycle, so that slots with one and two lights leave for their tail copies
+earlier. The unpinned results are then fitted into the register banks that the point program needs. Because of the
+time limits, a run on a slower machine can end with more steps, and z3 can return a different model for the same
+text from one run to the next, so a rerun need not repeat the placement; the committed placement is the output of
+the run named in its record.
 """
 
 import argparse
@@ -34,9 +38,16 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # (accumulators and vertex values count among the FMA ones).
 # `banks` gives the register banks (as the point program's template needs them) that the unpinned FMA results are
 # then fitted into.
+# `head` places the first `steps` steps again in `fewer` steps fewer, each at most `distance` cycles after the one
+# before, which keeps fixed-priority issue busy with few slots ready. A slot with n lights leaves for its tail copy
+# after the last step of light n - 1, and `breaks` bounds that step's index and issue cycle for each n given. The
+# accumulations that the tail copy reads issue at least 4 cycles before that cycle bound, so that the copy starts by
+# the cycle after it and ends at most 12 cycles after it, which keeps the latency of a vertex alone. `workers` is
+# the number of solver processes at once.
 SEARCHES = [
     {"pipes": 4, "settings": {"stagger": 44, "patience": 2}, "width": 18, "last_issue": 394, "caps": [28, 3],
-     "banks": [9, 3, 8, 7, 7, 6], "timeout": 300},
+     "banks": [9, 3, 8, 7, 7, 6], "timeout": 300, "workers": 6,
+     "head": {"steps": 32, "fewer": 2, "breaks": {1: (18, 78), 2: (28, 124)}, "distance": 5, "timeout": 900}},
 ]
 
 
@@ -181,6 +192,188 @@ def solve_window(main, first, count, pipes_of, pipes, end, last_issue, caps, tim
     return steps
 
 
+def head_text(main, count, pipes_of, spec):
+    """SMT-LIB text that places the ops of the first head["steps"] steps into `count` steps, every later step kept
+    at its issue time and on its pipes. An op may take any step between the earliest that its producers in the block
+    allow and the latest that its light's break and its readers in the block allow. The unpinned results of the
+    block get their pipes too, so that every pipe bank keeps within its register count at every step."""
+    head = spec["head"]
+    pipes = spec["pipes"]
+    banks = spec["banks"]
+    end = head["steps"]
+    times = schedule.step_times(main, schedule.LOAD_TIME)
+    producer = {op.dst: op for step in main for op in step.ops()}
+    issue = {op.dst: times[index] for index, step in enumerate(main) for op in step.ops()}
+    index_of = {op.dst: index for index, step in enumerate(main) for op in step.ops()}
+    # ops in step order and by name within a step, so that the text does not depend on the pipes of unpinned ops
+    moving = [op for step in main[:end] for op in sorted(step.ops(), key=lambda op: op.dst)]
+    number = {op.dst: k for k, op in enumerate(moving)}
+    last_step = {lights - 1: bound[0] for lights, bound in head["breaks"].items()}
+    last_cycle = {lights - 1: bound[1] for lights, bound in head["breaks"].items()}
+
+    def pin(op):
+        return pipes_of[op.home] if op.home else None
+
+    # step range of each op
+    readers = {}
+    for step in main:
+        for op in step.ops():
+            for name in op.reads():
+                readers.setdefault(name, []).append(op)
+    earliest = {}
+    for op in moving:
+        earliest[op.dst] = max([0] + [earliest[name] + 1 for name in op.reads() if name in number])
+    latest = {}
+    for op in reversed(moving):
+        latest[op.dst] = min([count - 1, last_step.get(op.light, count - 1)]
+                             + [latest[reader.dst] - 1 for reader in readers.get(op.dst, []) if reader.dst in number])
+    assert all(earliest[op.dst] <= latest[op.dst] for op in moving), "an op has no step left"
+
+    def possible(k, j):
+        return earliest[moving[k].dst] <= j <= latest[moving[k].dst]
+
+    def at(k, j):
+        return f"(= s{k} {j})"
+
+    # issue times
+    lines = ["(set-option :produce-models true)"]
+    for j in range(count):
+        before = f"T{j - 1}" if j else str(schedule.LOAD_TIME)
+        low, high = (1, 1) if j == 0 else (1, head["distance"])
+        lines.append(f"(declare-const T{j} Int)(assert (and (>= (- T{j} {before}) {low}) "
+                     f"(<= (- T{j} {before}) {high})))")
+    lines.append(f"(assert (and (>= (- {times[end]} T{count - 1}) 1) (<= (- {times[end]} T{count - 1}) "
+                 f"{MAX_DIST})))")
+
+    # steps, pipes, dependences and breaks
+    for k, op in enumerate(moving):
+        lines.append(f"(declare-const s{k} Int)(assert (and (>= s{k} {earliest[op.dst]}) "
+                     f"(<= s{k} {latest[op.dst]})))")
+        if op.unit == "fma" and not op.home:
+            lines.append(f"(declare-const q{k} Int)(assert (and (>= q{k} 0) (< q{k} {pipes})))")
+        lines.append(f"(declare-const c{k} Int)")
+        for j in range(earliest[op.dst], latest[op.dst] + 1):
+            lines.append(f"(assert (=> {at(k, j)} (= c{k} T{j})))")
+        if op.light in last_cycle:
+            lines.append(f"(assert (<= c{k} {last_cycle[op.light]}))")
+            if op.home and op.home.split("_")[0] in ("A", "Df", "Db"):
+                lines.append(f"(assert (<= c{k} {last_cycle[op.light] - 4}))")
+        for name in op.reads():
+            if name in number:
+                lines.append(f"(assert (>= c{k} (+ c{number[name]} {latency(producer[name])})))")
+                lines.append(f"(assert (> s{k} s{number[name]}))")
+    for step in main[end:]:
+        for op in step.ops():
+            for name in op.reads():
+                if name in number:
+                    lines.append(f"(assert (<= (+ c{number[name]} {latency(producer[name])}) {issue[op.dst]}))")
+
+    # resources of a step
+    for j in range(count):
+        here = [k for k in range(len(moving)) if possible(k, j)]
+        lines.append(f"(assert (or {' '.join(at(k, j) for k in here)}))")
+        terms = [at(k, j) for k in here if moving[k].unit == "sfu"]
+        if len(terms) > 1:
+            lines.append(f"(assert ((_ at-most 1) {' '.join(terms)}))")
+        for pipe in range(pipes):
+            terms = [at(k, j) for k in here if moving[k].unit == "fma" and pin(moving[k]) == pipe]
+            terms += [f"(and {at(k, j)} (= q{k} {pipe}))" for k in here
+                      if moving[k].unit == "fma" and not moving[k].home]
+            if len(terms) > 1:
+                lines.append(f"(assert ((_ at-most 1) {' '.join(terms)}))")
+    for a, b in itertools.combinations(range(len(moving)), 2):
+        first_op, second_op = moving[a], moving[b]
+        if max(earliest[first_op.dst], earliest[second_op.dst]) > min(latest[first_op.dst], latest[second_op.dst]):
+            continue
+        rows = Scheduler.row_key(first_op), Scheduler.row_key(second_op)
+        if None not in rows and rows[0] != rows[1]:
+            lines.append(f"(assert (not (= s{a} s{b})))")
+    names = sorted({name for op in moving for name in op.reads()})
+    for j in range(count):
+        terms = []
+        for name in names:
+            users = [at(k, j) for k, op in enumerate(moving) if name in op.reads() and possible(k, j)]
+            if users:
+                terms.append(f"(or {' '.join(users)})")
+        if len(terms) > READ_PORTS:
+            lines.append(f"(assert ((_ at-most {READ_PORTS}) {' '.join(terms)}))")
+
+    # values held in each bank: a result from the step after its own to its last reader's step, an accumulator
+    # from the step after its first write to the end; in the block's steps
+    last_read = {name: max(index_of[reader.dst] for reader in found) for name, found in readers.items()}
+    first_home = {}
+    for step in main:
+        for op in step.ops():
+            if op.home and op.home not in first_home:
+                first_home[op.home] = op
+    values = [k for k, op in enumerate(moving) if op.unit == "fma" and not op.home and op.dst in readers]
+    special = [k for k, op in enumerate(moving) if op.unit == "sfu" and op.dst in readers]
+
+    def held(k, j):
+        alive = " ".join(f"(>= {f's{number[reader.dst]}' if reader.dst in number else index_of[reader.dst]} {j})"
+                         for reader in readers[moving[k].dst])
+        return f"(and (< s{k} {j}) (or {alive}))"
+
+    for j in range(count):
+        for pipe in range(pipes):
+            terms = [f"(and (= q{k} {pipe}) {held(k, j)})" for k in values]
+            terms += [f"(< s{number[op.dst]} {j})" for home, op in first_home.items()
+                      if op.dst in number and pipes_of[home] == pipe]
+            lines.append(f"(assert ((_ at-most {banks[2 + pipe]}) {' '.join(terms)}))")
+        terms = [held(k, j) for k in special]
+        if len(terms) > banks[1]:
+            lines.append(f"(assert ((_ at-most {banks[1]}) {' '.join(terms)}))")
+
+    # and in the later steps that the block's results reach
+    crossing = [k for k in values if last_read[moving[k].dst] >= end]
+    for j in range(end, max([last_read[moving[k].dst] for k in crossing] + [end - 1]) + 1):
+        for pipe in range(pipes):
+            fixed = sum(1 for home, op in first_home.items() if pipes_of[home] == pipe and index_of[op.dst] < j)
+            for index in range(end, j):
+                fixed += sum(1 for op in main[index].fma[:pipes] if op is not None and not op.home
+                             and op.dst in readers and main[index].fma.index(op) == pipe and last_read[op.dst] >= j)
+            terms = [f"(= q{k} {pipe})" for k in crossing if last_read[moving[k].dst] >= j]
+            if terms:
+                lines.append(f"(assert ((_ at-most {banks[2 + pipe] - fixed}) {' '.join(terms)}))")
+    lines.append("(check-sat)")
+    lines.append("(get-model)")
+    return "\n".join(lines) + "\n", moving
+
+
+def place_head(main, pipes_of, spec):
+    """The program with its first steps placed again by head_text, or None when the solver finds no placement."""
+    head = spec["head"]
+    count = head["steps"] - head["fewer"]
+    text, moving = head_text(main, count, pipes_of, spec)
+    descriptor, path = tempfile.mkstemp(suffix=".smt2")
+    with os.fdopen(descriptor, "w") as handle:
+        handle.write(text)
+    try:
+        result = subprocess.run(["z3", f"-T:{head['timeout']}", path], capture_output=True, text=True)
+    finally:
+        os.unlink(path)
+    if not result.stdout.startswith("sat"):
+        return None
+    found = {name: {int(key): int(value) for key, value in
+                    re.findall(rf"define-fun {name}(\d+) \(\) Int\s+(\d+)", result.stdout)} for name in "sqT"}
+    placed = [Step(dist=0, time=found["T"][j], fma=[None] * 6) for j in range(count)]
+    for k, op in enumerate(moving):
+        step = placed[found["s"][k]]
+        if op.unit == "sfu":
+            step.sfu = op
+        else:
+            step.fma[pipes_of[op.home] if op.home else found["q"][k]] = op
+        step.row = Scheduler.row_key(op) or step.row
+    steps = placed + [Step(dist=0, time=step.time, fma=list(step.fma), sfu=step.sfu, row=step.row)
+                      for step in main[head["steps"]:]]
+    previous = schedule.LOAD_TIME
+    for step in steps:
+        step.dist = step.time - previous
+        previous = step.time
+    assert all(1 <= step.dist <= MAX_DIST for step in steps), "a distance out of range"
+    return steps
+
+
 def allocate(main, pipes, pipes_of, bank_caps, timeout):
     """Puts each unpinned FMA op on a free pipe of its step so that every pipe bank holds at most its cap of values
     at every step (bank_caps by bank, 2 + pipe), or returns False. A value is held from the step after its producer
@@ -243,6 +436,14 @@ def allocate(main, pipes, pipes_of, bank_caps, timeout):
     return True
 
 
+def fit(main, pipes, pipes_of, spec, log):
+    """Fits the unpinned results into the register banks of the search, or raises."""
+    if not allocate(main, pipes, pipes_of, spec["banks"], spec["timeout"]):
+        raise RuntimeError(f"no allocation within the banks {spec['banks']}: " + repr(
+            [[step.dist, [op.dst for op in step.ops()]] for step in main]))
+    log(f"allocated within the banks {spec['banks']}")
+
+
 def place_windows(main, windows, count_of, pipes_of, spec, workers):
     """Solves the windows (first, end) side by side, each in count_of(first, end) steps, and merges the ones that
     were placed. The windows must leave at least one step between them, so that each keeps its neighbours."""
@@ -277,7 +478,7 @@ def search(spec, reuse=False, log=print, workers=None):
     pipes = spec["pipes"]
     pipes_of = schedule.pipe_map(pipes)
     settings = dict(spec["settings"])
-    workers = workers or max(1, (os.cpu_count() or 2) - 2)
+    workers = workers or spec["workers"]
     if reuse:
         main = schedule.place_steps(pipes, pipes_of, oplist.main_ops(oplist.UNIFORM),
                                     schedule.PLACEMENTS[(oplist.FAMILY_NAMES[oplist.UNIFORM], pipes)])
@@ -301,10 +502,17 @@ def search(spec, reuse=False, log=print, workers=None):
         idle = 0 if placed else idle + 1
         shift = (shift + (width + 1) // 2) % (width + 1)
     if spec.get("banks") is not None:
-        if not allocate(main, pipes, pipes_of, spec["banks"], spec["timeout"]):
-            raise RuntimeError(f"no allocation within the banks {spec['banks']}: " + repr(
-                [[step.dist, [op.dst for op in step.ops()]] for step in main]))
-        log(f"allocated within the banks {spec['banks']}")
+        fit(main, pipes, pipes_of, spec, log)
+    if not reuse and spec.get("head") is not None:
+        head = spec["head"]
+        placed = place_head(main, pipes_of, spec)
+        if placed is not None:
+            main = placed
+        breaks = ", ".join(f"light {lights - 1} by step {bound[0]} and cycle {bound[1]}"
+                           for lights, bound in sorted(head["breaks"].items()))
+        log(f"head, steps 0 to {head['steps'] - 1} in {head['fewer']} fewer with {breaks}: "
+            + (f"{len(main)} steps" if placed is not None else "not placed"))
+        fit(main, pipes, pipes_of, spec, log)
     return [[step.dist, [op.dst if op is not None else None for op in step.fma[:pipes]],
              step.sfu.dst if step.sfu is not None else None] for step in main]
 

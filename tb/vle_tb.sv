@@ -40,9 +40,9 @@ module vle_tb;
     localparam int UNLIMITED = 32'h7FFF_FFFF;
 
     // Fixed-priority latency bound at eight lights for any mix of the two programs, from the specification,
-    // section Throughput and latency: 1,831 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
+    // section Throughput and latency: 1,803 cycles from bank 0 write to done, plus 5 from the link to bank 0 and 6
     // from done to the color link
-    localparam int LATENCY_BOUND = 1831 + 11;
+    localparam int LATENCY_BOUND = 1803 + 11;
 
     // A vertex alone in the engine with eight point lights, from the specification, section Throughput and latency:
     // 5 cycles from the link to bank 0, 365 of program, 9 to done and 6 to the color link
@@ -56,11 +56,16 @@ module vle_tb;
     // specification, section Throughput and latency, under the select of this revision
     localparam int UNIFORM_TENTHS_8L = 1235;
 
+    // The same with one, two and four lights, spot lights among them, over 400 vertices sent back to back
+    localparam int UNIFORM_TENTHS_1L = 298;
+    localparam int UNIFORM_TENTHS_2L = 425;
+    localparam int UNIFORM_TENTHS_4L = 696;
+
     // Cycles from the bank 0 write to the last issue of a vertex alone in the engine, by program and number of
     // enabled lights, from the specification, section Throughput and latency. Its latency at the ports adds 5, 9
     // and 6 cycles as above.
     localparam int ALONE_PROGRAM_POINT [9] = '{18, 113, 149, 185, 221, 257, 293, 329, 365};
-    localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 90, 136, 180, 224, 268, 312, 352, 394};
+    localparam int ALONE_PROGRAM_UNIFORM [9] = '{18, 90, 134, 180, 224, 268, 312, 352, 394};
 
     // Fixed-priority issue, slot 0 first (specification, section Issue select): a vertex that came into an empty
     // engine keeps its exact latency while the vertices after it sit in slots of higher numbers
@@ -1572,7 +1577,7 @@ module vle_tb;
                      first_checked[0], first_checked[1]);
         endtask
 
-        // eight point lights, sustained
+        // sustained streams: eight point lights, then the uniform program at eight, one, two and four lights
         static task automatic run_workload();
             int number;
             int length;
@@ -1581,8 +1586,17 @@ module vle_tb;
             int deepest;
             logic [31:0] levels;
             longint cycles;
+            int few;
+            int four;
+            int streams [3];
+            int stream_tenths [3];
             load_case("workload_8l", number);
+            load_case("workload_spot_1_2", few);
+            load_case("workload_spot_4", four);
+            streams = '{2 * few, 2 * few + 1, 2 * four};
+            stream_tenths = '{UNIFORM_TENTHS_1L, UNIFORM_TENTHS_2L, UNIFORM_TENTHS_4L};
             length = case_vertex_count[number] < 160 ? case_vertex_count[number] : 160;
+            watchdog_cycles = 160000;
             start_up();
             draw(2 * number, length, 0);
 
@@ -1633,6 +1647,7 @@ module vle_tb;
             isolated_latency = 0;
             first = release_limit + 24;
             draw(2 * number + 1, length, 0);
+            draw_prepare(streams[0]);
             while (accepted < release_limit) begin
                 repeat (500) @(posedge core_clk);
             end
@@ -1644,6 +1659,32 @@ module vle_tb;
             if (cycles * 10 > longint'(UNIFORM_TENTHS_8L) * (last - first)) begin
                 fail($sformatf("workload: uniform program, %0d core cycles for %0d vertices, over %0d.%0d a vertex",
                                cycles, last - first, UNIFORM_TENTHS_8L / 10, UNIFORM_TENTHS_8L % 10));
+            end
+
+            // One, two and four lights with SPOT set, 400 vertices each into an empty engine, the link always valid
+            // and the color link always ready. Each state is written while the stream before it runs. The rate is
+            // taken from color word 40 of the stream to the last word of a whole round of eight after it.
+            foreach (streams[i]) begin
+                int lights;
+                int hundredths;
+                first = release_limit + 40;
+                last = first + (400 - 1 - 40) / 8 * 8;
+                draw_start(streams[i], 400, 0);
+                if (i < 2) begin
+                    draw_prepare(streams[i + 1]);
+                end
+                stream_drain(60000);
+                lights = $countones(state_mask[streams[i]]);
+                cycles = output_cycle_of[last % 65536] - output_cycle_of[first % 65536];
+                hundredths = int'((cycles * 100 + (last - first) - 1) / (last - first));
+                $display("workload: uniform program, %0d-light stream, vertices %0d to %0d took %0d core cycles",
+                         lights, first, last, cycles);
+                $display("FIGURE vertex_cycles_%0dl_spot %0d.%02d", lights, hundredths / 100, hundredths % 100);
+                // The limits are figures to one decimal, so a rate that rounds to the limit meets it
+                if (cycles * 20 >= longint'(2 * stream_tenths[i] + 1) * (last - first)) begin
+                    fail($sformatf("workload: %0d-light stream, %0d core cycles for %0d vertices, over %0d.%0d each",
+                                   lights, cycles, last - first, stream_tenths[i] / 10, stream_tenths[i] % 10));
+                end
             end
             run_end();
         endtask
