@@ -179,13 +179,15 @@ proc eco_round {round setup hold electrical clock_nets} {
         set_dont_use $hold_cells
     }
 
-    # Only new and resized cells move: the rest are locked around legalization
+    # Only new and resized cells move: the rest are locked around legalization. A threshold-voltage swap keeps
+    # its place, orientation and wires. Left free, route-12's second routed ECO had the legalizer mirror a swapped
+    # scan flop (R180 to MX), and a held M2 wire over it then broke the end-of-line keep-out (so-22).
     set changed {}
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
-            $inst ni $moved} {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $before $name] && [same_footprint [dict get $before $name] $master] && $inst ni $moved} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
                 lappend locked $inst

@@ -602,6 +602,28 @@ so-13's, eco-7, eco-8, so-15 and so-16 in rebuild-2's, and so-17 in eco-9's.
      - 0
      - 78,766
      - 253.3 x 126.6
+   * - route-12, second routed ECO
+     - route-12's routed database, routed ECO with the scripts of commit 3f44574 (slow nets with few loads)
+     - three scan flops swapped to SL and 31 hold buffers, 78 nets routed alone in 4 attempts; no slew miss left;
+       typical clock slew at most 41.5 ps; final stage; picture ``img/route-12-eco2.png``
+     - +37.4 (extracted)
+     - 0
+     - +3.0 (extracted)
+     - 0
+     - 0 markers after the routed ECO
+     - 78,766
+     - 253.3 x 126.6
+   * - so-22
+     - ``tests/signoff_all.sh base`` of commit 53435b5 on the second routed ECO's final database
+     - SIGNOFF FAIL vle, 27 passed, routing failed (4 M2 markers between a held net and a swapped flop that the
+       legalizer mirrored); electrical and clocks passed
+     - +37.4 (extracted)
+     - 0
+     - +3.0 (extracted)
+     - 0
+     - 4 (sign-off's routing check)
+     - 78,766
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), ``fn-6`` (the exact latency of every vertex alone, and the two control survivors), ``fn-7`` (two review draws of mutants, the read data hold and the channel's reopening wait state), ``hv-1`` (the half vector without cancellation, its schedule and accuracy), ``fn-8`` (the light behind the vertex, short core reset pulses and the workload figure over whole rounds),
@@ -622,7 +644,8 @@ route-10's views), ``so-7`` (the whole run after reco-2's first routing, failed 
 ``so-16`` (the same again, in rebuild-2's record) and ``so-17`` (``make signoff`` over the three built revisions,
 in eco-9's record) and ``so-18`` (``make signoff`` of release 1.0 from an empty build folder, base only) and ``so-19`` (the same on
 a new machine, base and eco_a) and ``so-20`` (route-11's sign-off, failed on clock slew at TT, and eco_a's ECO stage stopped) and ``so-21``
-(route-12's sign-off, failed on slew at SS on three nets); the hand-off
+(route-12's sign-off, failed on slew at SS on three nets) and ``so-22`` (the same after the second routed ECO,
+failed on routing at a mirrored flop); the hand-off
 views have ``views-1`` (the base views of route-9's final database, read back) ``views-2`` (the signed-off
 base views, read back, and the readback failing on damaged copies), ``views-3`` (the same, rebuilt by so-9),
 ``views-4`` (the same, rebuilt by rebuild-1), ``views-5`` (eco_a's views of eco-7's database, read back) and

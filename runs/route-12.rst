@@ -77,10 +77,28 @@ Picture: ``img/route-12.png`` (the final stage's layout picture, supply nets hid
 The routed ECO again, with commit 3f44574
 -----------------------------------------
 
-``make final`` started the stage again from ``5_route.odb`` at 01:39. Its round swapped the three scan flops to
-SDFHx1 of SL (``u_orf.g_slot[0].g_bank[4].g_register[0].g_present.value[19]_reg``,
+``make final`` started the stage again from ``5_route.odb`` at 01:39 on 24 December, and was stopped in its third
+routing attempt when that session's work had to land. It ran whole from 03:38 on 25 December (5,796 s, then final
+454 s and gds 31 s), with the scripts of commit 3f44574 and the z3 search of sched-3 beside it. Its round swapped
+the three scan flops to SDFHx1 of SL (``u_orf.g_slot[0].g_bank[4].g_register[0].g_present.value[19]_reg``,
 ``u_orf.g_slot[3].g_bank[4].g_register[0].g_present.value[6]_reg`` and ``u_orf.port_value[110]_reg``) and added the
-31 hold buffers: 34 new or resized cells, 77 nets changed. Their routing alone beside the held wiring left 10
-markers (9 of them the checker's) in attempt 1 and 4 (all the checker's) in attempt 2. Attempt 3 was running at
-02:24, when the work had to land, so the stage has no result yet, and neither the final stage nor a sign-off has run
-on it.
+31 hold buffers: 34 new or resized cells, 77 nets changed. Their routing alone beside the held wiring:
+
+=======  ======  ==================================  ======================================================
+attempt  nets    markers (of them the checker's)     then
+=======  ======  ==================================  ======================================================
+1        77      10 (9) after 5 router iterations    1 held net released, 9 keep-outs added, 1 dropped
+2        78      4 (4) after 5 router iterations     4 keep-outs added
+3        78      3 (3) after 5 router iterations     3 keep-outs added
+4        78      0, uncapped                         done
+=======  ======  ==================================  ======================================================
+
+The markers of attempts 2 and 3 were corner spacing on M3 between the leaf clock net of slot 3's bank 4 register 0,
+routed again because its flop was swapped, and held nets beside it. Stage summary::
+
+    rounds 1, setup WNS 37.4 ps, hold WNS 3.0 ps, electrical violations 0 (extracted), router violations 0
+    typical clock slew: clock pins 13457, worst 41.5 ps, over 60 ps 0, 0 nets from the repair threshold
+
+The slew misses are gone. The sign-off of this database (so-22) failed on 4 routing markers at one swapped flop,
+which the legalizer had mirrored: a held M2 wire over it broke the end-of-line keep-out. The base's routed ECO now
+keeps a threshold-voltage swap in place with its wires (so-22). Picture: ``img/route-12-eco2.png``.

@@ -11,11 +11,11 @@ vle,exceptions,23
 vle,hold_slack_ns,0.003041
 vle,max_delays_ns,1.111
 vle,period_ns,1.111
-vle,power_mw,99.244
+vle,power_mw,99.2446
 vle,setup_slack_ns,0.037355
 vle,synth_cells,75287
 vle,timed_endpoints,55510
-vle,wire_length_um,663254
+vle,wire_length_um,663263
 vle_eco_a,bench_vertex_cycles_8l,89
 vle_eco_a,bench_workload_from_ns,15883
 vle_eco_a,bench_workload_to_ns,28373
