@@ -10,7 +10,8 @@
 # did not report either.
 #
 # Inputs from the environment: ECO_CHECK_DB (routed database), ECO_DRT_NETS (the routed nets' names, one a line),
-# ECO_CHECK_REPORT (the markers on routed nets, in the router's report format), ECO_DRT_THREADS and FLOW_OUT.
+# ECO_CHECK_REPORT (the markers on routed nets, in the router's report format, and in ECO_CHECK_REPORT.cells those
+# between held nets and cells that the change placed), ECO_DRT_THREADS and FLOW_OUT.
 source flow/settings.tcl
 set report_dir $::env(FLOW_OUT)/reports
 set_thread_count $::env(ECO_DRT_THREADS)
@@ -67,8 +68,28 @@ if {![dict size $windows]} {
     error "no routed net has a wire"
 }
 
+# A cell whose every signal pin lies on a routed net was placed or resized by the change. A held wire over its pins
+# is a marker that no routed net can mend: in so-22 a held M2 wire broke the end-of-line keep-out of a scan flop that
+# the routed ECO had mirrored, and the marker named that net and the flop alone.
+proc placed_cell {inst} {
+    global routed
+    set signal 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $routed [$net getName]]} {
+            return 0
+        }
+        set signal 1
+    }
+    return $signal
+}
+
 set start [clock seconds]
 set kept {}
+set cell_kept {}
 set total 0
 set all_report $::env(ECO_CHECK_REPORT).window
 set marker_pattern {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)}
@@ -110,13 +131,29 @@ foreach window [lsort [dict keys $windows]] {
                 }
             }
         }
+        set placed_cell 0
+        foreach {match name} [regexp -all -inline {inst:(\S+)} $marker] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "a marker of the router's checker names an unknown instance: $name"
+            }
+            if {[placed_cell $inst]} {
+                set placed_cell 1
+            }
+        }
         if {$routed_net && $held_net} {
             lappend kept "violation type:$marker"
+        } elseif {$placed_cell && $held_net} {
+            lappend cell_kept "violation type:$marker"
         }
     }
 }
 set channel [open $::env(ECO_CHECK_REPORT) w]
 puts -nonewline $channel [join $kept ""]
 close $channel
-puts [format "router's checker: %d markers between routed and held nets, %d in all, in %d windows of 30 um (%d s)" \
-    [llength $kept] $total [dict size $windows] [expr {[clock seconds] - $start}]]
+set channel [open $::env(ECO_CHECK_REPORT).cells w]
+puts -nonewline $channel [join $cell_kept ""]
+close $channel
+puts [format "router's checker: %d markers between routed and held nets, %d between placed cells and held nets, %d\
+    in all, in %d windows of 30 um (%d s)" [llength $kept] [llength $cell_kept] $total [dict size $windows] \
+    [expr {[clock seconds] - $start}]]

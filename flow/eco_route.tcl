@@ -15,7 +15,8 @@
 # session routes it and writes the routed one, whose path the result names; extraction and timing then read the
 # routed database or its SPEF. The router's checker then runs on the routed database in a third session
 # (flow/eco_check.tcl), since the router missed corner spacing against the held wiring (run so-7); its markers
-# count with the router's and become keep-outs for the next attempt. Should the router stop with DRT-1231 (a pin without access point) on a net that
+# count with the router's and become keep-outs for the next attempt, but for those between a held net and a cell
+# that the change placed, whose held net is released. Should the router stop with DRT-1231 (a pin without access point) on a net that
 # the change did not touch, or leaves markers against nets that it holds, those nets lose their wires in the
 # caller's database too and are routed with the changed nets in a new session. Attempts before the last stop
 # after five router iterations, so that nets which must give way are found early: ECO A's 988 nets fell from
@@ -185,12 +186,22 @@ proc eco_detailed_route {changed_nets tag} {
                 error "the router's checker on the $tag change failed, see $check_log: $message"
             }
             set keepouts [eco_marker_keepouts $report_dir/${tag}_check.rpt 0.002]
-            set channel [open $report_dir/${tag}_check.rpt r]
-            set markers [read $channel]
-            close $channel
-            set channel [open $report_dir/${tag}_drc.rpt a]
-            puts -nonewline $channel $markers
-            close $channel
+
+            # A held wire over a cell that the change placed can only move itself, so its net is released like
+            # those of the router's markers
+            set cell_report $report_dir/${tag}_check.rpt.cells
+            if {![file exists $cell_report]} {
+                error "the router's checker on the $tag change wrote no $cell_report"
+            }
+            set released [lsort -unique [concat $released [eco_marker_nets $cell_report]]]
+            foreach report [list $report_dir/${tag}_check.rpt $cell_report] {
+                set channel [open $report r]
+                set markers [read $channel]
+                close $channel
+                set channel [open $report_dir/${tag}_drc.rpt a]
+                puts -nonewline $channel $markers
+                close $channel
+            }
             set violations [eco_violations $report_dir/${tag}_drc.rpt]
             puts "$tag routing, attempt $attempts: $violations markers, [llength $keepouts] of them from the\
                 router's checker"

@@ -28,9 +28,17 @@ routed ECO's checker (``flow/eco_check.tcl``) counts only markers between a rout
 between a held net and a cell, so the stage ended clean. The L and SL layouts of the cell are the same but for
 their threshold-voltage layers (the kit's LEF), so a swap needs no move and no new wire.
 
-Fix: the base's routed ECO now keeps a threshold-voltage swap locked in place with its wires, as the revisions'
-routed ECO already did (``flow/route_eco.tcl``). It has not yet run. The checker still does not count a marker
-between a held net and a new cell; a new cell with M2 pins under a held wire would pass it in the same way.
+Fixes, neither yet run in a routed ECO:
+
+- The base's routed ECO keeps a threshold-voltage swap locked in place with its wires, as the revisions' routed
+  ECO already did (``flow/route_eco.tcl``).
+- The checker also keeps a marker between a held net and a cell whose every signal pin lies on a routed net, that
+  is a cell that the change placed or resized, and writes it to a report of its own (``flow/eco_check.tcl``). The
+  changed-net routing releases that held net for its next attempt, as it does for the router's own markers
+  (``flow/eco_route.tcl``). Run alone on this final database with the stage's 78 routed nets (4 threads, 14 min
+  47 s), the checker found the sign-off's 4 markers and no other::
+
+      router's checker: 0 markers between routed and held nets, 4 between placed cells and held nets, 725 in all, in 22 windows of 30 um (880 s)
 
 Other notes:
 
