@@ -375,6 +375,12 @@ At four pipes the present schedule needs 9 registers in bank 0, 3 in bank 1 and 
 40 a slot and 320 in all. The main programs have 92 steps (point) and 100 (uniform), and with their tail copies
 for zero to seven lights the step table holds 210 entries.
 
+Each of the eight read ports has a 24-bit select term for every register that some step reads on it, decoded from
+the pc. The generator therefore gives each register a home port, by greedy colouring of the registers that share
+a step, the most widely shared first, and a register whose home port is taken in a step moves to a port that it
+already uses elsewhere where one is free. At four pipes the step table then reads 108 register and port pairs,
+where taking the operands' order gave 230 (run ports-1).
+
 Issue pipeline
 ~~~~~~~~~~~~~~
 
@@ -933,9 +939,10 @@ of 252.774 x 126.360 um (31,940.5 um2) on 468 rows, at 46.4% utilization. The di
 placement in run place-1 the design holds 72,782 cells and 5,566 taps with 11,000.6 um2 of cell area. Cells, taps
 and macros then fill 47.3% of the core, and the cell density outside the macros is 39.3%.
 
-The outline was fixed at RTL freeze. The present schedule (run hv-2) needs 40 registers a slot, and with it
-synthesis gives 75,287 standard cells, which fill 47.7% of the fixed core at the floorplan with taps and macros,
-0.2 points above the 46% and 1.5 points that the floorplan check holds it to.
+The outline was fixed at RTL freeze. The present schedule needs 40 registers a slot, and with its read ports
+chosen per register (section Register file) synthesis gives 73,855 standard cells, which fill 47.1% of the fixed
+core at the floorplan with taps and macros, within the 46% and 1.5 points that the floorplan check holds it to
+(run ports-1).
 
 The north edge carries 226 pins of the vertex link on its west half and 130 of the color link on its east half, on
 M5. Each link's pins follow the abutting neighbor's order with bit 0 westmost, then valid and ready. The west edge

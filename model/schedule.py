@@ -907,15 +907,67 @@ class Rom:
         self.out_regs = places[0]
 
 
+def step_reads(step):
+    names = []
+    for op in step.ops():
+        for name in op.reads():
+            if name not in names:
+                names.append(name)
+    assert len(names) <= READ_PORTS
+    return names
+
+
 def assign_ports(program):
     for step in program.steps:
-        names = []
-        for op in step.ops():
-            for name in op.reads():
-                if name not in names:
-                    names.append(name)
-        assert len(names) <= READ_PORTS
-        step.ports = names
+        step.ports = step_reads(step)
+
+
+def share_ports(programs):
+    """Read ports of both families, chosen so that each register is read on as few ports as it can be.
+
+    Each port of the register file has a select term for every register that it ever reads, 24 AND-OR bits wide,
+    so the ports follow the registers rather than the order of the operands. Registers read in one step must take
+    different ports: each gets a home port by greedy colouring of that conflict graph, most-read first, and a
+    register whose home port is taken in a step goes to a port that it already has elsewhere, if one is free. A
+    step's ports list has None where a port is unused.
+    """
+    reads = []
+    count = {}
+    neighbours = {}
+    for program in programs:
+        for step in program.steps:
+            names = step_reads(step)
+            places = [program.registers[name] for name in names]
+            assert len(set(places)) == len(places), "two values of one step in one register"
+            reads.append((program, step, names))
+            for place in places:
+                count[place] = count.get(place, 0) + 1
+                neighbours.setdefault(place, set()).update(other for other in places if other != place)
+    home = {}
+    for place in sorted(count, key=lambda place: (-len(neighbours[place]), -count[place], place)):
+        taken = {home[other] for other in neighbours[place] if home.get(other) is not None}
+        free = [port for port in range(READ_PORTS) if port not in taken]
+        home[place] = free[0] if free else None
+    pairs = {(home[place], place) for place in home if home[place] is not None}
+    for program, step, names in reads:
+        ports = [None] * READ_PORTS
+        waiting = []
+        for name in sorted(names, key=lambda name: -count[program.registers[name]]):
+            port = home[program.registers[name]]
+            if port is not None and ports[port] is None:
+                ports[port] = name
+            else:
+                waiting.append(name)
+        for name in waiting:
+            place = program.registers[name]
+            free = [port for port in range(READ_PORTS) if ports[port] is None]
+            known = [port for port in free if (port, place) in pairs]
+            port = (known or free)[0]
+            ports[port] = name
+            pairs.add((port, place))
+        while ports and ports[-1] is None:
+            ports.pop()
+        step.ports = ports
 
 
 def out_regs(program):
@@ -950,7 +1002,7 @@ def encode_step(program, step):
     for value, width in ((ren, 1), (abs_row, 1), (light, 3), (number, 3), (1 if step.last else 0, 1)):
         word = (word << width) | value
     for port in reversed(range(READ_PORTS)):
-        if port < len(step.ports):
+        if port < len(step.ports) and step.ports[port] is not None:
             bank, index = program.registers[step.ports[port]]
             word = (word << 8) | (1 << 7) | (bank << 4) | index
         else:
@@ -1327,6 +1379,7 @@ def build_rom(pipes):
     """The point family first; its banks are the register budget of the uniform family."""
     point = build(pipes, oplist.POINT, SETTINGS[pipes][oplist.POINT])
     uniform = build(pipes, oplist.UNIFORM, dict(SETTINGS[pipes][oplist.UNIFORM], caps=point.bank_sizes))
+    share_ports([uniform, point])
     return Rom([uniform, point])
 
 

@@ -116,8 +116,8 @@ def check_ports_and_banks(program):
         if program.registers[name] != (0, index):
             errors.append(f"input {name} is not in bank 0 index {index}")
     for pc, step in enumerate(program.steps):
-        places = [program.registers[name] for name in step.ports]
-        if len(set(places)) != len(places) or len(places) > READ_PORTS:
+        places = [program.registers[name] for name in step.ports if name is not None]
+        if len(set(places)) != len(places) or len(step.ports) > READ_PORTS:
             errors.append(f"pc {pc}: {len(places)} ports, {len(set(places))} distinct registers")
         if not 1 <= step.dist <= schedule.MAX_DIST:
             errors.append(f"pc {pc}: distance {step.dist}")
@@ -261,8 +261,9 @@ def corrupt_lifetime(program):
 def corrupt_ports(program):
     """Give a step more read ports than the register file has."""
     step = next(step for step in program.steps if 0 < len(step.ports) < READ_PORTS)
-    spare = [name for name in INPUTS if name not in step.ports]
-    step.ports = step.ports + spare[: READ_PORTS + 1 - len(step.ports)]
+    names = [name for name in step.ports if name is not None]
+    spare = [name for name in INPUTS if name not in names]
+    step.ports = names + spare[: READ_PORTS + 1 - len(names)]
 
 
 def corrupt_bank(program):
@@ -382,7 +383,7 @@ def test_rom_decodes_to_program():
                 decoded = table["steps"][rom.pc_of[(family, local)]]
                 assert decoded["distance"] == step.dist and decoded["last"] == int(step.last)
                 assert [port for port in decoded["ports"] if port is not None] == \
-                    [program.registers[name] for name in step.ports]
+                    [program.registers[name] for name in step.ports if name is not None]
                 for pipe in range(6):
                     op = step.fma[pipe] if pipe < program.pipes else None
                     assert decoded["fma"][pipe]["valid"] == (op is not None)

@@ -631,7 +631,8 @@ parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench
 uniform program alone at every light count and its sustained rate), ``sched-2`` (a point template for 39
 registers, found at span 31 and not adopted), ``pace-1`` (release 1.0's synthesis timed again on the present
 machine, against so-19's stage times), ``sched-3`` (the uniform program's first steps placed again, for its rates
-with one, two and four lights), and
+with one, two and four lights), ``ports-1`` (read ports chosen per register, and the utilization within the
+plan), and
 of the sign-off, ``so-1`` (the checks that need no routed layout), ``so-2`` (the final stage and the sign-off's
 layout, deck, function and logic checks on a global-route database) ``so-3`` (the whole sign-off run on
 route-6's views, both modes), ``so-4`` (the whole run on route-9's views, with the figures of ``signoff.csv``) and

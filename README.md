@@ -12,11 +12,12 @@ flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 ## Targets and measured figures
 
 Figures come from the runs named in the last column (records in `runs/`). The operation list changed at commit
-2f9705f (the half vector, hv-1) and again with hv-2, which brings back the uniform program's figures. route-12 laid
-out the base from the present RTL (commit ca03b70), and its sign-off (so-21) passed every check but one: slew at
-SS on 10 pins of three nets, up to 330.1 ps against 320. So the base is not signed off from the present RTL, and
-eco_a and eco_b are not laid out from it (Status). The timing, power, IR drop and clock rows give route-12's
-figures as so-21 measured them, with release 1.0's signed-off layout (so-8, the old operation list) in brackets.
+2f9705f (the half vector, hv-1) and again with hv-2, the uniform program's placement with sched-3 (commit 9ec4d56)
+and the register file's read ports with ports-1. The present RTL is not laid out yet (Status). The timing, power,
+IR drop and clock rows give the figures of route-12, the base laid out from hv-2's RTL (commit ca03b70), as so-21
+measured them, with release 1.0's signed-off layout (so-8, the old operation list) in brackets. route-12 was not
+signed off: so-21 failed on slew at SS on three nets, and so-22, after a second routed ECO that mended them, on 4
+routing markers at one scan flop.
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan flops,
 clock gates, 5% derates, the locked uncertainty and propagated clocks.
 
@@ -26,10 +27,10 @@ clock gates, 5% derates, the locked uncertainty and propagated clocks.
 | hold | no negative slack at FF | +3.0 ps at FF (a write of an input FIFO macro), +7.9 ps at SS [+0.8 and +6.4 ps] | so-21 [so-8] |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
 | issue select slack kept for round robin | at least 120 ps | 304.0 ps at global routing in route-12 (272.4 ps in route-11; 220.5 ps in release 1.0's route-10, of which eco_a's round-robin select took about 212 ps and kept 8.7 ps, extracted) | route-12, route-11, route-10, eco-3 |
-| throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 94 (`FIGURE vertex_cycles_8l`, over 15 whole rounds of eight color words); 93 on the ECO revisions; the run fails below the program's 92 steps. With SPOT set (the uniform program) 123 on base and 103 on the ECO revisions, against the 123.5 and 103.6 stated before the half vector, which the run holds them to | fn-9 |
+| throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 94 (`FIGURE vertex_cycles_8l`, over 15 whole rounds of eight color words); 93 on the ECO revisions; the run fails below the program's 92 steps. With SPOT set (the uniform program) 119 on base and 101 on the ECO revisions, against the 123.5 and 103.6 stated before the half vector, which the run holds them to; with one, two and four spot-lit lights 27.60, 39.48 and 67.50 on base (fixed priority) and 23.63, 32.63 and 57.63 on the ECO revisions (round robin), against 29.8, 42.5, 69.6 and 23.6, 35.6, 59.6 | fn-9, sched-3 |
 | color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50 and 4 at 128 near a highlight, both programs, specular products below 0.6; lights 0.05 to 4.5 degrees behind the vertex within those figures in the bench; with a specular product from 0.6 up to 1, within 2 steps up to exponent 50 and 7 at 128 (the table's interpolation) | hv-2, fn-9 |
-| size | about 50,000 placed cells, 14 macros, corrected to the measured count | 78,766 cells in the final database (design metrics, without taps and fill) [76,704 placed cells after clock trees and repair], 14 macros; four pipes are the fewest that meet 99 cycles a vertex | so-21 [so-8], synth-2 |
-| utilization at floorplan | 46% | 47.7% of the fixed core (cells, taps and macros, the floorplan check's measure) with the present schedule's 40 registers a slot, 0.2 points over the window, open in `signoff/pending` (47.9% with hv-1's 41, 46.7% in release 1.0); the only point template found for 39 registers takes 96.12 cycles a vertex against 93.12, and is not adopted | hv-2, route-12, sched-2 |
+| size | about 50,000 placed cells, 14 macros, corrected to the measured count | 78,766 cells in route-12's final database (design metrics, without taps and fill) [76,704 placed cells after clock trees and repair]; 73,855 standard cells after synthesis of the present RTL; 14 macros; four pipes are the fewest that meet 99 cycles a vertex | so-21 [so-8], ports-1, synth-2 |
+| utilization at floorplan | 46% | 47.1% of the fixed core (cells, taps and macros, the floorplan check's measure), within the plan's 1.5 points, with 40 registers a slot and read ports chosen per register (48.0% with sched-3's ports, 47.7% with hv-2's, 46.7% in release 1.0) | ports-1 |
 | outline | 2:1 rectangle, long edge north, die at most 32,896 um2 | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um (32,896 um2), fixed by the floorplan | so-8 |
 | pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | so-8 |
 | SLVT share | at most 25% of cells | 10.1% [10.5%] | so-21 [so-8] |
@@ -41,7 +42,7 @@ clock gates, 5% derates, the locked uncertainty and propagated clocks.
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions, on every revision | fn-3, fn-5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 on every revision; 19 of 20 control mutants on every revision (18 of 20 before fn-6; eco_a 20 of 20 where the check's proof decided the fetch valid reset); review draws on base: 27 of 30 and 20 of 20 (`--seed 2`), 27 of 30 and 17 of 20 (`--seed 3`, bench of 35b57ec) | fn-4 to fn-7 |
 | RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-21, so-8 |
-| sign-off | SIGNOFF PASS in both modes at every corner | present RTL: base SIGNOFF FAIL, 27 checks passed, electrical failed on slew at SS (10 pins of three nets, up to 330.1 ps against 320; so-21); eco_a and eco_b not laid out. Release 1.0: base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commits 22aadb1 (so-13) and 0f993a8 (so-15); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14, and so-16 at commit 0f993a8); eco_b: SIGNOFF PASS, 29 checks passed, frozen, equivalence and the goal among them (19 instances added, none moved), setup +20.4 ps, hold +1.6 ps; all three again under `make signoff` of commit 912e067 (so-17) | so-21; so-8, so-9, so-13, so-14, so-15, so-16, so-17 |
+| sign-off | SIGNOFF PASS in both modes at every corner | present RTL: not laid out. hv-2's RTL: base SIGNOFF FAIL twice, 27 checks passed, electrical failed on slew at SS (so-21), then after a second routed ECO routing failed on 4 markers at a mirrored scan flop (so-22). Release 1.0: base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commits 22aadb1 (so-13) and 0f993a8 (so-15); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14, and so-16 at commit 0f993a8); eco_b: SIGNOFF PASS, 29 checks passed, frozen, equivalence and the goal among them (19 instances added, none moved), setup +20.4 ps, hold +1.6 ps; all three again under `make signoff` of commit 912e067 (so-17) | so-21, so-22; so-8, so-9, so-13, so-14, so-15, so-16, so-17 |
 
 ## Status
 
@@ -50,25 +51,32 @@ the vertex (hv-1), and the specular lookup's look-back assertions allow for core
 (2f9705f, be6a378, fn-8). That list made the uniform program slower and took 41 registers a slot. The operation
 list, the schedule ROM and the bench changed again with hv-2: the distance's reciprocal is gone, N.h and the
 attenuation take fewer steps after RSQ(dd), S.VP reads its parameter row in two steps, the ambient accumulator
-starts at Acs, and the uniform program's steps are placed by the z3 solver. The half vector and its accuracy stay,
-and the figures that the uniform program had before 2f9705f are back or better, but for the sustained rates with
-one, two and four lights (Open). The schedule needs 40 registers a slot, and the floorplan of the present RTL fills
-47.7% of the fixed core, still 0.2 points over the plan's window (Open, hv-2). The bench checks the uniform program's latency alone at every light count and its
-sustained rate at eight lights (fn-9). Release 1.0 (the design, flow and sign-off files of commit 912e067) has the
-operation list of before 2f9705f and is superseded. The base is laid out from the present RTL (route-12) and fails
-its sign-off on one check; eco_a and eco_b are not laid out from it:
+starts at Acs, and the uniform program's steps are placed by the z3 solver. sched-3 then placed the uniform
+program's first 32 steps again as one block, so that slots with one, two and four lights reach their tail copies
+earlier, and ports-1 gave each register a home read port, which took 2,268 cells out of synthesis. The half vector
+and its accuracy stay, every figure that the uniform program had before 2f9705f is back or better, the schedule
+needs 40 registers a slot, and the floorplan of the present RTL fills 47.1% of the fixed core, within the plan.
+The bench checks the uniform program's latency alone at every light count and its sustained rate at one, two, four
+and eight lights (fn-9, sched-3). Release 1.0 (the design, flow and sign-off files of commit 912e067) has the
+operation list of before 2f9705f and is superseded.
+
+No layout of the present RTL exists yet. `make` was running the base flow from synthesis when the work landed.
+route-12 laid out hv-2's RTL, and its sign-offs failed on one check each:
 
 | revision | layout | sign-off | setup (SS) | hold (FF) |
 |---|---|---|---|---|
-| base | route-12: routed without violations, routed ECO and final stage; the routed ECO's repair of commit 3f44574 for its 10 slew misses was running when the work landed | so-21 on route-12: SIGNOFF FAIL, 27 checks passed, electrical failed (slew at SS up to 330.1 ps on 10 pins of three nets driven by SDFHx1 scan flops of L, limit 320); clocks passed | +37.4 ps | +3.0 ps |
+| base, present RTL | flow started from synthesis | not run | - | - |
+| base, hv-2's RTL | route-12: routed without violations, two routed ECOs and final stages | so-21: SIGNOFF FAIL, 27 checks passed, electrical failed (slew at SS up to 330.1 ps on 10 pins of three nets); so-22 after the second routed ECO, which swapped those drivers to SL: SIGNOFF FAIL, 27 passed, routing failed (4 M2 markers between a held net and a swapped flop that the legalizer had mirrored) | +37.4 ps | +3.0 ps |
 | eco_a | not laid out from the present RTL | not run | - | - |
 | eco_b | not laid out from the present RTL | not run | - | - |
 
-The ECO patches apply to the present RTL, with their bench sections carried over (the round-robin bound and rate
+The ECO patches apply to the present RTL, with their bench sections carried over (the round-robin bounds and rates
 in eco_a, the saturation edge in eco_b) and their RTL hunks as they were, and all three revisions' benches pass
-(fn-9). The next work is the base's routed ECO with the repair of commit 3f44574, its final stage and sign-off,
-then the revisions' ECO stages on its database, their routed ECOs and their sign-offs (Open). Until `eco/frozen_except.py` writes them from those stages,
-the frozen exception lists of `signoff/vle_eco_a.toml` and `signoff/vle_eco_b.toml` name release 1.0's instances.
+(sched-3, ports-1). The routed ECO now keeps a threshold-voltage swap in place with its wires, and its checker
+counts markers between held nets and the cells that the change placed (so-22). The next work is the base's layout
+of the present RTL and its sign-off, then the revisions' ECO stages on its database, their routed ECOs and their
+sign-offs (Open). Until `eco/frozen_except.py` writes them from those stages, the frozen exception lists of
+`signoff/vle_eco_a.toml` and `signoff/vle_eco_b.toml` name release 1.0's instances.
 The ECO layouts of release 1.0 (eco-7, eco-8 and eco-9) and the hand-off views of views-4 to views-6 carry the old
 operation list.
 
@@ -78,7 +86,10 @@ the operation list's half vector, whose schedule ROM changed at commit 2f9705f, 
 look-back assertions qualified for short core resets (2f9705f and be6a378): a light nearly behind the vertex lost
 the specular term, and a core reset of 2 to 6 edges fired an assertion (hv-1, fn-8); and hv-2's operation list
 and schedule ROM, after the uniform program's latency and rate figures had grown with hv-1 (fn-9 shows the bench
-failing on the ROM of before). The ECO revisions change copies of the RTL through patches.
+failing on the ROM of before); sched-3's schedule ROM, after the uniform program's rates with one, two and four
+lights had stayed worse than stated (the bench's new streams fail on the ROM of before); and ports-1's read port
+fields, after sched-3's floorplan had filled 48.0% of the core. The ECO revisions change copies of the RTL through
+patches.
 
 Closed: the specification, interface and review table; the bit-exact model and the schedule generator; the full
 RTL at NUM_PIPES = 4; the self-checking testbench with 100% line and branch coverage and mutants above their
@@ -94,7 +105,9 @@ read data hold, the reopening wait state, the SWAP index kept through a FLAGS wr
 boundary in the bench (fn-7); the half vector without cancellation in the operation list and the model (hv-1), and
 the bench's vertices with the light behind them, short core reset pulses and the workload figure over whole rounds
 (fn-8); the operation list and schedules that bring back the uniform program's latencies, eight-light rates and
-bounds with 40 registers a slot (hv-2), and the bench's checks of them (fn-9);
+bounds with 40 registers a slot (hv-2), and the bench's checks of them (fn-9); the uniform program's rates with
+one, two and four lights and the bench's streams that check them (sched-3); the utilization at the floorplan within
+the plan (ports-1);
 the ECO stage of eco_a placing its patch and routing the block again without a violation (eco-3), and eco_a's
 sign-off, SIGNOFF PASS (so-14, and so-16 on its rebuild eco-7), with its hand-off views built and read back
 (views-5); eco_b's ECO stage (eco-8) and routed ECO (eco-9), its sign-off, SIGNOFF PASS (so-17), and its hand-off
@@ -102,15 +115,14 @@ views built and read back (views-6); `make signoff` over the three built revisio
 
 Open, each with its reason:
 
-- The layouts from the present RTL. The base (route-12) passed every sign-off check but electrical (so-21): 10
-  pins over the Liberty slew limit at SS, 320.1 to 330.1 ps against 320, on three nets of 2 to 6 loads driven by
-  SDFHx1 scan flops of L. The base's routed ECO could only split a slow net, and these have too few loads; commit
-  3f44574 swaps such a driver to SL in its footprint, or upsizes it. `make final` was running that routed ECO
-  again when the work landed; its result, the final stage and the sign-off are still to run, so the base is not
-  signed off from the present RTL. eco_a and eco_b are not laid out from it. route-11's miss, clock slew at
-  typical on register-file leaves (so-20), did not recur: the routed ECO now times clock slew at typical on the
-  extracted wires and splits a slow leaf between its buffer and a twin (commit 8a2c71e), and route-12's worst clock
-  pin was at 39.6 ps, so no leaf was split; that repair has not yet run on a design that needs it. Whole-block
+- The layouts from the present RTL. None exists yet: the base flow was running from synthesis when the work
+  landed, and eco_a and eco_b follow the base's sign-off. route-12, the base laid out from hv-2's RTL, failed its
+  sign-off on slew at SS on three nets (so-21) and, once its second routed ECO had swapped their drivers to SL, on
+  4 routing markers at one of those flops, which the legalizer had mirrored under a held M2 wire (so-22); both
+  causes are mended in the routed ECO, which has not yet run with the mends. route-11's miss, clock slew at
+  typical on register-file leaves (so-20), did not recur: the routed ECO times clock slew at typical on the
+  extracted wires and splits a slow leaf between its buffer and a twin (commit 8a2c71e); that repair has not yet
+  run on a design that needs it. Whole-block
   detailed routing of the netlists since hv-1 takes 3.5 to 4 h (route-11, route-12), against about an hour for release
   1.0's in so-19. Most of that is the machine's pace: release 1.0's own synthesis took 290 s here against 113 s in
   so-19, and every stage of route-12 but the final one took 2.2 to 2.8 times so-19's time (pace-1). The router's
@@ -176,19 +188,9 @@ Open, each with its reason:
   that costs a cycle a vertex (only timing, within the goal), status registers that follow the snapshot's data
   lines before the capture, and a core-reset acknowledge beside an open snapshot handshake, which was not
   analysed.
-- Utilization at the floorplan: 47.7% of the fixed core (cells, taps and macros) against the plan's 46% within 1.5
-  points, listed in `signoff/pending`, where the floorplan check and the design metrics read it as open (CI on the
-  commit of hv-2). The outline was fixed at RTL freeze and the die is at its locked 32,896 um2. hv-2's schedule
-  needs 40 registers a slot, where hv-1's needed 41 (47.9%) and release 1.0's 38 (46.7%). 39 would need both
-  programs to hold at most 27 values in the pipe banks; no point template was found with that (searches unsat or
-  stopped undecided at spans 28 to 30), and one trial on the uniform program's windows placed none (hv-2).
-- Spot draws: with SPOT set the uniform program takes 122.5 cycles per vertex at eight lights under base's fixed
-  priority and 102.6 under round robin (sequencer model, hv-2; the bench's workload run measures 123 and 103), so
-  the 99-cycle goal holds for point and directional lights only. Its sustained rates with one, two and four lights
-  stay worse than before the half vector: 31.8, 44.0 and 71.5 cycles a vertex under fixed priority against 29.8,
-  42.5 and 69.6, and 26.6 against 23.6 under round robin with one light (also worse than hv-1's 30.5 and 23.6 with
-  one light). Light 0's chain is one multiply-add longer (zd before hh), so a slot with one light runs 26 steps where
-  it ran 23; a solver pass that tried to end each light count's steps earlier found no placement (hv-2).
+- Spot draws: with SPOT set the uniform program takes 118.9 cycles per vertex at eight lights under base's fixed
+  priority and 100.6 under round robin (sequencer model, sched-3; the bench's workload run measures 119 and 101), so
+  the 99-cycle goal holds for point and directional lights only.
 - CI passed on commit e5be08e (clean clone, empty HOME, 14 of 14 checks, 47.2 minutes; the floorplan check and the design metrics read the utilization as open). CI on commit ca03b70 (hv-2; clean clone, empty HOME, 42.9 minutes beside the base flow's placement) passed 12 of 14 checks, among them the model, the unit benches, `signoff_function` (bench, coverage and mutants, survivor 7 alone) and the ECO revisions' lint and benches, and failed the floorplan check and the design metrics on the utilization, 47.7%, which hv-2 had expected within the window from a count without taps. The next commit lists it in `signoff/pending`; both checks, run again on that CI run's databases, read it as open and pass. CI passed on commit 9c79c77 (clean clone, empty HOME, 14 of 14 checks, 45.3 minutes beside the base's routed ECO). CI on commit c505451 (clean clone, empty HOME, beside route-11's detailed routing) passed model, unit benches, four-state reset and its bad input, `signoff_function`, `eco_lint` and `eco_bench`, and was stopped in `flow_stitch` to give the router the cores; on be6a378 the whole run failed only the floorplan check and the design metrics, on the utilization that c505451 lists as open (both read it as open on route-11's floorplan database). CI took 23.6 minutes on commit ba8cb74 (clean clone, empty HOME, 14 of 14 checks, beside eco_b's whole-block routing; the commits after it change run records and documents only), 21.1 on 35b57ec and 23.8 on 0024d44 (beside so-19's sign-offs and routing), and 21.5 minutes on commit b1076c0 (clean clone, empty HOME, 14 of 14 checks, beside the base's detailed routing on 12 threads). On commit 8505d29 it failed once, beside the base's placement: the sign-off's mutants check could not start one bench run (`prlimit: failed to execute ... Text file busy`, the tool executing a script that it had just written), so `signoff_function` failed and the other 13 checks passed. That run failed in starting a bench, not in a bench's verdict; it is listed here as a weakness of the sign-off tool under load, and it did not recur on b1076c0. It took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
   minutes on commit 0f993a8 (clean clone, empty HOME, beside eco_b's ECO stage on the machine of
   rebuild-2), 23.1 minutes on commit facc0a5 (beside the base flow's placement), 34.1 minutes on commit 219106d (clean clone, empty HOME, beside the base flow's placement on the
