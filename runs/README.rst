@@ -624,6 +624,17 @@ so-13's, eco-7, eco-8, so-15 and so-16 in rebuild-2's, and so-17 in eco-9's.
      - 4 (sign-off's routing check)
      - 78,766
      - 253.3 x 126.6
+   * - route-13
+     - ``make build/flow/5_1_grt.odb`` of the RTL of commit b648511 (sched-3 and ports-1), flow of commit bcfff2f
+     - global routing, three rounds, no overflow (25.2% of the resources used), issue select path +351.4 ps;
+       utilization 47.1% at the floorplan; picture ``img/route-13-congestion.png``
+     - +52.3 (global route)
+     - 0
+     - +4.1 (global route)
+     - 0
+     - not routed
+     - 77,245 after global routing repair
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), ``fn-6`` (the exact latency of every vertex alone, and the two control survivors), ``fn-7`` (two review draws of mutants, the read data hold and the channel's reopening wait state), ``hv-1`` (the half vector without cancellation, its schedule and accuracy), ``fn-8`` (the light behind the vertex, short core reset pulses and the workload figure over whole rounds),

@@ -13,7 +13,7 @@ flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 
 Figures come from the runs named in the last column (records in `runs/`). The operation list changed at commit
 2f9705f (the half vector, hv-1) and again with hv-2, the uniform program's placement with sched-3 (commit 9ec4d56)
-and the register file's read ports with ports-1. The present RTL is not laid out yet (Status). The timing, power,
+and the register file's read ports with ports-1. The present RTL is laid out through global routing only (route-13, Status). The timing, power,
 IR drop and clock rows give the figures of route-12, the base laid out from hv-2's RTL (commit ca03b70), as so-21
 measured them, with release 1.0's signed-off layout (so-8, the old operation list) in brackets. route-12 was not
 signed off: so-21 failed on slew at SS on three nets, and so-22, after a second routed ECO that mended them, on 4
@@ -26,7 +26,7 @@ clock gates, 5% derates, the locked uncertainty and propagated clocks.
 | core clock | 900 MHz at sign-off, both modes, every corner | +37.4 ps setup at SS (sign-off's timing of the routed design) [+49.8 ps]; shift mode +842.9 ps [+839 ps] | so-21 [so-8] |
 | hold | no negative slack at FF | +3.0 ps at FF (a write of an input FIFO macro), +7.9 ps at SS [+0.8 and +6.4 ps] | so-21 [so-8] |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
-| issue select slack kept for round robin | at least 120 ps | 304.0 ps at global routing in route-12 (272.4 ps in route-11; 220.5 ps in release 1.0's route-10, of which eco_a's round-robin select took about 212 ps and kept 8.7 ps, extracted) | route-12, route-11, route-10, eco-3 |
+| issue select slack kept for round robin | at least 120 ps | 351.4 ps at global routing in route-13, the present RTL (304.0 ps in route-12; 220.5 ps in release 1.0's route-10, of which eco_a's round-robin select took about 212 ps and kept 8.7 ps, extracted) | route-13, route-12, route-10, eco-3 |
 | throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 94 (`FIGURE vertex_cycles_8l`, over 15 whole rounds of eight color words); 93 on the ECO revisions; the run fails below the program's 92 steps. With SPOT set (the uniform program) 119 on base and 101 on the ECO revisions, against the 123.5 and 103.6 stated before the half vector, which the run holds them to; with one, two and four spot-lit lights 27.60, 39.48 and 67.50 on base (fixed priority) and 23.63, 32.63 and 57.63 on the ECO revisions (round robin), against 29.8, 42.5, 69.6 and 23.6, 35.6, 59.6 | fn-9, sched-3 |
 | color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50 and 4 at 128 near a highlight, both programs, specular products below 0.6; lights 0.05 to 4.5 degrees behind the vertex within those figures in the bench; with a specular product from 0.6 up to 1, within 2 steps up to exponent 50 and 7 at 128 (the table's interpolation) | hv-2, fn-9 |
 | size | about 50,000 placed cells, 14 macros, corrected to the measured count | 78,766 cells in route-12's final database (design metrics, without taps and fill) [76,704 placed cells after clock trees and repair]; 73,855 standard cells after synthesis of the present RTL; 14 macros; four pipes are the fewest that meet 99 cycles a vertex | so-21 [so-8], ports-1, synth-2 |
@@ -42,7 +42,7 @@ clock gates, 5% derates, the locked uncertainty and propagated clocks.
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions, on every revision | fn-3, fn-5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 on every revision; 19 of 20 control mutants on every revision (18 of 20 before fn-6; eco_a 20 of 20 where the check's proof decided the fetch valid reset); review draws on base: 27 of 30 and 20 of 20 (`--seed 2`), 27 of 30 and 17 of 20 (`--seed 3`, bench of 35b57ec) | fn-4 to fn-7 |
 | RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-21, so-8 |
-| sign-off | SIGNOFF PASS in both modes at every corner | present RTL: not laid out. hv-2's RTL: base SIGNOFF FAIL twice, 27 checks passed, electrical failed on slew at SS (so-21), then after a second routed ECO routing failed on 4 markers at a mirrored scan flop (so-22). Release 1.0: base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commits 22aadb1 (so-13) and 0f993a8 (so-15); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14, and so-16 at commit 0f993a8); eco_b: SIGNOFF PASS, 29 checks passed, frozen, equivalence and the goal among them (19 instances added, none moved), setup +20.4 ps, hold +1.6 ps; all three again under `make signoff` of commit 912e067 (so-17) | so-21, so-22; so-8, so-9, so-13, so-14, so-15, so-16, so-17 |
+| sign-off | SIGNOFF PASS in both modes at every corner | present RTL: laid out through global routing (route-13), not signed off. hv-2's RTL: base SIGNOFF FAIL twice, 27 checks passed, electrical failed on slew at SS (so-21), then after a second routed ECO routing failed on 4 markers at a mirrored scan flop (so-22). Release 1.0: base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commits 22aadb1 (so-13) and 0f993a8 (so-15); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14, and so-16 at commit 0f993a8); eco_b: SIGNOFF PASS, 29 checks passed, frozen, equivalence and the goal among them (19 instances added, none moved), setup +20.4 ps, hold +1.6 ps; all three again under `make signoff` of commit 912e067 (so-17) | so-21, so-22; so-8, so-9, so-13, so-14, so-15, so-16, so-17 |
 
 ## Status
 
@@ -60,12 +60,13 @@ The bench checks the uniform program's latency alone at every light count and it
 and eight lights (fn-9, sched-3). Release 1.0 (the design, flow and sign-off files of commit 912e067) has the
 operation list of before 2f9705f and is superseded.
 
-No layout of the present RTL exists yet. `make` was running the base flow from synthesis when the work landed.
-route-12 laid out hv-2's RTL, and its sign-offs failed on one check each:
+The base is laid out from the present RTL through global routing (route-13). Detailed routing takes about 3.5 h
+at this machine's pace, so it did not start before the work had to land; `make final` takes the layout up from the
+stage stamps. route-12 laid out hv-2's RTL, and its sign-offs failed on one check each:
 
 | revision | layout | sign-off | setup (SS) | hold (FF) |
 |---|---|---|---|---|
-| base, present RTL | flow started from synthesis | not run | - | - |
+| base, present RTL | route-13: through global routing, three repair rounds, no overflow, issue select +351.4 ps; detailed routing not started | not run | +52.3 ps (global route) | +4.1 ps (global route) |
 | base, hv-2's RTL | route-12: routed without violations, two routed ECOs and final stages | so-21: SIGNOFF FAIL, 27 checks passed, electrical failed (slew at SS up to 330.1 ps on 10 pins of three nets); so-22 after the second routed ECO, which swapped those drivers to SL: SIGNOFF FAIL, 27 passed, routing failed (4 M2 markers between a held net and a swapped flop that the legalizer had mirrored) | +37.4 ps | +3.0 ps |
 | eco_a | not laid out from the present RTL | not run | - | - |
 | eco_b | not laid out from the present RTL | not run | - | - |
@@ -115,8 +116,9 @@ views built and read back (views-6); `make signoff` over the three built revisio
 
 Open, each with its reason:
 
-- The layouts from the present RTL. None exists yet: the base flow was running from synthesis when the work
-  landed, and eco_a and eco_b follow the base's sign-off. route-12, the base laid out from hv-2's RTL, failed its
+- The layouts from the present RTL. The base is laid out through global routing (route-13), with detailed
+  routing, the routed ECO, the final stage and the sign-off still to run; eco_a and eco_b follow the base's
+  sign-off. route-12, the base laid out from hv-2's RTL, failed its
   sign-off on slew at SS on three nets (so-21) and, once its second routed ECO had swapped their drivers to SL, on
   4 routing markers at one of those flops, which the legalizer had mirrored under a held M2 wire (so-22); both
   causes are mended in the routed ECO, which has not yet run with the mends. route-11's miss, clock slew at
