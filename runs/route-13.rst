@@ -35,5 +35,9 @@ macros and left of them, and no overflow on any layer::
     M4              769349        207319           26.95%             0 /  0 /  0
     Total          4320175       1089505           25.22%             0 /  0 /  0
 
+The sign-off's early run on the global-routing database (``signoff run signoff/vle.toml --early
+build/flow/5_1_grt.odb``, ideal clocks, no parasitics) passed all that it judges: lock, placement (taps), sdc,
+constrained and exceptions, with 55,570 timed endpoints and 23 exceptions over 828 endpoints.
+
 Not run: detailed routing, the routed ECO, the final stage and the sign-off. ``make final`` takes the layout up
 from the stage stamps at detailed routing.
