@@ -210,7 +210,9 @@ Tools the project needs: the `signoff` command (the project's sign-off; only `SI
 with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, GNU make, g++ and Python 3. The ASAP7 platform is
 read from `$FLOW_HOME`. Regenerating the point program's placement pattern (`model/template_search.py`) or the
 uniform program's step placement (`model/uniform_search.py`) also needs Z3; the committed pattern and placement are
-used otherwise.
+used otherwise. A rerun of `model/uniform_search.py` does not repeat the committed placement, because Z3 returned
+different models for the same window on this machine; the committed one is the output of sched-3's run, and a
+second run met the same figures with 101 steps (sched-3).
 
 | command | what it does |
 |---|---|
