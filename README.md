@@ -193,7 +193,7 @@ Open, each with its reason:
 - Spot draws: with SPOT set the uniform program takes 118.9 cycles per vertex at eight lights under base's fixed
   priority and 100.6 under round robin (sequencer model, sched-3; the bench's workload run measures 119 and 101), so
   the 99-cycle goal holds for point and directional lights only.
-- CI passed on commit b648511 (clean clone, empty HOME, 14 of 14 checks, 37.5 minutes beside the base flow; the floorplan check and the design metrics pass the utilization at 47.1%, and `signoff_function` ran the bench with the new streams, coverage and mutants). CI passed on commit e5be08e (clean clone, empty HOME, 14 of 14 checks, 47.2 minutes; the floorplan check and the design metrics read the utilization as open). CI on commit ca03b70 (hv-2; clean clone, empty HOME, 42.9 minutes beside the base flow's placement) passed 12 of 14 checks, among them the model, the unit benches, `signoff_function` (bench, coverage and mutants, survivor 7 alone) and the ECO revisions' lint and benches, and failed the floorplan check and the design metrics on the utilization, 47.7%, which hv-2 had expected within the window from a count without taps. The next commit lists it in `signoff/pending`; both checks, run again on that CI run's databases, read it as open and pass. CI passed on commit 9c79c77 (clean clone, empty HOME, 14 of 14 checks, 45.3 minutes beside the base's routed ECO). CI on commit c505451 (clean clone, empty HOME, beside route-11's detailed routing) passed model, unit benches, four-state reset and its bad input, `signoff_function`, `eco_lint` and `eco_bench`, and was stopped in `flow_stitch` to give the router the cores; on be6a378 the whole run failed only the floorplan check and the design metrics, on the utilization that c505451 lists as open (both read it as open on route-11's floorplan database). CI took 23.6 minutes on commit ba8cb74 (clean clone, empty HOME, 14 of 14 checks, beside eco_b's whole-block routing; the commits after it change run records and documents only), 21.1 on 35b57ec and 23.8 on 0024d44 (beside so-19's sign-offs and routing), and 21.5 minutes on commit b1076c0 (clean clone, empty HOME, 14 of 14 checks, beside the base's detailed routing on 12 threads). On commit 8505d29 it failed once, beside the base's placement: the sign-off's mutants check could not start one bench run (`prlimit: failed to execute ... Text file busy`, the tool executing a script that it had just written), so `signoff_function` failed and the other 13 checks passed. That run failed in starting a bench, not in a bench's verdict; it is listed here as a weakness of the sign-off tool under load, and it did not recur on b1076c0. It took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
+- CI passed on commit f7d21bb (clean clone, empty HOME, 14 of 14 checks, 40.5 minutes; the commits after it change documents only). CI passed on commit b648511 (clean clone, empty HOME, 14 of 14 checks, 37.5 minutes beside the base flow; the floorplan check and the design metrics pass the utilization at 47.1%, and `signoff_function` ran the bench with the new streams, coverage and mutants). CI passed on commit e5be08e (clean clone, empty HOME, 14 of 14 checks, 47.2 minutes; the floorplan check and the design metrics read the utilization as open). CI on commit ca03b70 (hv-2; clean clone, empty HOME, 42.9 minutes beside the base flow's placement) passed 12 of 14 checks, among them the model, the unit benches, `signoff_function` (bench, coverage and mutants, survivor 7 alone) and the ECO revisions' lint and benches, and failed the floorplan check and the design metrics on the utilization, 47.7%, which hv-2 had expected within the window from a count without taps. The next commit lists it in `signoff/pending`; both checks, run again on that CI run's databases, read it as open and pass. CI passed on commit 9c79c77 (clean clone, empty HOME, 14 of 14 checks, 45.3 minutes beside the base's routed ECO). CI on commit c505451 (clean clone, empty HOME, beside route-11's detailed routing) passed model, unit benches, four-state reset and its bad input, `signoff_function`, `eco_lint` and `eco_bench`, and was stopped in `flow_stitch` to give the router the cores; on be6a378 the whole run failed only the floorplan check and the design metrics, on the utilization that c505451 lists as open (both read it as open on route-11's floorplan database). CI took 23.6 minutes on commit ba8cb74 (clean clone, empty HOME, 14 of 14 checks, beside eco_b's whole-block routing; the commits after it change run records and documents only), 21.1 on 35b57ec and 23.8 on 0024d44 (beside so-19's sign-offs and routing), and 21.5 minutes on commit b1076c0 (clean clone, empty HOME, 14 of 14 checks, beside the base's detailed routing on 12 threads). On commit 8505d29 it failed once, beside the base's placement: the sign-off's mutants check could not start one bench run (`prlimit: failed to execute ... Text file busy`, the tool executing a script that it had just written), so `signoff_function` failed and the other 13 checks passed. That run failed in starting a bench, not in a bench's verdict; it is listed here as a weakness of the sign-off tool under load, and it did not recur on b1076c0. It took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
   minutes on commit 0f993a8 (clean clone, empty HOME, beside eco_b's ECO stage on the machine of
   rebuild-2), 23.1 minutes on commit facc0a5 (beside the base flow's placement), 34.1 minutes on commit 219106d (clean clone, empty HOME, beside the base flow's placement on the
   machine of rebuild-1), 24.4 minutes on commit cf6f0fa (clean clone, empty HOME, beside the base flow) and 27.1 on ca68582
