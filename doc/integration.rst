@@ -89,8 +89,9 @@ report on the extracted routed design, no derate), and it changes with every lay
 
 Both resets are active low. Each is asserted asynchronously and released inside the block by its own reset
 synchronizer. The chip can therefore drive ``core_rst_n`` and ``hresetn`` from any source without synchronizing
-them. A domain is reset only at edges of its own clock, and that clock must run while its reset is asserted. The
-two resets need no order, and each may be asserted alone. The interface, sections Core reset and Fabric reset,
+them, as long as each pin stays high between two of its resets for the spacing that the interface, section Ports,
+requires. A domain is reset only at edges of its own clock, and that clock must run while its reset is asserted.
+The two resets need no order, and each may be asserted alone. The interface, sections Core reset and Fabric reset,
 gives what the host and the links see then.
 
 In functional operation ``scan_en`` must be held low.

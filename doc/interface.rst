@@ -48,9 +48,11 @@ Port                Dir  Width  Clock     Description
 ``scan_out``        out  8                scan chain outputs
 ==================  ===  =====  ========  ==========================================================
 
-Both resets are asserted asynchronously and released synchronously inside the block. HBURST, HPROT and HMASTLOCK
-are not ports, because a register slave whose reads have no side effects has no use for them. The scan chains are
-described in the specification, section Scan.
+Both resets are asserted asynchronously and released synchronously inside the block. A reset pin must stay high for
+at least 12 T_c + 12 T_h [43 ns] before it falls again, because a reset that begins sooner can end its exchange on
+the previous reset's acknowledge; a sooner reset is not allowed. HBURST, HPROT and HMASTLOCK are not ports, because
+a register slave whose reads have no side effects has no use for them. The scan chains are described in the
+specification, section Scan.
 
 Vertex and color words
 ----------------------

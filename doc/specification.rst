@@ -737,8 +737,9 @@ pulls the pin low for 2 to 6 core reset edges while eight point lights stream an
 A reset of either domain alone closes with a four-phase exchange. The domain raises its reset indication, keeps it
 high after its reset ends until it sees the other domain's acknowledge, and reopens the command channel and the
 snapshots only when that acknowledge has fallen again. A request raised before the reset is then never acted on
-after it, whatever the ratio of the two clocks. The other domain acknowledges only with its own side of both
-channels idle.
+after it, whatever the ratio of the two clocks, provided that the reset pin has stayed high for the spacing that
+the interface, section Ports, requires before it falls again. The other domain acknowledges only with its own side
+of both channels idle.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

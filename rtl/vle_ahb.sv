@@ -100,7 +100,9 @@ module vle_ahb (
     );
 
     // Fabric reset handshake, the mirror of the core's: the indication stays high after the reset until
-    // the core acknowledges it, and both channels open once that acknowledge has fallen again.
+    // the core acknowledges it, and both channels open once that acknowledge has fallen again. Like the core's,
+    // it ends on the level of the synchronized acknowledge, so it relies on the spacing between two fabric
+    // resets that the interface, section Ports, requires.
     logic reset_hold;
     logic reopen_wait;
     logic running;

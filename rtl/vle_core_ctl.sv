@@ -4,7 +4,8 @@
 // SWAP, CLEAR), keeps the accepted-vertex count and tags each accepted vertex with its version, and counts the
 // vertices of each version still in flight so that the status snapshot can report the old version drained.
 // A reset of either domain is closed by a four-phase exchange of reset indication and acknowledge, and the
-// command and snapshot channels reopen only after it, so no request from before a reset is ever acted on.
+// command and snapshot channels reopen only after it, so no request from before a reset is ever acted on, as long
+// as each reset pin keeps the spacing between resets that the interface, section Ports, requires.
 module vle_core_ctl (
     input  logic                          clk,
     input  logic                          rst,
@@ -98,7 +99,10 @@ module vle_core_ctl (
     // Core reset handshake. The indication stays high after the reset until the fabric acknowledges
     // it (or is itself in reset), and the channels reopen only once that acknowledge has fallen again.
     // Waiting for the fall makes every request the fabric raised before the reset old news by then,
-    // whatever the ratio of the two clocks.
+    // whatever the ratio of the two clocks. The exchange ends on the level of the synchronized acknowledge,
+    // and nothing here survives the reset to tell this reset's acknowledge from the previous one's, so a core
+    // reset that begins while the previous exchange's acknowledge is still high or falling can end early: the
+    // interface, section Ports, therefore requires a spacing between two resets of one pin.
     logic reset_hold;
     logic reopen_wait;
     logic running;
