@@ -124,6 +124,60 @@ proc eco_marker_nets {report} {
     return [dict values $nets]
 }
 
+# The keep-outs that the router's own markers touch (report of detailed_route -output_drc, a marker whose sources
+# name an obstruction, on the keep-out's layer, its box touching or overlapping the keep-out's): the router could
+# not route a changed net clear of them. Returns {keep-outs held_nets}, the keep-outs as ::eco_keepouts holds them
+# and the held nets that their markers named, supplies, special nets and nets routed already left out. Clock nets
+# stay in: a keep-out next to a clock leaf's wire that a changed net cannot pass is cleared only by routing that
+# leaf again with the change (run route-14: the router's own markers, 5 of 10 in the third attempt and 9 of 12 in
+# the last, lay against keep-outs, among them one between a changed net and a gated clock leaf at one register).
+proc eco_blocked_keepouts {report} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    if {![file exists $report]} {
+        error "$report: no violation report"
+    }
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set pattern {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)}
+    set blocked {}
+    set nets [dict create]
+    foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+        if {![regexp {obstruction} $marker]} {
+            continue
+        }
+        if {![regexp $pattern $marker match x1 y1 x2 y2 layer]} {
+            error "$report: a marker without a box: [string trim $marker]"
+        }
+        set x1 [expr {round($x1 * $units)}]
+        set y1 [expr {round($y1 * $units)}]
+        set x2 [expr {round($x2 * $units)}]
+        set y2 [expr {round($y2 * $units)}]
+        foreach keepout $::eco_keepouts {
+            lassign [lindex $keepout 0] keepout_layer kx1 ky1 kx2 ky2
+            if {$keepout_layer ne $layer || $x1 > $kx2 || $x2 < $kx1 || $y1 > $ky2 || $y2 < $ky1} {
+                continue
+            }
+            if {$keepout ni $blocked} {
+                lappend blocked $keepout
+            }
+            foreach name [lindex $keepout 1] {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    error "a keep-out names an unknown net: $name"
+                }
+                if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
+                    [dict exists $::eco_routed_nets $name]} {
+                    continue
+                }
+                dict set nets $name $net
+            }
+        }
+    }
+    return [list $blocked [dict values $nets]]
+}
+
 # Routes the changed nets in detail in a session of its own. changed_nets: names of the nets whose wires the caller
 # destroyed; tag: report and database name prefix. Returns a dict with the router's violation count, the retried
 # net count, the attempts, the names of all nets routed and the routed database.
@@ -171,6 +225,18 @@ proc eco_detailed_route {changed_nets tag} {
             # The router's own markers against held nets name nets that must give way
             set released [eco_marker_nets $report_dir/${tag}_drc.rpt]
 
+            # A keep-out that the router's own markers touch goes, and the held nets of the marker that made it
+            # are released, so that the router spaces them from the changed net itself
+            lassign [eco_blocked_keepouts $report_dir/${tag}_drc.rpt] blocked blocked_nets
+            set released [lsort -unique [concat $released $blocked_nets]]
+            set kept {}
+            foreach keepout $::eco_keepouts {
+                if {$keepout ni $blocked} {
+                    lappend kept $keepout
+                }
+            }
+            set ::eco_keepouts $kept
+
             # The router's checker on the routed database in a session of its own (flow/eco_check.tcl). Its
             # markers lie between routed and held nets, on rules that the router did not check against held
             # wiring (corner spacing), so releasing the held net only moved the miss to its next neighbor (run
@@ -208,7 +274,7 @@ proc eco_detailed_route {changed_nets tag} {
             if {$violations == 0 || $attempts >= $max_attempts} {
                 break
             }
-            if {![llength $released] && ![llength $keepouts]} {
+            if {![llength $released] && ![llength $keepouts] && ![llength $blocked]} {
                 if {!$capped} {
                     break
                 }
@@ -246,7 +312,8 @@ proc eco_detailed_route {changed_nets tag} {
             }
             set ::eco_keepouts $kept
             puts "$tag routing: [llength $released] held nets lose their wires, [llength $keepouts] keep-outs are\
-                added and $dropped dropped with their released held nets, and the router runs again"
+                added, [llength $blocked] dropped where the router's markers touched them and $dropped with their\
+                released held nets, and the router runs again"
             continue
         }
         if {![regexp {DRT-1231} $text]} {

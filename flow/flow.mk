@@ -50,7 +50,7 @@ CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl flow/repair_margins.tcl
 ROUTE_GLOBAL_INPUTS := $(FLOW_COMMON) flow/route_global.tcl flow/repair_margins.tcl
 ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl
 ROUTE_ECO_INPUTS := $(FLOW_COMMON) flow/route_eco.tcl flow/route_eco_extract.tcl flow/eco_route.tcl flow/eco_drt.tcl \
-	flow/eco_check.tcl flow/clock_slew_tt.tcl flow/clock_tt_repair.tcl flow/eco_sizing.tcl
+	flow/eco_check.tcl flow/eco_reroute.tcl flow/clock_slew_tt.tcl flow/clock_tt_repair.tcl flow/eco_sizing.tcl
 FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl flow/gds.sh
 REPORT_INPUTS := $(FLOW_COMMON) flow/report.tcl flow/cell_report.tcl constraints/vle_shift.sdc
 

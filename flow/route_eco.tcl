@@ -221,11 +221,38 @@ proc eco_round {round setup hold electrical clock_nets} {
     puts "routed ECO: [llength $changed] new or resized cells, [dict size $nets] nets changed"
     global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-    set routing [eco_detailed_route [dict keys $nets] eco]
+    # The changed nets alone beside the held wiring; should that leave markers or stop, every signal net is
+    # routed again along its guides (flow/eco_reroute.tcl), from the database as it was before the last attempt,
+    # as the revisions' routed ECO does. In route-14 four attempts on 60 changed nets left 12 markers, against
+    # held wiring and against the keep-outs that earlier attempts' markers had become.
+    set failed [catch {eco_detailed_route [dict keys $nets] eco} routing]
+    if {$failed} {
+        puts "routed ECO: detailed routing of the changed nets stopped: $routing"
+        set routing [dict create violations -1 retried 0 attempts 0 db ""]
+    }
+    set note ""
+    if {[dict get $routing violations] != 0} {
+        set output $::out_dir/eco_rerouted.odb
+        file delete -force $output
+        puts "routed ECO: the whole block is routed again along its guides"
+        exec env ECO_REROUTE_INPUT=$::out_dir/eco_preroute.odb ECO_REROUTE_OUTPUT=$output ECO_REROUTE_TAG=eco_reroute \
+            openroad -no_init -no_splash -exit flow/eco_reroute.tcl >& $report_dir/eco_reroute.log
+        if {![file exists $output]} {
+            error "the routed ECO's routing of the whole block wrote no database, see $report_dir/eco_reroute.log"
+        }
+        set violations [eco_violations $report_dir/eco_reroute_drc.rpt]
+        set channel [open $report_dir/eco_reroute_routing.txt r]
+        set note ", then the whole block along its guides ([string trim [read $channel]])"
+        close $channel
+        # The stage's marker report is the whole routing's
+        file copy -force $report_dir/eco_reroute_drc.rpt $report_dir/eco_drc.rpt
+        dict set routing violations $violations
+        dict set routing db $output
+    }
     set channel [open $report_dir/eco_routing_$round.txt w]
     puts $channel "round $round: [llength $changed] new or resized cells, [dict size $nets] changed nets,\
-        [dict get $routing retried] nets retried after DRT-1231, [dict get $routing attempts] router attempts,\
-        [dict get $routing violations] router violations"
+        [dict get $routing retried] nets retried after DRT-1231, [dict get $routing attempts] router\
+        attempts$note, [dict get $routing violations] router violations"
     close $channel
     file rename -force [dict get $routing db] $::out_dir/5_2_eco_round$round.odb
     return [llength $changed]
