@@ -635,6 +635,19 @@ so-13's, eco-7, eco-8, so-15 and so-16 in rebuild-2's, and so-17 in eco-9's.
      - not routed
      - 77,245 after global routing repair
      - 253.3 x 126.6
+   * - route-14
+     - ``make final`` of the RTL of commit 04a3660 (route-13's with comments added) from an empty build folder on
+       a new machine, flow of commit bcfff2f, routed ECO again with commit 3268499
+     - route-13's figures through global routing; detailed routing without a violation in 1 h 41 min; the routed
+       ECO's 60 changed nets left 12 markers after four attempts, and 9 with the keep-outs that the router touched
+       dropped, so the stage failed both times; picture ``img/route-14.png`` (before the routed ECO)
+     - +37.4 (extracted, after the routed ECO's round)
+     - 0
+     - +3.1 (extracted, after the round)
+     - 0
+     - 9 markers after the routed ECO
+     - 77,245 after global routing repair
+     - 253.3 x 126.6
 
 Runs of the models and of the testbench that decided something have records of their own: ``sched-1`` (the
 parameter row bound and the point program), ``fn-1`` and ``fn-2`` (the testbench and mutants), ``fn-3`` (coverage, mutants and the four-state reset run), ``fn-4`` (bench vertices for the datapath survivors), ``fn-5`` (the ECO revisions' testbench, coverage and mutants), ``fn-6`` (the exact latency of every vertex alone, and the two control survivors), ``fn-7`` (two review draws of mutants, the read data hold and the channel's reopening wait state), ``hv-1`` (the half vector without cancellation, its schedule and accuracy), ``fn-8`` (the light behind the vertex, short core reset pulses and the workload figure over whole rounds),

@@ -13,7 +13,8 @@ flat level in ASAP7, with 14 SRAM macros, built for a 900 MHz core clock.
 
 Figures come from the runs named in the last column (records in `runs/`). The operation list changed at commit
 2f9705f (the half vector, hv-1) and again with hv-2, the uniform program's placement with sched-3 (commit 9ec4d56)
-and the register file's read ports with ports-1. The present RTL is laid out through global routing only (route-13, Status). The timing, power,
+and the register file's read ports with ports-1. The present RTL is laid out through detailed routing, and its
+routed ECO has not yet finished without routing markers (route-14, Status). The timing, power,
 IR drop and clock rows give the figures of route-12, the base laid out from hv-2's RTL (commit ca03b70), as so-21
 measured them, with release 1.0's signed-off layout (so-8, the old operation list) in brackets. route-12 was not
 signed off: so-21 failed on slew at SS on three nets, and so-22, after a second routed ECO that mended them, on 4
@@ -26,7 +27,7 @@ clock gates, 5% derates, the locked uncertainty and propagated clocks.
 | core clock | 900 MHz at sign-off, both modes, every corner | +37.4 ps setup at SS (sign-off's timing of the routed design) [+49.8 ps]; shift mode +842.9 ps [+839 ps] | so-21 [so-8] |
 | hold | no negative slack at FF | +3.0 ps at FF (a write of an input FIFO macro), +7.9 ps at SS [+0.8 and +6.4 ps] | so-21 [so-8] |
 | fabric clock and crossings | 400 MHz, crossings bounded to 1.111 ns | every path between the clocks bounded; crossings check passed | so-1 |
-| issue select slack kept for round robin | at least 120 ps | 351.4 ps at global routing in route-13, the present RTL (304.0 ps in route-12; 220.5 ps in release 1.0's route-10, of which eco_a's round-robin select took about 212 ps and kept 8.7 ps, extracted) | route-13, route-12, route-10, eco-3 |
+| issue select slack kept for round robin | at least 120 ps | 351.4 ps at global routing in route-13 and route-14, the present RTL (304.0 ps in route-12; 220.5 ps in release 1.0's route-10, of which eco_a's round-robin select took about 212 ps and kept 8.7 ps, extracted) | route-13, route-14, route-12, route-10, eco-3 |
 | throughput, eight point lights, two-sided | at most 99 core cycles a vertex | 94 (`FIGURE vertex_cycles_8l`, over 15 whole rounds of eight color words); 93 on the ECO revisions; the run fails below the program's 92 steps. With SPOT set (the uniform program) 119 on base and 101 on the ECO revisions, against the 123.5 and 103.6 stated before the half vector, which the run holds them to; with one, two and four spot-lit lights 27.60, 39.48 and 67.50 on base (fixed priority) and 23.63, 32.63 and 57.63 on the ECO revisions (round robin), against 29.8, 42.5, 69.6 and 23.6, 35.6, 59.6 | fn-9, sched-3 |
 | color error against double precision | as the reference paper, section 3.4 | at most 1 unorm8 step up to exponent 50 and 4 at 128 near a highlight, both programs, specular products below 0.6; lights 0.05 to 4.5 degrees behind the vertex within those figures in the bench; with a specular product from 0.6 up to 1, within 2 steps up to exponent 50 and 7 at 128 (the table's interpolation) | hv-2, fn-9 |
 | size | about 50,000 placed cells, 14 macros, corrected to the measured count | 78,766 cells in route-12's final database (design metrics, without taps and fill) [76,704 placed cells after clock trees and repair]; 73,855 standard cells after synthesis of the present RTL; 14 macros; four pipes are the fewest that meet 99 cycles a vertex | so-21 [so-8], ports-1, synth-2 |
@@ -34,7 +35,7 @@ clock gates, 5% derates, the locked uncertainty and propagated clocks.
 | outline | 2:1 rectangle, long edge north, die at most 32,896 um2 | core 253.26 x 126.63 um (2.000), die 255.42 x 128.79 um (32,896 um2), fixed by the floorplan | so-8 |
 | pins | vertex link north-west, color link north-east, the rest west | all 464 ports on their edges, in order | so-8 |
 | SLVT share | at most 25% of cells | 10.1% [10.5%] | so-21 [so-8] |
-| signal layers | M1 to M7 | global routing on M2 to M7 (clocks on M4 to M7) without overflow; detailed routing without violations in 3 h 32 min on 12 threads [1 h 25.8 min in route-10]; the routed ECO's 62 changed nets routed alone in three attempts | route-12 [route-10, reco-2] |
+| signal layers | M1 to M7 | global routing on M2 to M7 (clocks on M4 to M7) without overflow; detailed routing without violations in 1 h 41 min on 12 threads for the present RTL (route-14), 3 h 32 min for hv-2's on a slower machine (route-12) [1 h 25.8 min in route-10]; the routed ECO's changed nets: 62 routed alone in three attempts (route-12), 60 left 9 markers after four (route-14) | route-14, route-12 [route-10, reco-2] |
 | clock skew | balanced branches | 43.6 ps over the flops of `core_clk` with 383.1 ps of insertion at SS on the extracted routed design (project clock report, no derate) [42.2 and 384.2 ps]; 33.3 ps at the clock tree stage against 83.9 ps before the gate balancing (grt-8); clock slew at typical at most 39.6 ps against 60 | so-21 [so-8], grt-8, route-12 |
 | scan | eight chains, seven on core_clk and one on hclk | 3 x 1,847 and 4 x 1,848 flops on core_clk, 188 on hclk, a clock gate's flops together; shift simulation through every chain of the final netlist passed | route-12, so-21 |
 | power | from the workload run | 99.2 mW at TT over the sustained stream's window, macros at the locked figures [98.4 mW] | so-21 [so-8] |
@@ -42,7 +43,7 @@ clock gates, 5% derates, the locked uncertainty and propagated clocks.
 | coverage | 90% of lines and of branches | 100% and 100%, two written exclusions, on every revision | fn-3, fn-5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 on every revision; 19 of 20 control mutants on every revision (18 of 20 before fn-6; eco_a 20 of 20 where the check's proof decided the fetch valid reset); review draws on base: 27 of 30 and 20 of 20 (`--seed 2`), 27 of 30 and 17 of 20 (`--seed 3`, bench of 35b57ec) | fn-4 to fn-7 |
 | RTL equivalence | netlist equal to the RTL | rtl and equiv passed, gatesim on the final netlist too | so-21, so-8 |
-| sign-off | SIGNOFF PASS in both modes at every corner | present RTL: laid out through global routing (route-13), not signed off. hv-2's RTL: base SIGNOFF FAIL twice, 27 checks passed, electrical failed on slew at SS (so-21), then after a second routed ECO routing failed on 4 markers at a mirrored scan flop (so-22). Release 1.0: base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commits 22aadb1 (so-13) and 0f993a8 (so-15); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14, and so-16 at commit 0f993a8); eco_b: SIGNOFF PASS, 29 checks passed, frozen, equivalence and the goal among them (19 instances added, none moved), setup +20.4 ps, hold +1.6 ps; all three again under `make signoff` of commit 912e067 (so-17) | so-21, so-22; so-8, so-9, so-13, so-14, so-15, so-16, so-17 |
+| sign-off | SIGNOFF PASS in both modes at every corner | present RTL: routed without a violation, routed ECO failed on 9 markers (route-14), not signed off; the last signed-off layout is release 1.0 (commit 912e067), which carries the old operation list and loses the specular term with a light nearly behind the vertex (hv-1). hv-2's RTL: base SIGNOFF FAIL twice, 27 checks passed, electrical failed on slew at SS (so-21), then after a second routed ECO routing failed on 4 markers at a mirrored scan flop (so-22). Release 1.0: base: SIGNOFF PASS, 28 checks passed, the rest not applicable (nothing frozen, no antenna rules, no rebuilt view, no hardened macro, no fault list), pending list empty, again from a clean checkout; base again from an empty build folder at commits 22aadb1 (so-13) and 0f993a8 (so-15); eco_a: SIGNOFF PASS, 29 checks passed, frozen and the 300-instance goal among them, setup +21.5 ps, hold +1.7 ps (so-14, and so-16 at commit 0f993a8); eco_b: SIGNOFF PASS, 29 checks passed, frozen, equivalence and the goal among them (19 instances added, none moved), setup +20.4 ps, hold +1.6 ps; all three again under `make signoff` of commit 912e067 (so-17) | so-21, so-22; so-8, so-9, so-13, so-14, so-15, so-16, so-17 |
 
 ## Status
 
@@ -60,22 +61,31 @@ The bench checks the uniform program's latency alone at every light count and it
 and eight lights (fn-9, sched-3). Release 1.0 (the design, flow and sign-off files of commit 912e067) has the
 operation list of before 2f9705f and is superseded.
 
-The base is laid out from the present RTL through global routing (route-13). Detailed routing takes about 3.5 h
-at this machine's pace, so it did not start before the work had to land; `make final` takes the layout up from the
-stage stamps. route-12 laid out hv-2's RTL, and its sign-offs failed on one check each:
+No layout of the present RTL is finished or signed off. The last finished, signed-off layouts are release 1.0's
+(commit 912e067: base so-8, eco_a so-14 and so-16, eco_b so-17), and they carry the operation list of before
+2f9705f, whose half vector cancels with a light nearly behind the vertex, so that the specular term is lost there
+(hv-1).
+
+The base is laid out from the present RTL through detailed routing without a violation (route-14, from an empty
+build folder, with route-13's figures at every stage up to global routing). Its routed ECO (35 new and resized
+cells, 60 changed nets) met timing and the electrical limits on the extracted design, but routing the changed nets
+alone beside the held wiring left 12 markers after four attempts, and 9 once keep-outs that the router's markers
+touched were dropped (commit 3268499), so the stage failed. The same commit gives the base's routed ECO the
+revisions' fallback, every signal net routed again along its guides, which has not run in the stage; `make final`
+starts again from the routed database. route-12 laid out hv-2's RTL, and its sign-offs failed on one check each:
 
 | revision | layout | sign-off | setup (SS) | hold (FF) |
 |---|---|---|---|---|
-| base, present RTL | route-13: through global routing, three repair rounds, no overflow, issue select +351.4 ps; detailed routing not started | not run | +52.3 ps (global route) | +4.1 ps (global route) |
+| base, present RTL | route-14: routed without a violation (route-13's figures through global routing, issue select +351.4 ps); routed ECO: 23 hold buffers and three slow nets split, 9 markers left after four attempts of changed-net routing, stage failed | not run | +37.4 ps (extracted, after the routed ECO's round) | +3.1 ps (extracted, after the round) |
 | base, hv-2's RTL | route-12: routed without violations, two routed ECOs and final stages | so-21: SIGNOFF FAIL, 27 checks passed, electrical failed (slew at SS up to 330.1 ps on 10 pins of three nets); so-22 after the second routed ECO, which swapped those drivers to SL: SIGNOFF FAIL, 27 passed, routing failed (4 M2 markers between a held net and a swapped flop that the legalizer had mirrored) | +37.4 ps | +3.0 ps |
 | eco_a | not laid out from the present RTL | not run | - | - |
 | eco_b | not laid out from the present RTL | not run | - | - |
 
 The ECO patches apply to the present RTL, with their bench sections carried over (the round-robin bounds and rates
 in eco_a, the saturation edge in eco_b) and their RTL hunks as they were, and all three revisions' benches pass
-(sched-3, ports-1). The routed ECO now keeps a threshold-voltage swap in place with its wires, and its checker
-counts markers between held nets and the cells that the change placed (so-22). The next work is the base's layout
-of the present RTL and its sign-off, then the revisions' ECO stages on its database, their routed ECOs and their
+(sched-3, ports-1). The routed ECO keeps a threshold-voltage swap in place with its wires, and its checker
+counts markers between held nets and the cells that the change placed (so-22); in route-14 those markers released
+held nets as intended. The next work is the base's routed ECO with the whole-block fallback, its final stage and sign-off, then the revisions' ECO stages on its database, their routed ECOs and their
 sign-offs (Open). Until `eco/frozen_except.py` writes them from those stages, the frozen exception lists of
 `signoff/vle_eco_a.toml` and `signoff/vle_eco_b.toml` name release 1.0's instances.
 The ECO layouts of release 1.0 (eco-7, eco-8 and eco-9) and the hand-off views of views-4 to views-6 carry the old
@@ -116,19 +126,24 @@ views built and read back (views-6); `make signoff` over the three built revisio
 
 Open, each with its reason:
 
-- The layouts from the present RTL. The base is laid out through global routing (route-13), with detailed
-  routing, the routed ECO, the final stage and the sign-off still to run; eco_a and eco_b follow the base's
-  sign-off. route-12, the base laid out from hv-2's RTL, failed its
-  sign-off on slew at SS on three nets (so-21) and, once its second routed ECO had swapped their drivers to SL, on
-  4 routing markers at one of those flops, which the legalizer had mirrored under a held M2 wire (so-22); both
-  causes are mended in the routed ECO, which has not yet run with the mends. route-11's miss, clock slew at
-  typical on register-file leaves (so-20), did not recur: the routed ECO times clock slew at typical on the
-  extracted wires and splits a slow leaf between its buffer and a twin (commit 8a2c71e); that repair has not yet
-  run on a design that needs it. Whole-block
-  detailed routing of the netlists since hv-1 takes 3.5 to 4 h (route-11, route-12), against about an hour for release
-  1.0's in so-19. Most of that is the machine's pace: release 1.0's own synthesis took 290 s here against 113 s in
-  so-19, and every stage of route-12 but the final one took 2.2 to 2.8 times so-19's time (pace-1). The router's
-  3.4 times was not traced further. A layout and each ECO stage that routes the whole block need most of a session.
+- The layouts from the present RTL. The base is routed without a violation (route-14), and its routed ECO failed
+  twice on routing markers: four attempts at routing the 60 changed nets alone beside the held wiring left 12,
+  then 9 once keep-outs that the router's own markers touched were dropped and their held nets released (commit
+  3268499). The router's last markers lay against keep-outs made from the checker's corner-spacing markers
+  against held wiring. The same commit lets the base's routed ECO route every signal net again along its guides
+  where the attempts leave markers, as the revisions' routed ECO does; that fallback has not run in the stage.
+  The routed ECO's timing met: setup +37.4 ps, hold +3.1 ps, no electrical miss (extracted). The final stage and
+  the sign-off of the base, and eco_a and eco_b (ECO stages, routed ECOs, frozen lists, sign-offs and hand-off
+  views), are still to run. route-12, the base laid out from hv-2's RTL, failed its sign-off on slew at SS on three
+  nets (so-21) and, once its second routed ECO had swapped their drivers to SL, on 4 routing markers at one of
+  those flops, which the legalizer had mirrored under a held M2 wire (so-22); both causes are mended in the routed
+  ECO, and in route-14 the checker's markers against placed cells released their held nets, but no swap was
+  needed there. route-11's miss, clock slew at typical on register-file leaves (so-20), did not recur: the routed
+  ECO times clock slew at typical on the extracted wires and splits a slow leaf between its buffer and a twin
+  (commit 8a2c71e); that repair has not yet run on a design that needs it (route-14's typical clock slew was at
+  most 38.9 ps). On route-14's machine whole-block detailed routing of the present netlist took 1 h 41 min and
+  synthesis 141 s, against 3.5 to 4 h and 250 s on the machine of route-11 to route-13 (pace-1); the flow from
+  an empty build folder to the routed database took 2 h 24 min there.
 - `make signoff` has not rebuilt the three revisions from an empty build folder within one session. so-9 ran it
   from a clean checkout and an empty build folder: the base flow took 2 hours to GDS and its sign-off 45 minutes,
   both SIGNOFF PASS, but the ECO stage of eco_a beside that sign-off was killed for memory, so the ECO revisions
@@ -193,7 +208,7 @@ Open, each with its reason:
 - Spot draws: with SPOT set the uniform program takes 118.9 cycles per vertex at eight lights under base's fixed
   priority and 100.6 under round robin (sequencer model, sched-3; the bench's workload run measures 119 and 101), so
   the 99-cycle goal holds for point and directional lights only.
-- CI passed on commit f7d21bb (clean clone, empty HOME, 14 of 14 checks, 40.5 minutes; the commits after it change documents only). CI passed on commit b648511 (clean clone, empty HOME, 14 of 14 checks, 37.5 minutes beside the base flow; the floorplan check and the design metrics pass the utilization at 47.1%, and `signoff_function` ran the bench with the new streams, coverage and mutants). CI passed on commit e5be08e (clean clone, empty HOME, 14 of 14 checks, 47.2 minutes; the floorplan check and the design metrics read the utilization as open). CI on commit ca03b70 (hv-2; clean clone, empty HOME, 42.9 minutes beside the base flow's placement) passed 12 of 14 checks, among them the model, the unit benches, `signoff_function` (bench, coverage and mutants, survivor 7 alone) and the ECO revisions' lint and benches, and failed the floorplan check and the design metrics on the utilization, 47.7%, which hv-2 had expected within the window from a count without taps. The next commit lists it in `signoff/pending`; both checks, run again on that CI run's databases, read it as open and pass. CI passed on commit 9c79c77 (clean clone, empty HOME, 14 of 14 checks, 45.3 minutes beside the base's routed ECO). CI on commit c505451 (clean clone, empty HOME, beside route-11's detailed routing) passed model, unit benches, four-state reset and its bad input, `signoff_function`, `eco_lint` and `eco_bench`, and was stopped in `flow_stitch` to give the router the cores; on be6a378 the whole run failed only the floorplan check and the design metrics, on the utilization that c505451 lists as open (both read it as open on route-11's floorplan database). CI took 23.6 minutes on commit ba8cb74 (clean clone, empty HOME, 14 of 14 checks, beside eco_b's whole-block routing; the commits after it change run records and documents only), 21.1 on 35b57ec and 23.8 on 0024d44 (beside so-19's sign-offs and routing), and 21.5 minutes on commit b1076c0 (clean clone, empty HOME, 14 of 14 checks, beside the base's detailed routing on 12 threads). On commit 8505d29 it failed once, beside the base's placement: the sign-off's mutants check could not start one bench run (`prlimit: failed to execute ... Text file busy`, the tool executing a script that it had just written), so `signoff_function` failed and the other 13 checks passed. That run failed in starting a bench, not in a bench's verdict; it is listed here as a weakness of the sign-off tool under load, and it did not recur on b1076c0. It took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
+- CI passed on commit 04a3660 (clean clone, empty HOME, 14 of 14 checks, 25.5 minutes beside the base flow's placement and clock tree on route-14's machine; the commits after it change the routed ECO's scripts, which CI does not run, and documents). CI passed on commit f7d21bb (clean clone, empty HOME, 14 of 14 checks, 40.5 minutes; the commits after it change documents only). CI passed on commit b648511 (clean clone, empty HOME, 14 of 14 checks, 37.5 minutes beside the base flow; the floorplan check and the design metrics pass the utilization at 47.1%, and `signoff_function` ran the bench with the new streams, coverage and mutants). CI passed on commit e5be08e (clean clone, empty HOME, 14 of 14 checks, 47.2 minutes; the floorplan check and the design metrics read the utilization as open). CI on commit ca03b70 (hv-2; clean clone, empty HOME, 42.9 minutes beside the base flow's placement) passed 12 of 14 checks, among them the model, the unit benches, `signoff_function` (bench, coverage and mutants, survivor 7 alone) and the ECO revisions' lint and benches, and failed the floorplan check and the design metrics on the utilization, 47.7%, which hv-2 had expected within the window from a count without taps. The next commit lists it in `signoff/pending`; both checks, run again on that CI run's databases, read it as open and pass. CI passed on commit 9c79c77 (clean clone, empty HOME, 14 of 14 checks, 45.3 minutes beside the base's routed ECO). CI on commit c505451 (clean clone, empty HOME, beside route-11's detailed routing) passed model, unit benches, four-state reset and its bad input, `signoff_function`, `eco_lint` and `eco_bench`, and was stopped in `flow_stitch` to give the router the cores; on be6a378 the whole run failed only the floorplan check and the design metrics, on the utilization that c505451 lists as open (both read it as open on route-11's floorplan database). CI took 23.6 minutes on commit ba8cb74 (clean clone, empty HOME, 14 of 14 checks, beside eco_b's whole-block routing; the commits after it change run records and documents only), 21.1 on 35b57ec and 23.8 on 0024d44 (beside so-19's sign-offs and routing), and 21.5 minutes on commit b1076c0 (clean clone, empty HOME, 14 of 14 checks, beside the base's detailed routing on 12 threads). On commit 8505d29 it failed once, beside the base's placement: the sign-off's mutants check could not start one bench run (`prlimit: failed to execute ... Text file busy`, the tool executing a script that it had just written), so `signoff_function` failed and the other 13 checks passed. That run failed in starting a bench, not in a bench's verdict; it is listed here as a weakness of the sign-off tool under load, and it did not recur on b1076c0. It took 22.9 minutes on commit 3a2a1cf (clean clone, empty HOME, beside a routing trial on 4 threads), 27.4
   minutes on commit 0f993a8 (clean clone, empty HOME, beside eco_b's ECO stage on the machine of
   rebuild-2), 23.1 minutes on commit facc0a5 (beside the base flow's placement), 34.1 minutes on commit 219106d (clean clone, empty HOME, beside the base flow's placement on the
   machine of rebuild-1), 24.4 minutes on commit cf6f0fa (clean clone, empty HOME, beside the base flow) and 27.1 on ca68582
