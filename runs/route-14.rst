@@ -92,3 +92,14 @@ last attempt. That fallback has not run in the stage; ``make final`` starts the 
 ``5_route.odb``, and at this run's pace the four attempts and a whole-block routing take about 2.5 h.
 
 Not run: the final stage and the sign-off of this layout.
+
+Probe: the fallback's whole-block routing
+-----------------------------------------
+
+To see whether the fallback converges on this change, ``flow/eco_reroute.tcl`` ran by hand, outside the stage, on
+the second run's database from before its last attempt (``eco_preroute.odb``, 67 nets without wires), in a folder of
+its own, from 01:48 UTC, with nothing else of size on the machine: every signal net lost its wires and was routed again along its
+guides on 12 threads. The router left 28,534, 4,309, 3,092, 72, 3, 3 and 0 violations after iterations 0 to 6, in
+1 h 22 min of routing (84.7 minutes with the set-up), at 32.2 GB at most, with no net left unrouted, as the base's own
+detailed routing had converged. Its database is not used: the
+stage makes its own, and the extraction, timing and final stage did not run on it.

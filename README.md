@@ -71,8 +71,8 @@ build folder, with route-13's figures at every stage up to global routing). Its 
 cells, 60 changed nets) met timing and the electrical limits on the extracted design, but routing the changed nets
 alone beside the held wiring left 12 markers after four attempts, and 9 once keep-outs that the router's markers
 touched were dropped (commit 3268499), so the stage failed. The same commit gives the base's routed ECO the
-revisions' fallback, every signal net routed again along its guides, which has not run in the stage; `make final`
-starts again from the routed database. route-12 laid out hv-2's RTL, and its sign-offs failed on one check each:
+revisions' fallback, every signal net routed again along its guides, which has not run in the stage (run by hand
+outside it, it routed without a violation in 85 minutes); `make final` starts again from the routed database. route-12 laid out hv-2's RTL, and its sign-offs failed on one check each:
 
 | revision | layout | sign-off | setup (SS) | hold (FF) |
 |---|---|---|---|---|
@@ -132,6 +132,8 @@ Open, each with its reason:
   3268499). The router's last markers lay against keep-outs made from the checker's corner-spacing markers
   against held wiring. The same commit lets the base's routed ECO route every signal net again along its guides
   where the attempts leave markers, as the revisions' routed ECO does; that fallback has not run in the stage.
+  Run by hand outside the stage on the database before the last attempt, it routed the whole block without a
+  violation in 85 minutes (route-14); its database was not used.
   The routed ECO's timing met: setup +37.4 ps, hold +3.1 ps, no electrical miss (extracted). The final stage and
   the sign-off of the base, and eco_a and eco_b (ECO stages, routed ECOs, frozen lists, sign-offs and hand-off
   views), are still to run. route-12, the base laid out from hv-2's RTL, failed its sign-off on slew at SS on three
